@@ -1,0 +1,195 @@
+Madikeri-WGS design plan
+========================
+
+Madikeri-WGS is the work-graph launch scheduler of one graphics engine. It tracks 8,192 graph nodes in four identical node banks, keeps a 16-bit priority key for each node, and launches the node with the highest key. A launch packet built from the node's record goes to one of four shader-engine clusters. Completions from the clusters add records to successor nodes and end launches, and every update rebuilds the key of the node that it touches, so that leaves drain before producers add more work.
+
+The block is implemented on ASAP7 at 1.05 GHz (952 ps) in one clock domain, with a functional mode and a 100 MHz scan-shift mode. Ports, formats, registers and the behaviour at the ports are specified in the interface document (Interface). This document gives the structure, the update loop, the floorplan, the clocking and the sizes derived from them.
+
+Levels
+------
+
+=========== ================ ============= ================ ===========================================
+level       module           instances     planned cells    macros
+=========== ================ ============= ================ ===========================================
+top         ``wgs_top``      1             25,000           none of its own
+node bank   ``wgs_bank``     ``u_bank0``   55,000 each      8 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
+                             to ``u_bank3``
+dispatch    ``wgs_dispatch`` ``u_dispatch`` 35,000          2 ``fakeram_256x64``
+=========== ================ ============= ================ ===========================================
+
+The banks and dispatch are hardened partitions. The top holds the command port, the pressure port, the event router, the final compare, the descriptor path and the reset distribution. The planned cell counts are estimates. The counts that synthesis gives are recorded in the run table.
+
+``NODES_PER_BANK`` sets the number of key groups (``NODES_PER_BANK / 16``) and the depth of the winner tree. It is 2,048, the full size. Its accepted range is 512 to 2,048, and the macros keep their count and size at every setting.
+
+Node bank
+---------
+
+A bank holds 2,048 node records of 128 bits in eight 256 x 128 single-port SRAMs and 2,048 keys in four masked 128 x 64 register files, sixteen keys to a row. It takes one event at most every second cycle and never stalls.
+
+=================== ======================== ===========================================================
+unit                module                   function
+=================== ======================== ===========================================================
+event input         ``wgs_bank_event``       port registers and event decode
+record store        ``wgs_record_store``     8 SRAMs, one-entry write buffer, forwarding
+node update         ``wgs_node_update``      count, fill, pointers and producer count
+key builder         ``wgs_key_builder``      key function, one stage between registers
+key store           ``wgs_key_store``        4 register files, row read merged with keys in flight
+group compare       ``wgs_group_compare``    16-way compare of the merged row, two stages
+group winners       ``wgs_group_winners``    128 winners of 20 bits (key and lane) in flip-flops, one clock gate per group
+winner tree         ``wgs_winner_tree``      128-way tournament tree, three stages
+bank registers      ``wgs_bank_registers``   batch limit, depth shift, fill cap, producer limit, pressure levels
+=================== ======================== ===========================================================
+
+Reads of the record store never wait. A write-back that meets a read in the same SRAM waits one cycle in the write buffer, and reads take their data from the buffer and from the pipeline where it is newer than the SRAM. The key row that the group compare reads is the SRAM row merged with the keys of events still in flight to that row.
+
+Dispatch
+--------
+
+=================== ============================ ===========================================================
+unit                module                       function
+=================== ============================ ===========================================================
+descriptor queue    ``wgs_descriptor_queue``     16 entries, one pick credit returned for each entry freed
+packet builder      ``wgs_packet_builder``       record address (pipelined multiply), tag from a 256-entry free list, 128-bit packet
+in-flight table     ``wgs_inflight_table``       256 entries of 128 bits in two 256 x 64 SRAMs
+launch ports        ``wgs_launch_port`` x4       credit counter, output register, round-robin choice of a cluster
+completion ports    ``wgs_completion_port`` x4   input register, 8-entry queue, credit return
+completion engine   ``wgs_completion_engine``    one completion a cycle, fill and done updates, tags in flight
+dispatch registers  ``wgs_dispatch_registers``   cluster enables and limits
+=================== ============================ ===========================================================
+
+Top
+---
+
+=================== ============================ ===========================================================
+unit                module                       function
+=================== ============================ ===========================================================
+command input       ``wgs_command``              input register, 8-entry queue, decode
+pressure input      ``wgs_pressure``             west port register, broadcast to the banks
+event router        ``wgs_event_router``         one arbiter a bank, update queues, event spacing, refresh sweep
+final compare       ``wgs_final_compare``        4-way compare of the bank winners, hold table of 16 nodes, pick credits
+descriptor path     ``wgs_descriptor_path``      four-entry buffer a bank, one descriptor a cycle into dispatch
+reset               ``wgs_reset``                registered reset to each partition, block ready
+=================== ============================ ===========================================================
+
+Every interface between partitions is registered on both sides, and no ready signal crosses a partition boundary. The top sends a bank at most one event every second cycle and always takes its descriptors and winners. At most one pick is made a cycle, so a descriptor buffer never holds more than two entries. Interfaces to and from dispatch use valid with credits.
+
+SRAMs and clock gates are reached only through wrappers (``wgs_sram_256x128``, ``wgs_sram_128x64``, ``wgs_sram_256x64`` and ``wgs_clock_gate``, which holds ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``). The kit's simulation model of ``fakeregfile_128x64`` does not have the pins of its LEF and Liberty, and the ``fakeram`` models OR a write into the old word, so the project has its own macro models for simulation (in ``sim/``).
+
+Update loop
+-----------
+
+The update loop runs from the pick register at the top through the bank and back to the final compare. It is 12 cycles without contention.
+
+====== ======= ==============================================
+cycle  level   stage
+====== ======= ==============================================
+0      top     pick register, node held
+1      bank    event input register
+2      bank    record SRAM read
+3      bank    record register
+4      bank    node update, key builder input register
+5      bank    key register, record write-back, key row read
+6      bank    merged key row register, key SRAM write
+7      bank    group compare stage 1
+8      bank    group winner register
+9      bank    tree levels 1 and 2
+10     bank    tree levels 3 to 5
+11     bank    tree levels 6 and 7, bank winner and release output registers
+12     top     bank winner input register, final compare sees the new key
+====== ======= ==============================================
+
+The key row is read in the cycle in which the new key is registered, so the only key in flight to that row that the merge must add is the event's own key and the key of an event two cycles ahead. The requirement allows 15 cycles. The design budget is 12, with one more cycle allowed for a single wire stage that placement may show to be needed. A second wire stage must be paid for by merging tree or compare levels.
+
+While a picked node is held, its stale key remains the bank winner, so a bank gives one pick every loop plus one cycles. With the 12-cycle loop a node relaunches every 13 cycles, and four banks give 4 / 13 = 0.308 picks a cycle, or 308 launches per 1,000 cycles, against the target of 250. The margin of 58 launches per 1,000 cycles leaves room for event slots held by updates. At 15 cycles the four banks would give exactly 250 with no contention allowed.
+
+The router keeps a bank's event slot free in the cycle before that bank's next pick can be due, so the two-cycle event spacing never delays a relaunch.
+
+Floorplan
+---------
+
+The macro areas come from their LEF views.
+
+====================== ================= ===== ==============
+macro                  size (um)         count area (um2)
+====================== ================= ===== ==============
+``fakeram_256x128``    16.72 x 84.00     8     11,236
+``fakeregfile_128x64`` 8.36 x 33.60      4     1,124
+``fakeram_256x64``     16.72 x 42.00     2     1,404
+====================== ================= ===== ==============
+
+The planned outlines follow from the planned cell counts.
+
+========= ================ ============ =================== ============ ================================
+level     outline (um)     utilization  cell area (um2)     top layer    supply pins
+========= ================ ============ =================== ============ ================================
+bank      176 x 176        60%          6,227               M6           M6
+dispatch  90 x 90          64%          3,780               M5           M5
+top       466 x 364        not a target                     M7           grid up to M9
+========= ================ ============ =================== ============ ================================
+
+Utilization counts cells, taps and macros over the core. A bank's 30,976 um2 at 60% leaves 18,586 um2, of which 12,360 um2 are macros and 6,227 um2 are left for cells. The outlines are fixed at RTL freeze from the cell area of the first routed layout of each partition (taps, clock tree, hold and repair buffers included, and at least 1.15 times the synthesized area) plus its macros, so that the final layout reaches the stated utilization.
+
+The top is three columns: 176 + 12 + 90 + 12 + 176 = 466 um wide and 176 + 12 + 176 = 364 um high. The banks form the outer columns, two to a column with a 12 um channel between them. The middle column holds dispatch at the south edge and the top logic above it. Every channel between partitions is 12 um.
+
+Banks are mirrored and never rotated, because every routing layer has a fixed direction.
+
+========== ========= ============
+instance   corner    orientation
+========== ========= ============
+u_bank0    NW        R0
+u_bank1    NE        MY
+u_bank2    SW        MX
+u_bank3    SE        R180
+========== ========= ============
+
+Each bank has its ports on its inner edge at the corner that faces the die centre (the east edge, south end, in the R0 view), so all four port groups lie within about 60 um of the final compare. The 40 x 40 um thermal keep-out at the northeast corner holds a placement blockage and routing blockages on M1 to M7. It moves ``u_bank1`` west by 42 um, so the top logic between the two north banks narrows to about 47 um and the loop wire to ``u_bank1`` is asymmetric. Power straps on M8 and M9 may cross the keep-out.
+
+Command, clock, reset and scan pins are on the north edge above the middle column. The 784 launch and completion pins (4 x 130 launch and 4 x 66 completion) are on the south edge below dispatch, on M3 and M5, grouped by cluster with cluster 0 at the west. The pressure pins are on the west edge at the channel between ``u_bank0`` and ``u_bank2``.
+
+Inside a bank (R0 view) the eight record SRAMs stand along the outer north edge in four facing pairs (MY and R0) that share a pin channel. The key register files sit in the middle of the bank. The group winners and the tree fill the half toward the port corner at a lower placement density, because 2,560 flip-flop bits feed the tree in every cycle. The key builder keeps a region of lower density for the later change of the key function. Dispatch places its two SRAMs as a facing pair at its north edge, with the completion and launch registers along its south edge.
+
+Clocking
+--------
+
+``clk`` is the only clock, 952 ps in ``func`` and 10 ns in ``shift``. The top's tree runs from the north ``clk`` pin down the middle column to the partitions' clock pins and the top's own registers. Each partition builds its own tree, and the top balances each partition's clock pin by the internal latency that its timing view gives. Skew at port registers must stay within 30 ps at each level and across levels.
+
+Every register is on the rising edge. The group winners have one clock gate for each group, enabled only in the cycle in which the group's winner is written and in every cycle of reset.
+
+Budgets between levels
+----------------------
+
+Every partition port is registered next to its pin. A port between the top and a partition that is registered on both sides gets half the period on each side (476 ps). A port that the top passes through without a register (the launch and completion links into dispatch, ``scan_en``, ``scan_in`` and ``scan_out``) gets the top-level budget plus the top's wire and buffer delay and the top's clock latency to the partition's clock pin, at each corner. In ``func`` ``scan_en`` is held at 0 by case analysis, and in ``shift`` at 1.
+
+=================== ============= ========================
+interface           edge          budget at the top (func)
+=================== ============= ========================
+command             north         430 ps in and out
+launch              south         475 ps in and out
+completion          south         520 ps in and out
+pressure            west          380 ps in
+reset and scan      north         430 ps in, 475 ps out
+=================== ============= ========================
+
+The credit return of a link takes that link's budget. In ``shift`` every port is held to 40% of the 10 ns period.
+
+Scan
+----
+
+Full scan uses ``SDFHx1`` and its larger sizes. These flip-flops have QN only, so the chains invert. There are four chains in each bank, two in dispatch and two in the top logic, 20 in all, each inside one level and balanced within it. Chains are stitched by location after the first global placement. There is no lockup latch, because every flip-flop is on the rising edge of the one clock.
+
+Power
+-----
+
+A bank's grid has M1 and M2 rails with M5 and M6 straps, and dispatch's stops at M5. The top adds M7 straps over the partitions and an M8 and M9 mesh over the die. M5 and M7 both run vertically, so over dispatch the top adds horizontal M6 straps that join dispatch's M5 supply pins to the M7 straps. The top's M6 is free there because dispatch routes only up to M5.
+
+The static IR-drop limit of 3% per rail is shared between the levels, whose drops add: 1.0% within each partition and 2.0% at the top. The SRAM power estimates are 3 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``. Their Liberty views carry internal power of their own, so power analysis is given run-time copies of those views without internal power, and each estimate is counted once. Figures that rest on the typical-only SRAM views are estimates.
+
+Threshold voltage
+-----------------
+
+SLVT cells are at most 28% of the cells of each level and of the die. LVT is unrestricted.
+
+Late change of the key
+----------------------
+
+After sign-off the bank's key function changes: below a configured pressure threshold fill dominates, and above it depth does. The threshold is a new bank register written through the existing register-write event, which the top forwards by address without decoding it, so the top's RTL does not change. The key builder is its own module with registered inputs and outputs, and all 16 pressure bits already reach it. A threshold crossing raises the existing ``refresh_request``. The key builder's placement region is kept at a lower density so that the change can be placed without moving macros or pins.
