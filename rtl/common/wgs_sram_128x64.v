@@ -1,0 +1,25 @@
+module wgs_sram_128x64 (
+    input clk,
+    input read_enable,
+    input [6:0] read_address,
+    output [63:0] read_data,
+    input write_enable,
+    input [6:0] write_address,
+    input [63:0] write_mask,
+    input [63:0] write_data
+);
+
+    // both ports of the register file run on the one block clock
+    fakeregfile_128x64 u_macro (
+        .rclk(clk),
+        .ren_in(read_enable),
+        .raddr_in(read_address),
+        .rdata_out(read_data),
+        .wclk(clk),
+        .wen_in(write_enable),
+        .waddr_in(write_address),
+        .wmask_in(write_mask),
+        .wdata_in(write_data)
+    );
+
+endmodule
