@@ -1,0 +1,104 @@
+module wgs_completion_port (
+    input clk,
+    input rst_n,
+    input completion_valid,
+    // verilator lint_off UNUSEDSIGNAL
+    // bits outside the completion format are ignored
+    input [63:0] completion_data,
+    // verilator lint_on UNUSEDSIGNAL
+    input take,
+    output available,
+    output entry_done,
+    output [15:0] entry_count,
+    output [12:0] entry_node,
+    output reg completion_credit
+);
+
+    localparam WIDTH = 30;
+    localparam DEPTH = 8;
+
+    // port registers
+    reg incoming_valid;
+    reg [1:0] incoming_kind;
+    reg [15:0] incoming_count;
+    reg [12:0] incoming_node;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            incoming_valid <= 1'b0;
+        end else begin
+            incoming_valid <= completion_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        incoming_kind <= completion_data[63:62];
+        incoming_count <= completion_data[31:16];
+        incoming_node <= completion_data[12:0];
+    end
+
+    // kinds 0 and 3 are dropped here and only return their credit
+    wire kept = incoming_kind == 2'd1 || incoming_kind == 2'd2;
+    wire arriving = incoming_valid & kept;
+    wire dropping = incoming_valid & ~kept;
+    wire [WIDTH-1:0] incoming = {incoming_kind == 2'd2, incoming_count, incoming_node};
+
+    // queue
+    reg [WIDTH-1:0] entries [0:DEPTH-1];
+    reg [2:0] write_pointer;
+    reg [2:0] read_pointer;
+    reg [3:0] occupancy;
+
+    wire queued = occupancy != 4'd0;
+    wire pop = take & queued;
+    wire push = arriving & ~(take & ~queued);
+
+    // an empty queue passes the arriving completion straight on
+    assign available = queued | arriving;
+    assign {entry_done, entry_count, entry_node} = queued ? entries[read_pointer] : incoming;
+
+    always @(posedge clk) begin
+        if (push) begin
+            entries[write_pointer] <= incoming;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            occupancy <= 4'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= write_pointer + 3'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 3'd1;
+            end
+            occupancy <= occupancy + {3'd0, push} - {3'd0, pop};
+        end
+    end
+
+    // completion credits
+    reg [3:0] credits_owed;
+
+    wire returning = credits_owed != 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credits_owed <= 4'd8;
+            completion_credit <= 1'b0;
+        end else begin
+            credits_owed <= credits_owed + {3'd0, take} + {3'd0, dropping} - {3'd0, returning};
+            completion_credit <= returning;
+        end
+    end
+
+    // the cluster sends a completion only with a credit
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(push && !pop && occupancy == DEPTH));
+        end
+    end
+
+endmodule
