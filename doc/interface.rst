@@ -65,7 +65,7 @@ A cluster sends its launch credits only after it has received its first completi
 Command port
 ------------
 
-A command is one 64-bit word. ``command_ready`` is a registered output. A word is taken in each cycle in which ``command_valid`` and ``command_ready`` are both 1. Words are carried out in the order taken. The command queue holds 8 words.
+A command is one 64-bit word. ``command_ready`` is a registered output. A word is taken in each cycle in which ``command_valid`` and ``command_ready`` are both 1. Words are carried out in the order taken. The command queue holds 8 words. A word with an unknown opcode, or a register write with target 7, is dropped at the port register and takes no queue entry.
 
 ========= ===================================================================
 bits      field
@@ -270,14 +270,16 @@ descriptors from several banks in one cycle  the order into dispatch is free. At
 several completions in one cycle             the order is free, each is taken within four cycles if the update path has credit
 ============================================ ====================================================================
 
-Event priority at a bank is: pick, then a configuration event that has waited for four event slots, then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. The top keeps a bank's slot free in the cycle before a pick of that bank can be due, so that a relaunch never waits for the event spacing.
+Event priority at a bank is: pick, then a configuration event that has waited for four event slots (8 cycles at the head of the command queue), then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. A configuration event that has waited 16 cycles also holds off picks to its bank, and then takes the slot that is kept free for a relaunch, so that it reaches the bank's event register within 18 cycles of reaching the head of the queue. The command queue is served in order. A write to all banks leaves the queue once the last bank has taken it, each bank in its own slot.
 
-Refresh. When a bank raises ``refresh_request`` the top sends that bank one refresh event for every node, 0 to 2047, in slots that nothing else wants. A request during a sweep restarts it at node 0.
+Enqueues from the command port and fills from completions are applied in the order of the priority above, not in the order of arrival. Each source keeps its own order. The top keeps a bank's slot free in the cycle before a pick of that bank can be due, so that a relaunch never waits for the event spacing.
+
+Refresh. When a bank raises ``refresh_request`` the top sends that bank one refresh event for every node, 0 to 2047, in slots that nothing else wants. A request during a sweep restarts it at node 0. A request that arrives before the block is ready is kept, and its sweep starts once the block is ready. A disabled bank is swept too.
 
 Update loop and hold
 --------------------
 
-A picked node is held at the final compare until its release returns from the bank with the first bank winner that reflects its new key. The hold table has 16 entries, and no pick is made while it is full. A pick needs a pick credit. Dispatch gives 16 pick credits after reset and one for each descriptor queue entry that it frees.
+A picked node is held at the final compare until its release returns from the bank with the first bank winner that reflects its new key. The hold table has 16 entries, and no pick is made while it is full. An entry freed by a release can be used again from the next cycle. A pick needs a pick credit. Dispatch gives 16 pick credits after reset and one for each descriptor queue entry that it frees.
 
 On an otherwise idle block two launches of one node are exactly 13 cycles apart, the 12 cycles of the update loop plus the pick cycle.
 
