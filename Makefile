@@ -1,0 +1,92 @@
+SHELL := /bin/bash
+LEVELS := wgs_bank wgs_dispatch
+
+include tools/tools.mk
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+PLACE_SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_R
+PORT_BUFFER := BUFx2_ASAP7_75t_R
+# Weak cells are kept out to ease congestion, as in the kit's own flow. DFFHQx4 has no scan twin.
+# Synthesis also keeps out the scan flops, which are swapped in after the floorplan.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SS_LIBS := $(call corner_libs,SS)
+TT_LIBS := $(call corner_libs,TT)
+FF_LIBS := $(call corner_libs,FF)
+
+# levels
+wgs_bank_FILES ?= rtl/bank/files.f
+wgs_dispatch_FILES ?= rtl/dispatch/files.f
+wgs_bank_MACROS := fakeram_256x128 fakeregfile_128x64
+wgs_dispatch_MACROS := fakeram_256x64
+wgs_bank_KEEP := wgs_key_builder wgs_group_winners wgs_winner_tree
+wgs_dispatch_KEEP :=
+
+export PLATFORM_DIR PLACE_SITE TAP_CELL PORT_BUFFER TECH_LEF CELL_LEFS THREADS DONT_USE
+level_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) \
+	MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef)" \
+	MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)"
+rtl_sources = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*-/d' $(1) 2>/dev/null)
+
+STAGE := flow/stage.sh
+PNR_COMMON := flow/load.tcl flow/save.tcl $(PNR_HOOKS)
+pnr_inputs = $(PNR_COMMON) flow/$(2).tcl flow/levels/$(1).tcl constraints/$(1).sdc
+pnr_stage = $(STAGE) build/$(1) $(3) $(2) "$(call pnr_inputs,$(1),$(3))" \
+	env $(call level_env,$(1)) CORNER_LIBS="$(SS_LIBS)" STAGE_IN=$(2) STAGE_OUT=$(3) PNR_HOOKS=$(PNR_HOOKS) \
+	$(PNR_RUN) flow/$(3).tcl
+
+.PHONY: all synth place views reports $(foreach l,$(LEVELS),synth-$(l) place-$(l) views-$(l) reports-$(l) clean-$(l))
+
+all: place views reports
+synth: $(foreach l,$(LEVELS),synth-$(l))
+place: $(foreach l,$(LEVELS),place-$(l))
+views: $(foreach l,$(LEVELS),views-$(l))
+reports: $(foreach l,$(LEVELS),reports-$(l))
+
+$(addprefix synth-,$(LEVELS)): synth-%:
+	@mkdir -p build/$*/reports
+	@$(STAGE) build/$* synth - "tools/synth.tcl constraints/$*.sdc $($*_FILES) $(call rtl_sources,$($*_FILES))" \
+		env $(call level_env,$*) SYNTH_LIBS="$(SS_LIBS)" KEEP_MODULES="$($*_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		$(SYNTH_RUN) $* $($*_FILES) constraints/$*.sdc build/$* $(THREADS)
+	@grep -E '^(cells|registers|area) ' build/$*/logs/synth.log | sed 's/^/$* synthesized /'
+
+$(addprefix place-,$(LEVELS)): place-%: synth-%
+	@$(call pnr_stage,$*,synth,floorplan)
+	@$(call pnr_stage,$*,floorplan,macros)
+	@$(call pnr_stage,$*,macros,pins)
+	@$(call pnr_stage,$*,pins,taps)
+	@$(call pnr_stage,$*,taps,grid)
+	@$(call pnr_stage,$*,grid,scan)
+	@$(call pnr_stage,$*,scan,global)
+	@$(call pnr_stage,$*,global,place)
+
+$(addprefix views-,$(LEVELS)): views-%: place-%
+	@$(STAGE) build/$* views place "flow/views.sh flow/views.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc" \
+		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=place \
+		PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/views.sh
+	@ls build/$*/views/*
+
+$(addprefix reports-,$(LEVELS)): reports-%: place-%
+	@$(STAGE) build/$* reports place "flow/reports.sh flow/reports.tcl flow/picture.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py" \
+		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=place PNR_HOOKS=$(PNR_HOOKS) \
+		PNR_RUN="$(PNR_RUN)" flow/reports.sh
+	@cat build/$*/reports/timing_ss.txt | head -2 | sed 's/^/$* placed /'
+	@head -2 build/$*/reports/hold_ff.txt | sed 's/^/$* placed, fast corner /'
+	@sed 's/^/$* /' build/$*/reports/scan_chains.txt
+
+$(addprefix clean-,$(LEVELS)): clean-%:
+	rm -rf build/$*
+
+# the top level's own rules
+-include flow/top.mk

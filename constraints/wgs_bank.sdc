@@ -1,0 +1,66 @@
+# times in ps, capacitance in fF
+# MODE is func or shift, and SIGNOFF_ROLE the role of the corner: slow, typical or fast
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+set role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} { set role $::env(SIGNOFF_ROLE) }
+
+# clock
+if {$mode eq "shift"} { set period 10000 } else { set period 952 }
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan_en is a mode pin, low in functional operation and high for the whole of a scan shift
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAMs come with a typical view only, so they take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram_256x128 fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram_256x128 fakeregfile_128x64}]
+
+# port environment
+# TIMING_VIEW is set while the block's timing views are written, which must not hold the driver's delay
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# links to the top
+# These ports are registered on both sides, so the top and the bank take half the period each.
+set link_inputs [get_ports {rst_n event_* pressure*}]
+set link_outputs [get_ports {winner_* release_* descriptor_* refresh_request ready}]
+set half [expr {$period / 2.0}]
+set_input_delay {*}$outside -max $half $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max $half $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# scan ports
+# The scan ports run from the north pins to the bank's port corner without a register at the top. They get the
+# top's port budget (430 ps in, 475 ps out, or 40% of the shift period) plus the top's wire and repeaters on the
+# way (scan_route) and the lateness of this bank's registers against the top's, from which the top's budget
+# counts (top_latency, early and late). Both are assumed until the top's tree and repeaters are built, and
+# must be checked against its layout. The route is about 250 um of repeated M4 and M5. For hold the route is
+# taken as nothing, since the top may add it later than it adds its clock.
+set scan_route [dict get {slow 80 typical 55 fast 40} $role]
+set top_latency [dict get {slow {0 40} typical {0 30} fast {0 25}} $role]
+lassign $top_latency latency_early latency_late
+if {$mode eq "shift"} {
+    set scan_in_budget [expr {0.4 * $period}]
+    set scan_out_budget [expr {0.4 * $period}]
+} else {
+    set scan_in_budget 430
+    set scan_out_budget 475
+}
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max [expr {$scan_in_budget + $scan_route - $latency_early}] $scan_inputs
+set_input_delay {*}$outside -min [expr {-$latency_late}] $scan_inputs
+set_output_delay {*}$outside -max [expr {$scan_out_budget + $scan_route + $latency_late}] $scan_outputs
+set_output_delay {*}$outside -min $latency_early $scan_outputs

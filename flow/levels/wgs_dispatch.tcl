@@ -1,0 +1,34 @@
+# floorplan
+set utilization 0.64
+set growth 1.15
+set core_margin 2.16
+
+# macros
+# the two in-flight table SRAMs face each other at the north edge, toward the top logic
+set row_master fakeram_256x64
+set middle_master {}
+set pin_channel_min 8.0
+set macro_halo 2.0
+
+# pins
+# Links to the top logic lie on the north edge, links to the clusters on the south edge, cluster 0 to 3 from
+# west to east. Each entry is an edge, its layers, the stretch from its low end in um (all: the whole edge),
+# and the groups of ports from there on.
+set pin_edges {
+    {top {M3 M5} all {{clk rst_n scan_*} {descriptor_*} {pick_credit update_*} {config_*}}}
+    {bottom {M3 M5} all {{launch0_* completion0_*} {launch1_* completion1_*} {launch2_* completion2_*} {launch3_* completion3_*}}}
+}
+
+# grid
+# M5 straps as {width spacing pitch offset}, in um, which hold the block's supply pins
+set strap_layers {M5}
+set strap_shapes {
+    M5 {0.12 0.072 4.32 0.30}
+}
+set supply_layer M5
+set top_routing_layer M5
+
+# placement
+set place_density 0.66
+set regions {}
+set scan_chains 2
