@@ -8,18 +8,18 @@ The block is implemented on ASAP7 at 1.05 GHz (952 ps) in one clock domain, with
 Levels
 ------
 
-=========== ================ ============= ================ ===========================================
-level       module           instances     planned cells    macros
-=========== ================ ============= ================ ===========================================
-top         ``wgs_top``      1             25,000           none of its own
-node bank   ``wgs_bank``     ``u_bank0``   55,000 each      8 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
-                             to ``u_bank3``
-dispatch    ``wgs_dispatch`` ``u_dispatch`` 35,000          2 ``fakeram_256x64``
-=========== ================ ============= ================ ===========================================
+=========== ================ ================ ============== ============== ===========================================
+level       module           instances        estimate       synthesized    macros
+=========== ================ ================ ============== ============== ===========================================
+top         ``wgs_top``      1                25,000         15,407         none of its own
+node bank   ``wgs_bank``     ``u_bank0`` to   55,000 each    21,026 each    8 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
+                             ``u_bank3``
+dispatch    ``wgs_dispatch`` ``u_dispatch``   35,000         16,096         2 ``fakeram_256x64``
+=========== ================ ================ ============== ============== ===========================================
 
-The banks and dispatch are hardened partitions. The top holds the command port, the pressure port, the event router, the final compare, the descriptor path and the reset distribution. The planned cell counts are estimates. The counts that synthesis gives are recorded in the run table.
+The banks and dispatch are hardened partitions. The top holds the command port, the pressure port, the event router, the final compare, the descriptor path and the reset distribution. The estimates came with the requirements. The synthesized counts are those of the first synthesis at full size (run ``trial-netlist``), and the die holds about 100,000 cells in all.
 
-``NODES_PER_BANK`` sets the number of key groups (``NODES_PER_BANK / 16``) and the depth of the winner tree. It is 2,048, the full size. Its accepted range is 512 to 2,048, and the macros keep their count and size at every setting.
+``NODES_PER_BANK`` sets the number of key groups (``NODES_PER_BANK / 16``) and the depth of the winner tree. It is 2,048, the full size. Its accepted range is 512 to 2,048, and the macros keep their count and size at every setting. At 2,048 a bank synthesizes to 21,026 cells, well below the estimate of 55,000, so the setting stays at the top of its range and the planned size is corrected here. The design is neither padded nor cut to reach the estimate.
 
 Node bank
 ---------
@@ -117,19 +117,19 @@ macro                  size (um)         count area (um2)
 ``fakeram_256x64``     16.72 x 42.00     2     1,404
 ====================== ================= ===== ==============
 
-The planned outlines follow from the planned cell counts.
+With the estimated cell counts a bank would be 176 um square (30,976 um2 at 60% leaves 18,586 um2, of which 12,360 um2 are macros and 6,227 um2 cells) and dispatch 90 um square. The synthesized counts give smaller outlines.
 
 ========= ================ ============ =================== ============ ================================
 level     outline (um)     utilization  cell area (um2)     top layer    supply pins
 ========= ================ ============ =================== ============ ================================
-bank      176 x 176        60%          6,227               M6           M6
-dispatch  90 x 90          64%          3,780               M5           M5
-top       466 x 364        not a target                     M7           grid up to M9
+bank      166.6 x 166.6    60%          2,958 synthesized   M6           M6
+dispatch  85.9 x 85.9      64%          2,457 synthesized   M5           M5
+top       443 x 345        not a target                     M7           grid up to M9
 ========= ================ ============ =================== ============ ================================
 
-Utilization counts cells, taps and macros over the core. A bank's 30,976 um2 at 60% leaves 18,586 um2, of which 12,360 um2 are macros and 6,227 um2 are left for cells. The outlines are fixed at RTL freeze from the cell area of the first routed layout of each partition (taps, clock tree, hold and repair buffers included, and at least 1.15 times the synthesized area) plus its macros, so that the final layout reaches the stated utilization.
+Utilization counts cells, taps and macros over the core. The outlines are fixed at RTL freeze from the cell area of the first routed layout of each partition (taps, clock tree, hold and repair buffers included, and at least 1.15 times the synthesized area) plus its macros, so that the final layout reaches the stated utilization. Until then they are sized from the synthesized area with that factor of 1.15.
 
-The top is three columns: 176 + 12 + 90 + 12 + 176 = 466 um wide and 176 + 12 + 176 = 364 um high. The banks form the outer columns, two to a column with a 12 um channel between them. The middle column holds dispatch at the south edge and the top logic above it. Every channel between partitions is 12 um.
+The top is three columns: a bank, a 12 um channel, the middle column as wide as dispatch, a 12 um channel and a bank, and two banks with a 12 um channel between them in height. With the estimated sizes that is 176 + 12 + 90 + 12 + 176 = 466 um by 176 + 12 + 176 = 364 um. The banks form the outer columns, two to a column with a 12 um channel between them. The middle column holds dispatch at the south edge and the top logic above it. Every channel between partitions is 12 um.
 
 Banks are mirrored and never rotated, because every routing layer has a fixed direction.
 

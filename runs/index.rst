@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Setup slack is at SS with 5% OCV and 30 ps of setup uncertainty in ``func``, hold at FF. Slack before the clock tree is with ideal clocks. Area is the standard-cell area without macros.
+
+====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
+run                    commit       level         stage reached   WNS (ps)   TNS (ps)   hold (ps)  overflow DRC   area (um2)
+====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
+trial-netlist          8425f5b      wgs_bank      placement       +40.8      0          +2.3       0 (a)    n/a   2,958 (b)
+trial-netlist          8425f5b      wgs_dispatch  placement       +57.2      0          -21.3      0 (a)    n/a   2,457 (b)
+trial-netlist          8425f5b      wgs_top       placement       +42.0      0          +5.7       0 (a)    n/a   3,108
+====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
+
+(a) From a trial global route of the placed layout, not from a routed layout.
+(b) Synthesized area less the macros' Liberty area (bank 15,066 um2 less 12,108 um2 of SRAM, dispatch 3,833 um2 less 1,376 um2).
+
+Records:
+
+- ``trial-netlist.rst``: the first full-size synthesis and placement of every level.
