@@ -1,0 +1,42 @@
+# make equivalence-LEVEL: the last netlist of the flow against the RTL, scan held off
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
+# with its inputs one folder below.
+EQUIV_WALL_S ?= 1800
+equiv_dir = $(realpath build)/$(1)/equivalence
+
+.PHONY: $(addprefix equivalence-,$(LEVELS))
+
+$(addprefix equivalence-,$(LEVELS)): equivalence-%:
+	@test -f build/$*/final.v -o -f build/$*/place.odb || { echo "equivalence $*: no netlist, run make place-$* first"; exit 1; }
+	@rm -rf $(call equiv_dir,$*) && mkdir -p $(call equiv_dir,$*)/in
+	@if [ -f build/$*/final.v ]; then cp build/$*/final.v $(call equiv_dir,$*)/in/layout.v; \
+	else env $(call level_env,$*) CORNER_LIBS="$(SS_LIBS)" STAGE_IN=place OUT=$(call equiv_dir,$*)/in/layout.v \
+		$(PNR_RUN) flow/netlist.tcl > $(call equiv_dir,$*)/netlist.log 2>&1; fi
+	@python3 flow/remove_ports.py $* $(call equiv_dir,$*)/in/layout.v $(call equiv_dir,$*)/in/net.v scan_out
+	@cp -r build/$*/stages $(call equiv_dir,$*)/in/stages
+	@$(SYNTH) ref --top $* $(foreach lib,$(SS_LIBS),--lib $(lib)) \
+		$(foreach m,$($*_MACROS),--lib $(LIB_DIR)/$(m).lib --blackbox $(m)) \
+		--all-boxes --remove-port scan_out --findings $(call equiv_dir,$*)/findings.txt \
+		-o $(call equiv_dir,$*)/in/ref.v $(call rtl_sources,$($*_FILES)) > $(call equiv_dir,$*)/ref.log 2>&1 \
+		|| { tail -5 $(call equiv_dir,$*)/ref.log; exit 1; }
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(call equiv_dir,$*)/job.yaml
+	@cd $(call equiv_dir,$*) && timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -3 run.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence $*: FAIL (exit $$status), see $(call equiv_dir,$*)/run.log"; exit 1; fi; \
+	echo "equivalence $*: PASS"
