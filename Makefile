@@ -2,6 +2,11 @@ SHELL := /bin/bash
 LEVELS := wgs_bank wgs_dispatch
 
 include tools/tools.mk
+include tools/equivalence.mk
+include tools/sim.mk
+
+PYTHON_EXE ?= python3
+comma := ,
 
 # kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -21,6 +26,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nld
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SS_LIBS := $(call corner_libs,SS)
 TT_LIBS := $(call corner_libs,TT)
 FF_LIBS := $(call corner_libs,FF)
@@ -34,23 +40,33 @@ wgs_bank_KEEP := wgs_key_builder wgs_group_winners wgs_winner_tree
 wgs_dispatch_KEEP :=
 
 export PLATFORM_DIR PLACE_SITE TAP_CELL PORT_BUFFER TECH_LEF CELL_LEFS THREADS DONT_USE
+# The register file's supply bars come too close to its dense pins, so the layout reads a copy with them
+# pulled back from the pin edge (flow/sram_lef.py).
+TRIMMED_LEFS := fakeregfile_128x64
+macro_lef = $(if $(filter $(1),$(TRIMMED_LEFS)),build/macro_views/$(1).lef,$(LEF_DIR)/$(1).lef)
+macro_lefs = $(foreach m,$($(1)_MACROS),$(call macro_lef,$(m)))
 level_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) \
-	MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef)" \
+	MACRO_LEFS="$(call macro_lefs,$(1))" \
 	MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)"
 rtl_sources = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*-/d' $(1) 2>/dev/null)
 
 STAGE := flow/stage.sh
-PNR_COMMON := flow/load.tcl flow/save.tcl $(PNR_HOOKS)
-pnr_inputs = $(PNR_COMMON) flow/$(2).tcl flow/levels/$(1).tcl constraints/$(1).sdc
-pnr_stage = $(STAGE) build/$(1) $(3) $(2) "$(call pnr_inputs,$(1),$(3))" \
-	env $(call level_env,$(1)) CORNER_LIBS="$(SS_LIBS)" STAGE_IN=$(2) STAGE_OUT=$(3) PNR_HOOKS=$(PNR_HOOKS) \
-	$(PNR_RUN) flow/$(3).tcl
+PNR_COMMON := flow/load.tcl flow/save.tcl flow/checks.tcl $(PNR_HOOKS)
+pnr_inputs = $(PNR_COMMON) flow/$(2).tcl flow/levels/$(1).tcl constraints/$(1).sdc $(call macro_lefs,$(1)) $(3)
+# Stages behind the clock tree time with propagated clocks, and with scan_en free so that scan hops get hold repair.
+TREE_ENV := CLOCK_TREE_BUILT=1 MODE=flow
+pnr_stage = $(STAGE) build/$(1) $(3) $(2) "$(call pnr_inputs,$(1),$(3),$(5))" \
+	env $(call level_env,$(1)) CORNER_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" STAGE_IN=$(2) STAGE_OUT=$(3) \
+	PNR_HOOKS=$(PNR_HOOKS) $(4) $(PNR_RUN) flow/$(3).tcl
 
-.PHONY: all synth place views reports $(foreach l,$(LEVELS),synth-$(l) place-$(l) views-$(l) reports-$(l) clean-$(l))
+.PHONY: all synth place route final views reports sram-libs \
+	$(foreach l,$(LEVELS),synth-$(l) place-$(l) route-$(l) final-$(l) views-$(l) reports-$(l) clean-$(l))
 
-all: place views reports
+all: final views reports sram-libs
 synth: $(foreach l,$(LEVELS),synth-$(l))
 place: $(foreach l,$(LEVELS),place-$(l))
+route: $(foreach l,$(LEVELS),route-$(l))
+final: $(foreach l,$(LEVELS),final-$(l))
 views: $(foreach l,$(LEVELS),views-$(l))
 reports: $(foreach l,$(LEVELS),reports-$(l))
 
@@ -61,7 +77,11 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 		$(SYNTH_RUN) $* $($*_FILES) constraints/$*.sdc build/$* $(THREADS)
 	@grep -E '^(cells|registers|area) ' build/$*/logs/synth.log | sed 's/^/$* synthesized /'
 
-$(addprefix place-,$(LEVELS)): place-%: synth-%
+build/macro_views/%.lef: $(LEF_DIR)/%.lef flow/sram_lef.py
+	@mkdir -p $(@D)
+	python3 flow/sram_lef.py $< $@ 0.144
+
+$(addprefix place-,$(LEVELS)): place-%: synth-% $(foreach m,$(TRIMMED_LEFS),build/macro_views/$(m).lef)
 	@$(call pnr_stage,$*,synth,floorplan)
 	@$(call pnr_stage,$*,floorplan,macros)
 	@$(call pnr_stage,$*,macros,pins)
@@ -71,19 +91,45 @@ $(addprefix place-,$(LEVELS)): place-%: synth-%
 	@$(call pnr_stage,$*,scan,global)
 	@$(call pnr_stage,$*,global,place)
 
-$(addprefix views-,$(LEVELS)): views-%: place-%
-	@$(STAGE) build/$* views place "flow/views.sh flow/views.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc" \
-		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=place \
+$(addprefix route-,$(LEVELS)): route-%: place-%
+	@$(call pnr_stage,$*,place,cts,,flow/port_skew.tcl)
+	@$(call pnr_stage,$*,cts,repair,$(TREE_ENV))
+	@$(call pnr_stage,$*,repair,groute,$(TREE_ENV))
+	@$(call pnr_stage,$*,groute,route,$(TREE_ENV))
+
+$(addprefix final-,$(LEVELS)): final-%: route-%
+	@$(call pnr_stage,$*,route,fill,$(TREE_ENV))
+	@$(call pnr_stage,$*,fill,final,$(TREE_ENV))
+	@$(STAGE) build/$* gds final "flow/gds.py" \
+		env LEVEL=$* BUILD_DIR=build/$* TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+		MACRO_LEFS="$(call macro_lefs,$*)" CELL_GDS="$(CELL_GDS)" \
+		LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt $(PYTHON_EXE) flow/gds.py
+	@$(STAGE) build/$* picture gds "flow/picture.tcl" \
+		env $(call level_env,$*) STAGE_IN=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	@ls -l build/$*/final.def build/$*/final.gds build/$*/final.v build/$*/final_*.spef
+
+$(addprefix views-,$(LEVELS)): views-%: final-%
+	@$(STAGE) build/$* views final "flow/views.sh flow/views.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc" \
+		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final \
 		PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/views.sh
 	@ls build/$*/views/*
 
-$(addprefix reports-,$(LEVELS)): reports-%: place-%
-	@$(STAGE) build/$* reports place "flow/reports.sh flow/reports.tcl flow/picture.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py" \
-		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=place PNR_HOOKS=$(PNR_HOOKS) \
+$(addprefix reports-,$(LEVELS)): reports-%: final-%
+	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py" \
+		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final PNR_HOOKS=$(PNR_HOOKS) \
 		PNR_RUN="$(PNR_RUN)" flow/reports.sh
-	@cat build/$*/reports/timing_ss.txt | head -2 | sed 's/^/$* placed /'
-	@head -2 build/$*/reports/hold_ff.txt | sed 's/^/$* placed, fast corner /'
+	@cat build/$*/reports/timing_ss.txt | head -2 | sed 's/^/$* routed /'
+	@head -2 build/$*/reports/hold_ff.txt | sed 's/^/$* routed, fast corner /'
+	@head -2 build/$*/reports/timing_shift.txt | sed 's/^/$* routed, shift /'
 	@sed 's/^/$* /' build/$*/reports/scan_chains.txt
+	@cat build/$*/reports/outline.txt
+
+# SRAM views for power analysis, without the internal power that the estimates per SRAM already hold
+SRAM_MACROS := $(sort $(foreach l,$(LEVELS),$($(l)_MACROS)))
+sram-libs: $(foreach m,$(SRAM_MACROS),build/sram_libs/$(m).lib)
+build/sram_libs/%.lib: $(LIB_DIR)/%.lib flow/sram_power.py
+	@mkdir -p $(@D)
+	python3 flow/sram_power.py $< $@
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf build/$*

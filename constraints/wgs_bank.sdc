@@ -1,5 +1,7 @@
 # times in ps, capacitance in fF
-# MODE is func or shift, and SIGNOFF_ROLE the role of the corner: slow, typical or fast
+# MODE is func or shift, and SIGNOFF_ROLE the role of the corner: slow, typical or fast. The layout flow reads
+# MODE=flow, which is func with scan_en left free, so that scan hops and the registers behind the clock gates
+# get their hold repair in the same pass as the functional paths.
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 set role slow
@@ -12,7 +14,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan_en is a mode pin, low in functional operation and high for the whole of a scan shift
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode ne "flow"} { set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en] }
 
 # on-chip variation
 set_timing_derate -early 0.95

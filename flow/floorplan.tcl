@@ -37,6 +37,10 @@ if {$row_side > $core_side} {
     puts [format "outline: the SRAM row needs %.2f um, more than the area gives" $row_side]
     set core_side $row_side
 }
+if {$frozen_outline ne ""} {
+    set core_side [expr {$frozen_outline - 2 * $core_margin}]
+    puts [format "outline: frozen at %.2f um" $frozen_outline]
+}
 set core_side [expr {ceil($core_side / $row_height) * $row_height}]
 set die_side [expr {$core_side + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2 x %.2f, macros %.1f um2, at %.0f%% a core of %.2f um" \

@@ -1,20 +1,27 @@
 source flow/load.tcl
 
 set out $build_dir/reports
-estimate_parasitics -placement
+set corner $::env(CORNER)
+read_spef $build_dir/final_$corner.spef
 
 if {$::env(REPORT) eq "shift"} {
-    # scan shift at the slow and the fast corner's constraints, with ideal clocks
-    report_worst_slack -max > $out/timing_shift.txt
-    report_worst_slack -min >> $out/timing_shift.txt
-    report_checks -path_delay min_max -group_path_count 2 -digits 1 >> $out/timing_shift.txt
+    # scan shift, setup at the slow corner and hold at the fast one
+    set report $out/timing_shift_$corner.txt
+    report_worst_slack -max > $report
+    report_worst_slack -min >> $report
+    report_tns -max >> $report
+    report_tns -min >> $report
+    report_checks -path_delay min_max -group_path_count 2 -digits 1 >> $report
 } elseif {$::env(REPORT) eq "setup"} {
-    # setup at the slow corner, with ideal clocks and wires estimated from the placement
-    report_worst_slack -max > $out/timing_ss.txt
-    report_tns -max >> $out/timing_ss.txt
-    report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $out/timing_ss.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/timing_ss.txt
-    report_design_area >> $out/timing_ss.txt
+    set report $out/timing_ss.txt
+    report_worst_slack -max > $report
+    report_tns -max >> $report
+    report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_skew >> $report
+    report_design_area >> $report
+    source flow/port_skew.tcl
+    report_port_skew $out/port_skew_ss.txt
 
     # scan chains, traced from scan_in through repeaters to scan_out
     set block [ord::get_db_block]
@@ -50,12 +57,34 @@ if {$::env(REPORT) eq "shift"} {
     }
     close $handle
 
-    # congestion, from a global route within the level's layers
-    set_routing_layers -signal M2-$top_routing_layer
-    global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
+    # The outline to freeze: routed cells with taps, tree and buffers, at least the synthesized area grown by
+    # its allowance, plus the SRAMs, at the target utilization.
+    set routed 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set routed [expr {$routed + $area}] }
+    }
+    set handle [open $build_dir/logs/floorplan.log]
+    regexp {outline: cells ([0-9.]+) um2} [read $handle] -> synthesized
+    close $handle
+    set cells [expr {max($routed, $growth * $synthesized)}]
+    set side [expr {sqrt(($cells + $macros) / $utilization)}]
+    set die [$block getDieArea]
+    set handle [open $out/outline.txt w]
+    puts $handle [format "%s: routed cells %.0f um2 (synthesized %.0f um2, x %.2f = %.0f), macros %.0f um2" \
+        $level $routed $synthesized $growth [expr {$growth * $synthesized}] $macros]
+    puts $handle [format "%s: at %.0f%% the core is %.2f um square, the die %.2f um with its margins (now %.2f um)" \
+        $level [expr {100 * $utilization}] $side [expr {$side + 2 * $core_margin}] [ord::dbu_to_microns [$die dx]]]
+    close $handle
 } else {
-    # hold at the fast corner, with ideal clocks: a figure before the clock tree and hold repair
-    report_worst_slack -min > $out/hold_ff.txt
-    report_tns -min >> $out/hold_ff.txt
-    report_checks -path_delay min -group_path_count 5 -digits 1 >> $out/hold_ff.txt
+    set report $out/hold_ff.txt
+    report_worst_slack -min > $report
+    report_tns -min >> $report
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+    report_clock_skew -hold >> $report
+    source flow/port_skew.tcl
+    report_port_skew $out/port_skew_ff.txt
 }

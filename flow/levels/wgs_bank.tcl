@@ -4,19 +4,26 @@
 set utilization 0.60
 set growth 1.15
 set core_margin 2.16
+# The die's side in um once it is frozen at RTL freeze from the first routed layout (reports/outline.txt).
+# Until then it is empty and the outline follows the synthesized area.
+set frozen_outline {}
 
 # macros
 # record SRAMs stand in facing pairs along the north edge, key SRAMs in facing pairs in the middle
 set row_master fakeram_256x128
 set middle_master fakeregfile_128x64
 set pin_channel_min 6.0
+# logic between the back-to-back pairs of key SRAMs, in um
+set middle_gap 20.0
 set macro_halo 2.0
 
 # pins
 # Every port lies on the east edge at its south end, which faces the die centre in all four placements. Each
 # entry is an edge, its layers, the stretch from its low end in um, and the groups of ports from there on.
+# The pins keep to M4 alone: the top mirrors the bank (MX and R180), and a pin on a second layer would then
+# fall off that layer's tracks. The 243 pins need about 23 um at two tracks apart.
 set pin_edges {
-    {right {M4 M6} {0 64} {{winner_* release_*} {event_* pressure*} {clk rst_n scan_*} {descriptor_* refresh_request ready}}}
+    {right M4 {0 64} {{winner_* release_*} {event_* pressure*} {clk rst_n scan_*} {descriptor_* refresh_request ready}}}
 }
 
 # grid
@@ -42,3 +49,14 @@ set regions {
     {key_builder {u_key_builder} {0.04 0.36 0.28 0.50} 0.35}
 }
 set scan_chains 4
+
+# clock tree, in ps
+set clock_skew 25
+set clock_slew 50
+
+# repair, in ps
+set setup_margin 5
+set hold_margin 10
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set sram_clock_buffer BUFx4_ASAP7_75t_R
+set sram_clock_drop 1.0

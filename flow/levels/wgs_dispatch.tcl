@@ -2,12 +2,16 @@
 set utilization 0.64
 set growth 1.15
 set core_margin 2.16
+# The die's side in um once it is frozen at RTL freeze from the first routed layout (reports/outline.txt).
+# Until then it is empty and the outline follows the synthesized area.
+set frozen_outline {}
 
 # macros
 # the two in-flight table SRAMs face each other at the north edge, toward the top logic
 set row_master fakeram_256x64
 set middle_master {}
 set pin_channel_min 8.0
+set middle_gap {}
 set macro_halo 2.0
 
 # pins
@@ -32,3 +36,15 @@ set top_routing_layer M5
 set place_density 0.66
 set regions {}
 set scan_chains 2
+
+# clock tree, in ps
+# At 50 ps a few leaves reached 65 ps at the typical corner once routed, over the 60 that sign-off allows.
+set clock_skew 25
+set clock_slew 35
+
+# repair, in ps
+set setup_margin 5
+set hold_margin 10
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set sram_clock_buffer BUFx4_ASAP7_75t_R
+set sram_clock_drop 1.0

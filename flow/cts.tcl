@@ -1,0 +1,138 @@
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set out $build_dir/reports
+
+# SRAM clock pins
+# They come off the clock net while the tree is built and go onto the nearest leaf of the register tree after.
+# Left on, the tree builder puts them on a macro tree of their own that is clocked well ahead of the registers,
+# and hold into the SRAMs then takes hundreds of buffers.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm }
+}
+if {![llength $sram_pins]} {
+    error "no SRAM clock pin on [$clock_net getName]"
+}
+foreach iterm $sram_pins { $iterm disconnect }
+
+clock_tree_synthesis -max_skew $clock_skew -max_slew $clock_slew
+
+# Leaf nets are those whose buffer drives register clock pins, and their parents those that drive the leaf
+# buffers. An SRAM near a leaf buffer joins its net. The record SRAMs have their clock pins at the far end of
+# their pin channels, 80 um and more from any register, where a leaf buffer loaded with that wire came 300 ps
+# late; they get a buffer of their own at the channel's mouth, fed from a parent net.
+# a net fed from the clock port through buffers alone, not from behind a clock gate
+proc ungated {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+set leaves {}
+set parents {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]] || ![ungated $net]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        dict set leaves [$net getName] [list $net $buffer]
+        set parent [[$buffer findITerm A] getNet]
+        dict lappend parents [$parent getName] [list $parent $buffer]
+    }
+}
+if {![dict size $leaves] || ![dict size $parents]} {
+    error "the tree has no leaf buffers"
+}
+
+proc nearest {entries x y} {
+    set best ""
+    set best_distance 0
+    foreach entry $entries {
+        lassign $entry net buffer
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    list $best $best_distance
+}
+
+set near_limit [ord::microns_to_dbu 30.0]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set groups {}
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest [dict values $leaves] $x $y] net distance
+    if {$distance <= $near_limit} {
+        $iterm connect $net
+        puts [format "clock: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [$net getName] [ord::dbu_to_microns $distance]]
+        continue
+    }
+    # pins of a facing pair share their channel and one buffer
+    set joined 0
+    dict for {key members} $groups {
+        lassign [[lindex $members 0] getAvgXY] found gx gy
+        if {abs($gx - $x) + abs($gy - $y) < [ord::microns_to_dbu 12.0]} {
+            dict lappend groups $key $iterm
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} { dict set groups [dict size $groups] [list $iterm] }
+}
+set count 0
+dict for {key members} $groups {
+    set x 0
+    set y 0
+    foreach iterm $members {
+        lassign [$iterm getAvgXY] found px py
+        incr x $px
+        incr y $py
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set parent_entries {}
+    foreach {name entries} $parents { foreach entry $entries { lappend parent_entries $entry } }
+    lassign [nearest $parent_entries $x $y] parent distance
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+    set net [odb::dbNet_create $block sram_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members { $iterm connect $net }
+    # at the mouth of the channel, where the rows begin below the SRAMs; legalizing finds the site
+    $buffer setLocation $x [expr {$y - [ord::microns_to_dbu $sram_clock_drop]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %d SRAM pins on %s, fed from %s %.1f um away" [llength $members] [$buffer getName] \
+        [$parent getName] [ord::dbu_to_microns $distance]]
+    incr count
+}
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+
+# constraints again, with port budgets against the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+
+report_clock_skew > $out/cts_skew.txt
+report_clock_skew -hold >> $out/cts_skew.txt
+source flow/port_skew.tcl
+report_port_skew $out/cts_port_skew.txt
+
+source flow/save.tcl

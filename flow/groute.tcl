@@ -1,0 +1,24 @@
+source flow/load.tcl
+
+set_routing_layers -signal M2-$top_routing_layer
+# Without -allow_congestion the route stops on overflow, and the cause is to be found in the congestion report.
+global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt
+set overflow 0
+
+# timing on the routes' own wires, and the repairs routed in again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
+
+check_placement
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+source flow/save.tcl
