@@ -4,9 +4,9 @@
 set utilization 0.60
 set growth 1.15
 set core_margin 2.16
-# The die's side in um once it is frozen at RTL freeze from the first routed layout (reports/outline.txt).
-# Until then it is empty and the outline follows the synthesized area.
-set frozen_outline {}
+# The die's side in um, frozen at RTL freeze from the first routed layout (reports/outline.txt).
+# An empty value sizes the outline from the synthesized area instead.
+set frozen_outline 168.0
 
 # macros
 # record SRAMs stand in facing pairs along the north edge, key SRAMs in facing pairs in the middle

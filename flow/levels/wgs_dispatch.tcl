@@ -2,9 +2,9 @@
 set utilization 0.64
 set growth 1.15
 set core_margin 2.16
-# The die's side in um once it is frozen at RTL freeze from the first routed layout (reports/outline.txt).
-# Until then it is empty and the outline follows the synthesized area.
-set frozen_outline {}
+# The die's side in um, frozen at RTL freeze from the first routed layout (reports/outline.txt).
+# An empty value sizes the outline from the synthesized area instead.
+set frozen_outline 88.8
 
 # macros
 # the two in-flight table SRAMs face each other at the north edge, toward the top logic
