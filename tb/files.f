@@ -1,0 +1,3 @@
+model/wgs_model_pkg.sv
+tb/wgs_tb_pkg.sv
+tb/wgs_tb.sv

@@ -1,0 +1,1492 @@
+`timescale 1ns / 1ps
+
+module wgs_tb;
+
+  import wgs_model_pkg::*;
+  import wgs_tb_pkg::*;
+
+  real period_ns = 0.952;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+  logic command_valid = 1'b0;
+  logic [63:0] command_data = '0;
+  wire command_ready;
+  wire [3:0] launch_valid;
+  wire [127:0] launch_data[4];
+  logic [3:0] launch_credit = '0;
+  logic [3:0] completion_valid = '0;
+  logic [63:0] completion_data[4] = '{default: '0};
+  wire [3:0] completion_credit;
+  logic [15:0] pressure = '0;
+
+  wgs_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .command_valid(command_valid),
+    .command_data(command_data),
+    .command_ready(command_ready),
+    .launch0_valid(launch_valid[0]),
+    .launch0_data(launch_data[0]),
+    .launch0_credit(launch_credit[0]),
+    .launch1_valid(launch_valid[1]),
+    .launch1_data(launch_data[1]),
+    .launch1_credit(launch_credit[1]),
+    .launch2_valid(launch_valid[2]),
+    .launch2_data(launch_data[2]),
+    .launch2_credit(launch_credit[2]),
+    .launch3_valid(launch_valid[3]),
+    .launch3_data(launch_data[3]),
+    .launch3_credit(launch_credit[3]),
+    .completion0_valid(completion_valid[0]),
+    .completion0_data(completion_data[0]),
+    .completion0_credit(completion_credit[0]),
+    .completion1_valid(completion_valid[1]),
+    .completion1_data(completion_data[1]),
+    .completion1_credit(completion_credit[1]),
+    .completion2_valid(completion_valid[2]),
+    .completion2_data(completion_data[2]),
+    .completion2_credit(completion_credit[2]),
+    .completion3_valid(completion_valid[3]),
+    .completion3_data(completion_data[3]),
+    .completion3_credit(completion_credit[3]),
+    .pressure(pressure)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // bench state
+  wgs_model model;
+  cluster_model clusters[4];
+  command_model commands;
+  report_order order;
+  work_graph graph;
+  random_source random;
+
+  longint now = 0;
+  longint watchdog = 1000;
+  int errors = 0;
+  int seed = 1;
+  string test_name = "workload";
+  bit verbose = 1'b0;
+
+  bit in_reset = 1'b0;
+  int reset_cycles = 0;
+  bit ever_reset = 1'b0;
+  longint release_time = 0;
+  bit ready = 1'b0;
+  longint ready_time = 0;
+  bit credit_noise = 1'b0;
+  longint first_word_time = -1;
+  int credit_run[4] = '{default: 0};
+  bit credit_run_done[4] = '{default: 1'b0};
+
+  launch_record launch_log[$];
+  longint last_launch_time = 0;
+  longint last_taken_time = -1;
+  longint enqueue_taken[int];
+  longint completion_sent_time[4] = '{default: -1};
+  int blocked_run = 0;
+  int backlog = 0;
+
+  bit next_command_valid;
+  bit [63:0] next_command_data;
+  bit [3:0] next_launch_credit;
+  bit [3:0] next_completion_valid;
+  bit [63:0] next_completion_data[4];
+
+  function automatic void error(string message);
+    errors++;
+    $display("error: cycle %0d: %s", now, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic int node_id(int bank, int index);
+    return bank * NODES_PER_BANK + index;
+  endfunction
+
+  // outputs held low in reset
+  function automatic void check_quiet(string phase);
+    if (command_ready !== 1'b0) error($sformatf("command_ready is %b %s", command_ready, phase));
+    if (launch_valid !== 4'b0) error($sformatf("launch valid is %b %s", launch_valid, phase));
+    if (completion_credit !== 4'b0) error($sformatf("completion credit is %b %s", completion_credit, phase));
+  endfunction
+
+  function automatic void step();
+    bit taken;
+    bit [63:0] word;
+    int start_cluster;
+
+    now++;
+    next_command_valid = 1'b0;
+    next_command_data = '0;
+    next_launch_credit = '0;
+    next_completion_valid = '0;
+    foreach (next_completion_data[c]) next_completion_data[c] = '0;
+
+    if (now >= watchdog) begin
+      error("watchdog expired");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // reset of the block and both link ends
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_cycles = 0;
+        ready = 1'b0;
+        model.reset(now);
+        commands.reset();
+        order.clear();
+        foreach (clusters[c]) clusters[c].reset();
+        foreach (credit_run[c]) begin
+          credit_run[c] = 0;
+          credit_run_done[c] = 1'b0;
+        end
+        first_word_time = -1;
+      end
+      reset_cycles++;
+      if (reset_cycles > 8) check_quiet("during reset");
+      if (credit_noise) next_launch_credit = 4'(random.next());
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 1'b0;
+      ever_reset = 1'b1;
+      release_time = now;
+    end
+    if (!ever_reset) return;
+
+    if ($isunknown(command_ready) || $isunknown(launch_valid) || $isunknown(completion_credit)) begin
+      error($sformatf("unknown control output: command_ready %b launch valid %b completion credit %b",
+                      command_ready, launch_valid, completion_credit));
+    end
+    if (!ready) begin
+      if (now - release_time < 256) check_quiet("during the SRAM clear");
+      if (command_ready === 1'b1) begin
+        ready = 1'b1;
+        ready_time = now;
+        if (now - release_time < 256) error($sformatf("ready %0d cycles after reset", now - release_time));
+      end
+    end
+    model.set_pressure(int'(pressure));
+
+    // launches in round-robin order
+    start_cluster = model.last_cluster + 1;
+    for (int step_count = 0; step_count < CLUSTER_COUNT; step_count++) begin
+      int c = (start_cluster + step_count + CLUSTER_COUNT) % CLUSTER_COUNT;
+      if (launch_valid[c] === 1'b1) begin
+        string problem;
+        if ($isunknown(launch_data[c])) error($sformatf("launch %0d carries unknown bits", c));
+        problem = model.launch(c, launch_data[c], now);
+        if (problem != "") error($sformatf("launch to cluster %0d: %s", c, problem));
+        launch_log.push_back(model.last_launch);
+        if (verbose) begin
+          $display("%0d: launch cluster %0d node %0d tag %0d depth %0d head %0d stride %0d count %0d address 0x%0h", now,
+                   c, model.last_launch.node, model.last_launch.tag, model.last_launch.depth, model.last_launch.head,
+                   model.last_launch.stride, model.last_launch.count, model.last_launch.address);
+        end
+        last_launch_time = now;
+        problem = clusters[c].take_launch(model.last_launch, graph, order, random, now);
+        if (problem != "") error(problem);
+      end
+    end
+
+    // command port
+    taken = command_valid && command_ready === 1'b1;
+    if (taken) begin
+      model.command_taken(command_data, now);
+      if (verbose) $display("%0d: command 0x%016h", now, command_data);
+      if (command_data[63:60] == OP_ENQUEUE) enqueue_taken[int'(command_data[12:0])] = now;
+      commands.taken(order);
+      last_taken_time = now;
+      if (first_word_time < 0) first_word_time = now;
+    end
+
+    // completions and credits driven
+    for (int c = 0; c < CLUSTER_COUNT; c++) begin
+      if (completion_valid[c]) begin
+        string problem = model.completion_sent(c, completion_data[c], now);
+        if (problem != "") error(problem);
+        completion_sent_time[c] = now;
+        if (verbose) $display("%0d: completion cluster %0d 0x%016h", now, c, completion_data[c]);
+      end
+      if (launch_credit[c]) model.launch_credit(c, now);
+    end
+    for (int c = 0; c < CLUSTER_COUNT; c++) begin
+      if (completion_credit[c] === 1'b1) begin
+        string problem;
+        if (now - release_time < 256) error($sformatf("completion credit %0d cycles after reset", now - release_time));
+        problem = model.completion_credit(c, now);
+        if (problem != "") error(problem);
+        clusters[c].credit_seen(now);
+      end
+      // eight credits in a row
+      if (!credit_run_done[c] && clusters[c].started) begin
+        if (completion_credit[c] === 1'b1) credit_run[c]++;
+        if (credit_run[c] == COMPLETION_QUEUE_DEPTH) begin
+          credit_run_done[c] = 1'b1;
+        end else if (completion_credit[c] !== 1'b1) begin
+          error($sformatf("cluster %0d received %0d completion credits in a row after ready, not 8", c, credit_run[c]));
+          credit_run_done[c] = 1'b1;
+        end
+      end
+    end
+    model.settle(now);
+
+    // next inputs
+    if (command_valid && !taken) begin
+      next_command_valid = 1'b1;
+      next_command_data = command_data;
+    end else if (commands.head_ready(order)) begin
+      next_command_valid = 1'b1;
+      next_command_data = commands.queue[0].word;
+    end
+    // completion backlog
+    backlog = 0;
+    foreach (clusters[c]) foreach (clusters[c].waiting[i]) if (clusters[c].waiting[i].ready_time <= now) backlog++;
+    if (backlog >= 16) blocked_run++;
+    else blocked_run = 0;
+    for (int c = 0; c < CLUSTER_COUNT; c++) begin
+      if (credit_noise && !ready && now - release_time < 200) next_launch_credit[c] = random.chance(30);
+      else next_launch_credit[c] = clusters[c].credit_step(now);
+      next_completion_valid[c] = clusters[c].completion_step(now, order, word);
+      next_completion_data[c] = word;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (model != null) begin
+      step();
+      command_valid <= next_command_valid;
+      command_data <= next_command_data;
+      launch_credit <= next_launch_credit;
+      completion_valid <= next_completion_valid;
+      for (int c = 0; c < CLUSTER_COUNT; c++) completion_data[c] <= next_completion_data[c];
+    end
+  end
+
+  // common tasks
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic finish_run();
+    cycles(2);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic give_up(string message);
+    error(message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // one draw per statement, so every simulator draws in the same order
+  function automatic bit [63:0] random_word();
+    bit [63:0] word;
+    word[63:32] = random.next();
+    word[31:0] = random.next();
+    return word;
+  endfunction
+
+  function automatic longint random_base();
+    longint base = longint'(random.next());
+    base[39:32] = 8'(random.next());
+    return base;
+  endfunction
+
+  function automatic bit clusters_started();
+    foreach (clusters[c]) if (!clusters[c].started || !credit_run_done[c]) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit clusters_idle();
+    foreach (clusters[c]) if (!clusters[c].idle()) return 0;
+    return completion_valid == 4'b0;
+  endfunction
+
+  function automatic int find_launch(int node, int from);
+    for (int i = from; i < launch_log.size(); i++) if (launch_log[i].node == node) return i;
+    return -1;
+  endfunction
+
+  task automatic set_clusters(int buffer, int consume_min, int consume_max, int run_min, int run_max,
+                              bit outputs, bit hold);
+    foreach (clusters[c]) begin
+      clusters[c].buffer_size = buffer;
+      clusters[c].consume_min = consume_min;
+      clusters[c].consume_max = consume_max;
+      clusters[c].run_min = run_min;
+      clusters[c].run_max = run_max;
+      clusters[c].outputs_enabled = outputs;
+      clusters[c].hold_done = hold;
+      clusters[c].done_allowance = 0;
+      clusters[c].hold_credit = 0;
+    end
+  endtask
+
+  task automatic hold_dones(bit hold);
+    foreach (clusters[c]) begin
+      clusters[c].hold_done = hold;
+      clusters[c].done_allowance = 0;
+    end
+  endtask
+
+  task automatic reset_block(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    longint start = now;
+    while (!ready || !clusters_started()) begin
+      @(negedge clk);
+      if (now - start > 3000) give_up("the block did not become ready");
+    end
+  endtask
+
+  task automatic start_block();
+    reset_block(16);
+    wait_ready();
+  endtask
+
+  task automatic send(bit [63:0] word);
+    commands.push(word);
+  endtask
+
+  task automatic configure_random(int node, int depth, int head);
+    longint base = random_base();
+    int stride = random.range(1, 65535);
+    configure(node, depth, base, stride, head);
+  endtask
+
+  task automatic configure(int node, int depth, longint base, int stride, int head);
+    send(node_write_word(node, FIELD_DEPTH, depth));
+    send(node_write_word(node, FIELD_BASE, base));
+    send(node_write_word(node, FIELD_STRIDE, stride));
+    if (head != 0) send(node_write_word(node, FIELD_HEAD, head));
+  endtask
+
+  task automatic wait_commands(int limit);
+    longint start = now;
+    while (commands.queue.size() > 0 || command_valid) begin
+      @(negedge clk);
+      if (now - start > limit) give_up("commands were not taken");
+    end
+  endtask
+
+  function automatic bit writes_pending();
+    if (model.top_writes.size() != 0 || model.dispatch_writes.size() != 0) return 1;
+    foreach (model.node_writes[node]) if (model.node_writes[node].size() != 0) return 1;
+    for (int b = 0; b < BANK_COUNT; b++) if (model.register_writes[b].size() != 0) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_writes(int limit);
+    longint start = now;
+    wait_commands(limit);
+    while (writes_pending()) begin
+      @(negedge clk);
+      if (now - start > limit) give_up("configuration did not come into force");
+    end
+  endtask
+
+  task automatic wait_settled(int limit);
+    longint start = now;
+    wait_commands(limit);
+    while (!model.settled()) begin
+      @(negedge clk);
+      if (now - start > limit) begin
+        give_up($sformatf("the model did not settle: %0d updates and %0d writes pending", model.updates.size(),
+                          writes_pending()));
+      end
+    end
+  endtask
+
+  task automatic wait_launches(int total, int limit);
+    longint start = now;
+    while (launch_log.size() < total) begin
+      @(negedge clk);
+      if (now - start > limit) begin
+        give_up($sformatf("%0d launches seen, %0d expected", launch_log.size(), total));
+      end
+    end
+  endtask
+
+  task automatic wait_launch_of(int node, int from, int limit, output int index);
+    longint start = now;
+    index = find_launch(node, from);
+    while (index < 0) begin
+      @(negedge clk);
+      if (now - start > limit) give_up($sformatf("node %0d was not launched", node));
+      index = find_launch(node, from);
+    end
+  endtask
+
+  task automatic wait_quiet(int quiet, int limit);
+    longint start = now;
+    while (!(clusters_idle() && commands.queue.size() == 0 && !command_valid && model.settled()
+             && now - last_launch_time >= quiet)) begin
+      @(negedge clk);
+      if (now - start > limit) give_up("traffic did not stop");
+    end
+  endtask
+
+  // drain and conservation
+  task automatic drain(int limit);
+    string problem;
+    foreach (clusters[c]) begin
+      clusters[c].hold_done = 0;
+      clusters[c].hold_credit = 0;
+    end
+    wait_quiet(200, limit);
+    problem = model.drain_check();
+    if (problem != "") error(problem);
+    problem = model.conservation_check();
+    if (problem != "") error(problem);
+    foreach (clusters[c]) begin
+      if (clusters[c].credits_received != COMPLETION_QUEUE_DEPTH + clusters[c].completions_sent) begin
+        error($sformatf("cluster %0d sent %0d completions and received %0d credits", c,
+                        clusters[c].completions_sent, clusters[c].credits_received));
+      end
+    end
+  endtask
+
+  // chains across the banks
+  int graph_nodes[int];
+
+  function automatic int graph_key(int bank, int chain, int depth);
+    return (bank * 64 + chain) * 16 + depth;
+  endfunction
+
+  task automatic build_graph(int chains, int top_depth, ref int roots[$], ref int nodes[$]);
+    roots.delete();
+    nodes.delete();
+    graph.clear();
+    graph_nodes.delete();
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int k = 0; k < chains; k++) begin
+        for (int d = 0; d <= top_depth; d++) begin
+          int index = (k << 8) | 12'h080 | (d << 4) | random.range(0, 15);
+          int node = node_id(b, index);
+          int head = random.chance(25) ? 65536 - random.range(1, 30) : random.range(0, 65535);
+          graph_nodes[graph_key(b, k, d)] = node;
+          nodes.push_back(node);
+          if (d == top_depth) roots.push_back(node);
+          configure_random(node, d, head);
+        end
+      end
+    end
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int k = 0; k < chains; k++) begin
+        for (int d = 1; d <= top_depth; d++) begin
+          graph.connect(graph_nodes[graph_key(b, k, d)], graph_nodes[graph_key((b + 1) % BANK_COUNT, k, d - 1)], 0);
+        end
+      end
+    end
+  endtask
+
+  function automatic int records_waiting(ref int nodes[$]);
+    int total = 0;
+    foreach (nodes[i]) total += model.fill[nodes[i]];
+    return total;
+  endfunction
+
+  // unused addresses, most of them equal to a used one in their low bits
+  function automatic int unused_address(int used);
+    int high;
+    if (random.chance(25)) return random.range(used, 255);
+    if (random.chance(20)) return used;
+    high = 1 << random.range(3, 7);
+    return high | random.range(0, used - 1);
+  endfunction
+
+  // ignored words
+  function automatic bit [63:0] ignored_word(ref int nodes[$]);
+    bit [63:0] word = random_word();
+    int target;
+    int address;
+    case (random.range(0, 6))
+      0: word[63:60] = 4'(random.chance(20) ? 0 : random.range(4, 15));
+      1: begin
+        address = random.range(0, 7);
+        word = register_write_word(7, address, random.range(0, 65535));
+      end
+      2: begin
+        target = random.range(0, 4);
+        address = unused_address(BANK_REGISTER_COUNT);
+        word = register_write_word(target, address, random.range(0, 65535));
+      end
+      3: begin
+        address = unused_address(5);
+        word = register_write_word(TARGET_DISPATCH, address, random.range(0, 65535));
+      end
+      4: begin
+        address = random.chance(50) ? 1 : 0;
+        address |= 1 << random.range(0, 7);
+        word = register_write_word(TARGET_TOP, address, random.range(0, 65535));
+      end
+      default: begin
+        target = nodes[random.range(0, nodes.size() - 1)];
+        address = random.range(7, 15);
+        word = node_write_word(target, address, random_word());
+      end
+    endcase
+    if (word[63:60] == OP_REGISTER_WRITE) word[47:16] = random.next();
+    return word;
+  endfunction
+
+  // root feed
+  task automatic feed(ref int roots[$], ref int nodes[$], input int limit, input int junk_percent);
+    if (commands.queue.size() < 3) begin
+      if (records_waiting(nodes) < limit) begin
+        int root = roots[random.range(0, roots.size() - 1)];
+        bit [63:0] word = enqueue_word(root, random.range(1, 48));
+        word[59:32] = 28'(random.next());
+        word[15:13] = 3'(random.next());
+        send(word);
+      end
+      if (random.chance(junk_percent)) send(ignored_word(nodes));
+    end
+  endtask
+
+  task automatic run_traffic(ref int roots[$], ref int nodes[$], input int length, input int limit);
+    repeat (length) begin
+      @(negedge clk);
+      feed(roots, nodes, limit, 3);
+    end
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int roots[$];
+    int nodes[$];
+    int warmup = 1000;
+    int window = 4000;
+    int buffer = 6;
+    int feed_limit = 400;
+    int junk = 3;
+    longint window_start;
+    int window_launches = 0;
+    void'($value$plusargs("buffer=%d", buffer));
+    void'($value$plusargs("feed=%d", feed_limit));
+    void'($value$plusargs("junk=%d", junk));
+    watchdog = 60000;
+    set_clusters(buffer, 1, 4, 30, 90, 1, 0);
+    start_block();
+    build_graph(8, 3, roots, nodes);
+    wait_settled(5000);
+    window_start = now + warmup;
+    for (int t = 0; t < warmup + window; t++) begin
+      @(negedge clk);
+      feed(roots, nodes, feed_limit, junk);
+      if (t % 1500 == 700) pressure = 16'(random.next());
+    end
+    foreach (launch_log[i]) begin
+      if (launch_log[i].time_seen > window_start && launch_log[i].time_seen <= window_start + window) window_launches++;
+    end
+    $display("launches %0d in total, %0d in the window of %0d cycles", launch_log.size(), window_launches, window);
+    drain(20000);
+    $display("FIGURE launches_per_kcycle %0d", window_launches * 1000 / window);
+  endtask
+
+  // relaunch interval
+  task automatic test_relaunch();
+    int longest = 0;
+    watchdog = 20000;
+    set_clusters(8, 1, 1, 30, 30, 0, 1);
+    start_block();
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      int node = node_id(b, 12'h155 + 12'h111 * b);
+      int first;
+      configure_random(node, 3, 0);
+      wait_settled(1000);
+      first = launch_log.size();
+      send(enqueue_word(node, 64));
+      wait_launches(first + 4, 500);
+      cycles(100);
+      if (launch_log.size() != first + 4) begin
+        error($sformatf("node %0d launched %0d times with the producer limit at 4", node, launch_log.size() - first));
+      end
+      for (int i = 1; i < 4; i++) begin
+        longint gap = launch_log[first + i].time_seen - launch_log[first + i - 1].time_seen;
+        if (launch_log[first + i].node != node) error($sformatf("node %0d launched", launch_log[first + i].node));
+        if (gap != 13) error($sformatf("bank %0d: launches of node %0d are %0d cycles apart, not 13", b, node, gap));
+        if (gap > longest) longest = int'(gap);
+      end
+      hold_dones(0);
+      wait_quiet(50, 2000);
+      hold_dones(1);
+    end
+
+    // relaunch during a refresh sweep
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      int node = node_id(b, 12'h7c3 - 12'h111 * b);
+      int first;
+      configure_random(node, 1, 0);
+      wait_settled(1000);
+      send(register_write_word(b, DEPTH_SHIFT, 2));
+      cycles(40);
+      first = launch_log.size();
+      send(enqueue_word(node, 64));
+      wait_launches(first + 4, 500);
+      for (int i = 1; i < 4; i++) begin
+        longint gap = launch_log[first + i].time_seen - launch_log[first + i - 1].time_seen;
+        if (gap != 13) error($sformatf("bank %0d: launches %0d cycles apart during a refresh sweep, not 13", b, gap));
+      end
+      hold_dones(0);
+      wait_quiet(50, 2000);
+      hold_dones(1);
+    end
+    $display("FIGURE relaunch_cycles %0d", longest);
+    drain(2000);
+  endtask
+
+  // mid-traffic reset and first accesses
+  longint first_base;
+  int lone[4];
+  int lone_latency[4];
+
+  task automatic reset_with_first_access(int stale_tag, bit first_access);
+    bit [63:0] word;
+    credit_noise = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (first_access) begin
+      first_base = random_base();
+      send(node_write_word(37, FIELD_BASE, first_base));
+      foreach (lone[b]) send(node_write_word(lone[b], FIELD_DEPTH, 2));
+      foreach (lone[b]) send(enqueue_word(lone[b], 1));
+      clusters[2].buffer_size = 1;
+      clusters[0].inject(done_completion_word(stale_tag), now);
+      clusters[1].inject_output(38, 5, order, now);
+      word = random_word();
+      word[63:62] = 2'b00;
+      word[12:0] = 13'd38;
+      clusters[2].inject(word, now);
+      word[63:62] = 2'b11;
+      word[7:0] = 8'(stale_tag);
+      clusters[3].inject(word, now);
+    end
+    repeat (15) @(negedge clk);
+    rst_n = 1'b1;
+    credit_noise = 1'b0;
+  endtask
+
+  task automatic check_first_access(ref int nodes[$]);
+    int index;
+    int first = launch_log.size();
+    wait_ready();
+    cycles(4);
+    if (first_word_time != ready_time) begin
+      error($sformatf("the first command was taken at cycle %0d, command_ready rose at %0d", first_word_time, ready_time));
+    end
+    foreach (clusters[c]) begin
+      if (completion_sent_time[c] != clusters[c].first_credit_time + 1) begin
+        error($sformatf("cluster %0d did not send its completion right after its first credit", c));
+      end
+    end
+    // Group winners and tree registers start from key 0, so the one node with a key is picked at once.
+    // A winner left from before the reset would cost at least one update loop.
+    foreach (lone[b]) begin
+      wait_launch_of(lone[b], first, 600, index);
+      if (launch_log[index].time_seen - enqueue_taken[lone[b]] > lone_latency[b] + 4) begin
+        error($sformatf("bank %0d: enqueue to launch took %0d cycles after reset, %0d before", b,
+                        launch_log[index].time_seen - enqueue_taken[lone[b]], lone_latency[b]));
+      end
+    end
+
+    // a node write rebuilds the key from the record, which must read 0 after the clear
+    foreach (nodes[i]) send(node_write_word(nodes[i], FIELD_TAIL, 0));
+    send(node_write_word(37, FIELD_DEPTH, 5));
+    send(node_write_word(37, FIELD_STRIDE, 24));
+    send(enqueue_word(37, 3));
+    wait_launch_of(38, first, 600, index);
+    if (launch_log[index].count != 5 || launch_log[index].head != 0 || launch_log[index].address != 0) begin
+      error($sformatf("node 38 launched %0d records from head %0d at 0x%0h after reset", launch_log[index].count,
+                      launch_log[index].head, launch_log[index].address));
+    end
+    wait_launch_of(37, first, 600, index);
+    if (launch_log[index].count != 3 || launch_log[index].head != 0 || launch_log[index].address != first_base
+        || launch_log[index].depth != 5 || launch_log[index].stride != 24) begin
+      error($sformatf("node 37 launched %0d records, depth %0d, stride %0d at 0x%0h after reset, base 0x%0h",
+                      launch_log[index].count, launch_log[index].depth, launch_log[index].stride,
+                      launch_log[index].address, first_base));
+    end
+    wait_settled(2000);
+    cycles(200);
+    clusters[2].buffer_size = 4;
+  endtask
+
+  task automatic restore_graph(ref int nodes[$]);
+    foreach (nodes[i]) begin
+      configure_random(nodes[i], int'(nodes[i][6:4]) & 3, random.range(0, 65535));
+    end
+    wait_settled(4000);
+  endtask
+
+  task automatic test_reset();
+    int roots[$];
+    int nodes[$];
+    int stale_tag;
+    watchdog = 60000;
+    set_clusters(4, 1, 3, 20, 60, 1, 0);
+    start_block();
+    foreach (lone[b]) begin
+      lone[b] = node_id(b, 12'h7e0 + b);
+      configure_random(lone[b], 2, 0);
+      wait_settled(1000);
+      measure_enqueue(lone[b], lone_latency[b]);
+      wait_quiet(20, 2000);
+    end
+    build_graph(8, 3, roots, nodes);
+    configure(37, 2, random_base(), 100, 300);
+    configure(38, 3, random_base(), 200, 400);
+    send(enqueue_word(37, 30));
+    send(enqueue_word(38, 30));
+    wait_settled(4000);
+    run_traffic(roots, nodes, 1500, 300);
+    stale_tag = launch_log[$].tag;
+    reset_with_first_access(stale_tag, 1);
+    check_first_access(nodes);
+
+    // cluster 2 keeps its one credit, so a credit pulse counted during the reset would show
+    restore_graph(nodes);
+    clusters[2].hold_credit = 1;
+    run_traffic(roots, nodes, 800, 300);
+    clusters[2].hold_credit = 0;
+    stale_tag = launch_log[$].tag;
+    reset_with_first_access(stale_tag, 0);
+    cycles(100);
+    reset_with_first_access(stale_tag, 1);
+    check_first_access(nodes);
+
+    restore_graph(nodes);
+    clusters[2].hold_credit = 1;
+    run_traffic(roots, nodes, 800, 300);
+    clusters[2].hold_credit = 0;
+    drain(20000);
+  endtask
+
+  // dropped completions and completion credits
+  task automatic test_completion();
+    int a = node_id(0, 12'h2a5);
+    int b = node_id(1, 12'h0f0);
+    int first_tag;
+    int first_cluster;
+    int second_tag;
+    int unused_tag = -1;
+    int latency;
+    longint sent;
+    bit [63:0] word;
+    watchdog = 20000;
+    set_clusters(4, 1, 2, 10, 20, 0, 1);
+    start_block();
+    send(register_write_word(0, PRODUCER_LIMIT, 1));
+    configure(a, 2, random_base(), 48, 0);
+    configure(b, 1, random_base(), 64, 0);
+    wait_settled(2000);
+
+    // one launch in flight holds node a at its producer limit
+    send(enqueue_word(a, 64));
+    wait_launches(1, 300);
+    first_tag = launch_log[0].tag;
+    first_cluster = launch_log[0].cluster;
+    cycles(150);
+    if (launch_log.size() != 1) error("node a launched again at its producer limit");
+    clusters[first_cluster].done_allowance = 1;
+    wait_launches(2, 400);
+    second_tag = launch_log[1].tag;
+    for (int t = 0; t < TAG_COUNT && unused_tag < 0; t++) if (!model.tag_ever_used[t]) unused_tag = t;
+
+    // a done of a free tag, a done of a tag never used, and kinds 0 and 3
+    cycles(20);
+    if (first_tag != second_tag) clusters[first_cluster].inject(done_completion_word(first_tag), now);
+    clusters[(first_cluster + 1) % 4].inject(done_completion_word(unused_tag), now);
+    word = random_word();
+    word[31:16] = 16'd5;
+    word[12:0] = 13'(b);
+    word[7:0] = 8'(second_tag);
+    word[63:62] = 2'b00;
+    clusters[2].inject(word, now);
+    word[63:62] = 2'b11;
+    clusters[3].inject(word, now);
+    cycles(300);
+    if (launch_log.size() != 2) error("a dropped completion started a launch");
+    foreach (clusters[c]) begin
+      if (clusters[c].credits_received != COMPLETION_QUEUE_DEPTH + clusters[c].completions_sent) begin
+        error($sformatf("cluster %0d: a dropped completion did not return its credit", c));
+      end
+    end
+
+    // credit return of one completion, then of four in one cycle
+    word = '0;
+    clusters[0].inject(word, now);
+    cycles(2);
+    sent = completion_sent_time[0];
+    cycles(40);
+    latency = int'(clusters[0].last_credit_time - sent);
+    $display("completion credit returns %0d cycles after the completion", latency);
+    foreach (clusters[c]) clusters[c].inject(word, now);
+    cycles(2);
+    sent = completion_sent_time[0];
+    cycles(40);
+    foreach (clusters[c]) begin
+      if (completion_sent_time[c] != sent) error("the four completions were not sent in one cycle");
+      if (clusters[c].last_credit_time - sent > latency + 3 || clusters[c].last_credit_time < sent) begin
+        error($sformatf("cluster %0d: credit came %0d cycles after its completion, more than %0d", c,
+                        clusters[c].last_credit_time - sent, latency + 3));
+      end
+    end
+
+    drain(4000);
+  endtask
+
+  // node writes and producer-limit writes racing picks
+  task automatic test_race();
+    int a = node_id(2, 12'h3c7);
+    int limited[4];
+    int limits[6] = '{2, 5, 1, 3, 0, 4};
+    int late[2];
+    int index;
+    longint written;
+    watchdog = 40000;
+    set_clusters(4, 1, 2, 5, 8, 0, 0);
+    start_block();
+
+    // node writes against picks of one node, at every offset of its loop
+    send(register_write_word(2, BATCH_LIMIT, 4));
+    configure_random(a, 4, 0);
+    wait_settled(2000);
+    send(enqueue_word(a, 2000));
+    late = '{0, 0};
+    for (int i = 0; i < 26; i++) begin
+      int field = (i % 4 < 2) ? FIELD_FILL : ((i % 4 == 2) ? FIELD_HEAD : FIELD_DEPTH);
+      int value = (i % 4 == 0) ? 0 : 3;
+      // a new head or depth must differ from the old one, or the launch cannot tell which came first
+      if (field == FIELD_HEAD) value = (int'(model.head[a]) + random.range(1000, 30000)) % 65536;
+      if (field == FIELD_DEPTH) value = (int'(model.depth[a]) + random.range(1, 255)) % 256;
+      wait_launch_of(a, launch_log.size(), 400, index);
+      cycles(i % 13);
+      send(node_write_word(a, field, value));
+      wait_commands(100);
+      written = last_taken_time;
+      wait_writes(400);
+      if (field == FIELD_FILL) begin
+        if (find_launch(a, index + 1) >= 0) late[value == 0]++;
+        send(enqueue_word(a, 200));
+      end
+    end
+    $display("node writes of fill met a pick in flight %0d and %0d times", late[1], late[0]);
+
+    // a lower producer limit leaves stale keys, held here by a disabled bank until the limit is in
+    // force, so every pick of them must be cancelled without a launch or a lost pick credit
+    begin
+      int stale[20];
+      int first;
+      send(register_write_word(TARGET_TOP, 0, 4'b0111));
+      foreach (stale[i]) begin
+        stale[i] = node_id(3, 12'h200 + 12'h50 * i);
+        configure_random(stale[i], 1, 0);
+        send(node_write_word(stale[i], FIELD_PRODUCERS, 3));
+        send(enqueue_word(stale[i], 50));
+      end
+      wait_settled(3000);
+      send(register_write_word(3, PRODUCER_LIMIT, 2));
+      wait_writes(1000);
+      first = launch_log.size();
+      send(register_write_word(TARGET_TOP, 0, 4'hf));
+      cycles(300);
+      for (int i = first; i < launch_log.size(); i++) begin
+        if (launch_log[i].node / NODES_PER_BANK == 3) error($sformatf("node %0d launched above the producer limit",
+                                                                     launch_log[i].node));
+      end
+      foreach (stale[i]) send(node_write_word(stale[i], FIELD_PRODUCERS, 0));
+      send(register_write_word(3, PRODUCER_LIMIT, 4));
+      wait_quiet(100, 6000);
+    end
+
+    // producer-limit writes against picks of four nodes
+    limited[0] = node_id(3, 12'h011);
+    limited[1] = node_id(3, 12'h1a2);
+    limited[2] = node_id(3, 12'h533);
+    limited[3] = node_id(3, 12'h7f4);
+    hold_dones(1);
+    send(register_write_word(3, PRODUCER_LIMIT, 6));
+    foreach (limited[i]) configure_random(limited[i], i, 0);
+    wait_writes(2000);
+    foreach (limited[i]) send(enqueue_word(limited[i], 400));
+    foreach (limits[i]) begin
+      int from = launch_log.size();
+      for (int t = 0; t < 100 && launch_log.size() == from; t++) cycles(1);
+      cycles(random.range(0, 12));
+      send(register_write_word(3, PRODUCER_LIMIT, limits[i]));
+      wait_writes(400);
+      cycles(60);
+      foreach (clusters[c]) clusters[c].done_allowance += 2;
+      cycles(80);
+    end
+    hold_dones(0);
+    send(register_write_word(3, PRODUCER_LIMIT, 4));
+    wait_quiet(100, 20000);
+
+    // producer limit 0, records enqueued, then the limit raised with no other event. The nodes
+    // launch during the sweep, so a refresh that gave way to a pick and was not sent again would
+    // leave one of them behind.
+    begin
+      int quiet[64];
+      int first;
+      quiet[0] = node_id(1, 2047);
+      quiet[1] = node_id(1, 0);
+      quiet[2] = node_id(1, 1030);
+      for (int i = 3; i < 64; i++) quiet[i] = node_id(1, 32 * i + i % 16);
+      send(register_write_word(1, PRODUCER_LIMIT, 0));
+      foreach (quiet[i]) configure_random(quiet[i], i % 4, 0);
+      wait_writes(4000);
+      foreach (quiet[i]) send(enqueue_word(quiet[i], 10));
+      wait_settled(4000);
+      cycles(300);
+      first = launch_log.size();
+      send(register_write_word(1, PRODUCER_LIMIT, 4));
+      wait_commands(100);
+      written = last_taken_time;
+      foreach (quiet[i]) begin
+        wait_launch_of(quiet[i], first, 4096 + 2500 - int'(now - written), index);
+        if (i < 3) begin
+          $display("node %0d launched %0d cycles after the producer limit was raised", quiet[i],
+                   launch_log[index].time_seen - written);
+        end
+      end
+    end
+    drain(20000);
+  endtask
+
+  // pressure levels and refresh
+  int probe_fill[5] = '{20000, 21530, 23060, 26120, 21530};
+
+  task automatic pressure_probe(int value);
+    int first;
+    hold_dones(0);
+    cycles(10);
+    pressure = 16'(value);
+    cycles(110);
+    wait_settled(1000);
+    hold_dones(1);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b1;
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launches(first + 20, 400);
+    send(register_write_word(TARGET_TOP, 0, 0));
+    wait_writes(400);
+    cycles(20);
+    if (launch_log.size() != first + 20) error($sformatf("%0d launches at pressure 0x%04h, 20 expected",
+                                                         launch_log.size() - first, value));
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b0;
+  endtask
+
+  task automatic test_pressure();
+    int pairs[4];
+    int probes[7] = '{16'h000f, 16'h0010, 16'h00ff, 16'h0100, 16'h0fff, 16'h1000, 16'hffff};
+    int defaults[6] = '{16'h3fff, 16'h4000, 16'h7fff, 16'h8000, 16'hbfff, 16'hc000};
+    watchdog = 60000;
+    set_clusters(8, 1, 1, 4, 8, 0, 1);
+    start_block();
+    send(register_write_word(TARGET_TOP, 0, 0));
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 65535));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 1));
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int i = 0; i < 5; i++) begin
+        configure_random(node_id(b, i), (i == 0) ? 255 : 0, 0);
+        send(enqueue_word(node_id(b, i), probe_fill[i]));
+      end
+    end
+    wait_settled(3000);
+
+    // reset levels
+    foreach (defaults[i]) pressure_probe(defaults[i]);
+
+    // every level register of every bank against every pressure bit
+    for (int level = 0; level < 3; level++) begin
+      for (int other = 0; other < 3; other++) begin
+        if (other != level) send(register_write_word(TARGET_ALL_BANKS, PRESSURE_LEVEL1 + other, 16'hffff));
+      end
+      for (int k = 0; k < 16; k++) begin
+        if (k % 2 == 0) send(register_write_word(TARGET_ALL_BANKS, PRESSURE_LEVEL1 + level, 1 << k));
+        else for (int b = 0; b < BANK_COUNT; b++) send(register_write_word(b, PRESSURE_LEVEL1 + level, 1 << k));
+        wait_writes(600);
+        pressure_probe((1 << k) - 1);
+        pressure_probe(1 << k);
+      end
+    end
+
+    // all four levels
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_LEVEL1, 16'h0010));
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_LEVEL2, 16'h0100));
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_LEVEL3, 16'h1000));
+    wait_writes(400);
+    foreach (probes[i]) pressure_probe(probes[i]);
+
+    // pressure rises while the nodes are idle, and rises again in the middle of the sweep
+    hold_dones(0);
+    pressure = 16'h0000;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int i = 0; i < 5; i++) send(node_write_word(node_id(b, i), FIELD_FILL, 0));
+      send(register_write_word(b, PRESSURE_LEVEL1, 16'h4000));
+      send(register_write_word(b, PRESSURE_LEVEL2, 16'h8000));
+      send(register_write_word(b, PRESSURE_LEVEL3, 16'hc000));
+    end
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 255));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 16));
+    pairs = '{8, 9, 2046, 2047};
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (pairs[i]) begin
+        configure_random(node_id(b, pairs[i]), (i % 2 == 0) ? 2 : 0, 0);
+        send(enqueue_word(node_id(b, pairs[i]), (i % 2 == 0) ? 1 : 40));
+      end
+    end
+    wait_settled(4000);
+    cycles(4400);
+    hold_dones(1);
+    pressure = 16'h4000;
+    cycles(1000);
+    pressure = 16'hc000;
+    cycles(4096 + 600);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b1;
+    begin
+      int first = launch_log.size();
+      send(register_write_word(TARGET_TOP, 0, 4'hf));
+      wait_launches(first + 16, 600);
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        int low = find_launch(node_id(b, 8), first);
+        int high = find_launch(node_id(b, 2046), first);
+        if (low > find_launch(node_id(b, 9), first) || high > find_launch(node_id(b, 2047), first)) begin
+          error($sformatf("bank %0d: a leaf with the lower key under pressure launched first", b));
+        end
+      end
+    end
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b0;
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 4));
+    drain(4000);
+  endtask
+
+  // configuration behind a saturated bank
+  task automatic measure_enqueue(int node, output int latency);
+    int first = launch_log.size();
+    int index;
+    longint taken;
+    send(enqueue_word(node, 1));
+    wait_commands(400);
+    taken = last_taken_time;
+    wait_launch_of(node, first, 600, index);
+    latency = int'(launch_log[index].time_seen - taken);
+  endtask
+
+  task automatic test_saturate();
+    int x = node_id(0, 12'h7a5);
+    int spare = node_id(0, 12'h050);
+    int targets[4];
+    int sources[12];
+    int idle_latency = 0;
+    int latency;
+    longint written;
+    longint deadline;
+    int after = 0;
+    watchdog = 60000;
+    set_clusters(8, 1, 2, 4, 10, 1, 0);
+    start_block();
+    send(register_write_word(0, PRODUCER_LIMIT, 16));
+    configure_random(x, 255, 0);
+    configure(spare, 0, random_base(), 16, 0);
+    foreach (targets[i]) begin
+      targets[i] = node_id(0, 12'h100 * (i + 1));
+      configure_random(targets[i], 0, 0);
+    end
+    foreach (sources[i]) begin
+      sources[i] = node_id(1 + i / 4, 12'h0c0 + 12'h200 * (i % 4));
+      configure_random(sources[i], 1, 0);
+      for (int j = 0; j < 3; j++) graph.connect(sources[i], targets[(i + j) % 4], 1);
+    end
+    wait_settled(3000);
+
+    // on an idle block
+    repeat (2) begin
+      measure_enqueue(x, latency);
+      if (latency > idle_latency) idle_latency = latency;
+      wait_quiet(20, 2000);
+    end
+    $display("enqueue to launch on an idle block: %0d cycles", idle_latency);
+
+    // sources in banks 1 to 3 report three records to bank 0 for each launch
+    foreach (targets[i]) send(enqueue_word(targets[i], 300));
+    foreach (sources[i]) send(enqueue_word(sources[i], 600));
+    begin
+      longint start = now;
+      while (blocked_run < 50) begin
+        cycles(1);
+        if (verbose && now % 50 == 0) begin
+          $display("%0d: credits %0d %0d %0d %0d waiting %0d %0d %0d %0d", now, clusters[0].completion_credits,
+                   clusters[1].completion_credits, clusters[2].completion_credits, clusters[3].completion_credits,
+                   clusters[0].waiting.size(), clusters[1].waiting.size(), clusters[2].waiting.size(),
+                   clusters[3].waiting.size());
+        end
+        if (now - start > 3000) give_up("bank 0 did not saturate");
+      end
+    end
+
+    // The enqueue may reach the saturated bank 19 cycles later than the idle one, which takes at
+    // least one of the 20 cycles allowed. The pick may wait one more cycle for the event spacing,
+    // and the launch one more behind a descriptor of bank 0.
+    repeat (3) begin
+      if (backlog < 16) error("bank 0 was not saturated during the measurement");
+      measure_enqueue(x, latency);
+      $display("enqueue to launch behind the saturated bank: %0d cycles", latency);
+      if (latency > idle_latency + 21) begin
+        error($sformatf("enqueue to launch took %0d cycles behind a saturated bank, at most %0d allowed", latency,
+                        idle_latency + 21));
+      end
+    end
+
+    // A launch of bank 0 later than the idle enqueue latency plus 21 cycles was picked after the
+    // write reached the bank, so it must show the new batch limit.
+    if (backlog < 16) error("bank 0 was not saturated before the register write");
+    send(register_write_word(0, BATCH_LIMIT, 3));
+    wait_commands(400);
+    written = last_taken_time;
+    deadline = written + idle_latency + 21;
+    cycles(int'(deadline - now) + 80);
+    foreach (launch_log[i]) begin
+      if (launch_log[i].time_seen >= deadline && launch_log[i].node / NODES_PER_BANK == 0) begin
+        if (launch_log[i].time_seen <= deadline + 60) after++;
+        if (launch_log[i].count > 3) begin
+          error($sformatf("node %0d launched %0d records %0d cycles after the batch limit 3 was taken",
+                          launch_log[i].node, launch_log[i].count, launch_log[i].time_seen - written));
+        end
+      end
+    end
+    if (after == 0) error("bank 0 launched nothing after the batch limit write");
+
+    // the command queue keeps moving
+    begin
+      longint start = now;
+      if (backlog < 16) error("bank 0 was not saturated before the command burst");
+      for (int i = 0; i < 16; i++) send(node_write_word(spare, FIELD_DEPTH, i));
+      wait_commands(1000);
+      $display("16 node writes to the saturated bank were taken in %0d cycles", last_taken_time - start);
+      if (last_taken_time - start > 8 * 21 + 10) error("the command queue stalled behind the saturated bank");
+    end
+    send(register_write_word(0, BATCH_LIMIT, 16));
+    drain(40000);
+  endtask
+
+  // consecutive picks and events
+  task automatic burst_events(int bank);
+    int n1 = node_id(bank, 12'h123);
+    int n2 = node_id(bank, 12'h122);
+    int n3 = node_id(bank, 12'h12f);
+    int n4 = node_id(bank, 12'h1f0);
+    int n5 = node_id(bank, 12'h124);
+    send(enqueue_word(n1, 5));
+    send(enqueue_word(n1, 7));
+    send(enqueue_word(n2, 9));
+    send(enqueue_word(n3, 4));
+    send(enqueue_word(n4, 11));
+    send(enqueue_word(n5, 6));
+    send(enqueue_word(n2, 2));
+    send(node_write_word(n1, FIELD_FILL, 20));
+    send(enqueue_word(n1, 1));
+    send(node_write_word(n3, FIELD_HEAD, 100));
+    send(enqueue_word(n3, 3));
+    send(node_write_word(n4, FIELD_DEPTH, 4));
+    send(node_write_word(n5, FIELD_FILL, 300));
+    send(enqueue_word(n5, 1));
+  endtask
+
+  task automatic burst_setup(int bank);
+    int depths[5] = '{3, 1, 1, 2, 0};
+    int indexes[5] = '{12'h123, 12'h122, 12'h12f, 12'h1f0, 12'h124};
+    foreach (indexes[i]) configure_random(node_id(bank, indexes[i]), depths[i], 0);
+  endtask
+
+  task automatic test_burst();
+    int movers[4];
+    int first;
+    watchdog = 30000;
+    set_clusters(8, 1, 1, 20, 20, 0, 1);
+    start_block();
+    send(register_write_word(TARGET_TOP, 0, 0));
+    foreach (movers[b]) begin
+      movers[b] = node_id(b, 12'h3f0 + b);
+      configure_random(movers[b], b + 1, 0);
+      send(enqueue_word(movers[b], 64));
+    end
+    wait_settled(2000);
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launches(first + 16, 400);
+
+    // the four winners meet at the final compare together, so the highest key goes first
+    for (int i = 0; i < 4; i++) begin
+      if (launch_log[first + i].node != movers[3 - i]) begin
+        error($sformatf("launch %0d after the banks were enabled went to node %0d, not %0d", i,
+                        launch_log[first + i].node, movers[3 - i]));
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      bit [3:0] banks = '0;
+      for (int i = 0; i < 4; i++) banks[launch_log[first + 4 * round + i].node / NODES_PER_BANK] = 1'b1;
+      if (banks != 4'hf) error($sformatf("round %0d of launches came from banks %b", round, banks));
+      if (launch_log[first + 4 * round + 3].time_seen - launch_log[first + 4 * round].time_seen != 3) begin
+        error($sformatf("round %0d: four picks in consecutive cycles launched over %0d cycles", round,
+                        launch_log[first + 4 * round + 3].time_seen - launch_log[first + 4 * round].time_seen + 1));
+      end
+    end
+    hold_dones(0);
+    wait_quiet(50, 2000);
+
+    // one node, one key row, one record SRAM and one group in consecutive slots, bank idle
+    send(register_write_word(TARGET_TOP, 0, 4'b1101));
+    send(register_write_word(1, DEPTH_SHIFT, 5));
+    send(register_write_word(1, FILL_CAP, 100));
+    burst_setup(1);
+    wait_writes(2000);
+    burst_events(1);
+    wait_settled(2000);
+    model.order_check[1] = 1'b1;
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_quiet(100, 4000);
+    model.order_check[1] = 1'b0;
+
+    // the sum saturates at 65535 before the compare, and equal keys go to the lower node
+    begin
+      int indexes[4] = '{12'h4a0, 12'h3b1, 12'h4a2, 12'h0c3};
+      int depths[4] = '{2, 255, 1, 0};
+      int fills[4] = '{1, 5, 5, 300};
+      send(register_write_word(TARGET_TOP, 0, 4'b0111));
+      send(register_write_word(3, DEPTH_SHIFT, 15));
+      foreach (indexes[i]) begin
+        configure_random(node_id(3, indexes[i]), depths[i], 0);
+        send(enqueue_word(node_id(3, indexes[i]), fills[i]));
+      end
+      wait_settled(2000);
+      model.order_check[3] = 1'b1;
+      first = launch_log.size();
+      send(register_write_word(TARGET_TOP, 0, 4'hf));
+      wait_launches(first + 4, 400);
+      model.order_check[3] = 1'b0;
+      send(register_write_word(3, DEPTH_SHIFT, 2));
+      wait_quiet(100, 4000);
+    end
+
+    // the same events while the bank picks
+    burst_setup(2);
+    wait_writes(2000);
+    send(enqueue_word(node_id(2, 12'h123), 40));
+    cycles(30);
+    burst_events(2);
+    drain(6000);
+  endtask
+
+  // in-flight table, credits, enables and limits
+  task automatic test_inflight();
+    int nodes[32];
+    int frozen;
+    int freed;
+    int index;
+    int wrap = node_id(2, 12'h5a5);
+    longint wrap_base;
+    int wrap_stride;
+    watchdog = 60000;
+    set_clusters(8, 1, 2, 10, 20, 0, 1);
+    start_block();
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 255));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    foreach (nodes[i]) begin
+      nodes[i] = node_id(i % 4, 12'h040 + 12'h100 * (i / 4) + i % 4);
+      configure_random(nodes[i], i % 3, 0);
+      send(enqueue_word(nodes[i], 12));
+    end
+    begin
+      longint start = now;
+      while (model.tags_in_flight < TAG_COUNT) begin
+        cycles(1);
+        if (now - start > 4000) give_up($sformatf("only %0d launches in flight", model.tags_in_flight));
+      end
+    end
+    frozen = launch_log.size();
+    cycles(200);
+    if (launch_log.size() != frozen) error("a launch went out with every tag in flight");
+
+    // kinds 0 and 3 that carry tags in flight free nothing
+    begin
+      bit [63:0] word = done_completion_word(launch_log[0].tag);
+      word[63:62] = 2'b00;
+      clusters[0].inject(word, now);
+      word = done_completion_word(launch_log[1].tag);
+      word[63:62] = 2'b11;
+      clusters[1].inject(word, now);
+    end
+    cycles(100);
+    if (launch_log.size() != frozen) error("a dropped completion freed a tag");
+
+    // each done frees exactly one tag, which the next launch takes
+    for (int i = 0; i < 4; i++) begin
+      int c = i % 4;
+      freed = -1;
+      foreach (clusters[c].waiting[j]) begin
+        if (freed < 0 && clusters[c].waiting[j].is_done) freed = int'(clusters[c].waiting[j].word[7:0]);
+      end
+      clusters[c].done_allowance = 1;
+      wait_launches(frozen + 1, 200);
+      cycles(50);
+      if (launch_log.size() != frozen + 1) error("one done started more than one launch");
+      if (launch_log[frozen].tag != freed) begin
+        error($sformatf("the launch took tag %0d while tag %0d was the only free one", launch_log[frozen].tag, freed));
+      end
+      frozen = launch_log.size();
+    end
+    hold_dones(0);
+    wait_quiet(100, 6000);
+
+    // clusters that stop returning launch credits
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 4));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 16));
+    wait_writes(1000);
+    foreach (clusters[c]) clusters[c].hold_credit = 1;
+    for (int i = 0; i < 8; i++) send(enqueue_word(nodes[i], 100));
+    cycles(400);
+    frozen = launch_log.size();
+    cycles(200);
+    if (launch_log.size() != frozen) error("a launch went out with no launch credit");
+    foreach (clusters[c]) clusters[c].hold_credit = 0;
+    wait_quiet(100, 6000);
+
+    // disabled clusters and cluster limits
+    hold_dones(1);
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 4'b1010));
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 1, 2));
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 3, 3));
+    wait_writes(1000);
+    for (int i = 8; i < 16; i++) send(enqueue_word(nodes[i], 64));
+    cycles(300);
+    for (int t = 0; t < 6; t++) begin
+      clusters[1].done_allowance += 1;
+      clusters[3].done_allowance += 1;
+      cycles(50);
+    end
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 3, 0));
+    wait_writes(1000);
+    for (int t = 0; t < 4; t++) begin
+      clusters[1].done_allowance += 1;
+      clusters[3].done_allowance += 1;
+      cycles(50);
+    end
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 0));
+    wait_writes(1000);
+    hold_dones(0);
+    cycles(100);
+    frozen = launch_log.size();
+    cycles(200);
+    if (launch_log.size() != frozen) error("a launch went out with every cluster disabled");
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 4'hf));
+    for (int c = 0; c < 4; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 256));
+    wait_quiet(100, 6000);
+
+    // a batch never crosses the wrap of the queue
+    wrap_base = random_base();
+    wrap_stride = random.range(1, 65535);
+    send(register_write_word(2, BATCH_LIMIT, 4));
+    configure(wrap, 1, wrap_base, wrap_stride, 65534);
+    wait_writes(1000);
+    frozen = launch_log.size();
+    send(enqueue_word(wrap, 4));
+    wait_launch_of(wrap, frozen, 400, index);
+    if (launch_log[index].head != 65534 || launch_log[index].count != 2
+        || launch_log[index].address != ((wrap_base + 65534 * longint'(wrap_stride)) & 48'hffff_ffff_ffff)) begin
+      error($sformatf("first batch at the wrap: head %0d, count %0d, address 0x%0h", launch_log[index].head,
+                      launch_log[index].count, launch_log[index].address));
+    end
+    wait_launch_of(wrap, index + 1, 400, index);
+    if (launch_log[index].head != 0 || launch_log[index].count != 2 || launch_log[index].address != wrap_base) begin
+      error($sformatf("second batch at the wrap: head %0d, count %0d, address 0x%0h", launch_log[index].head,
+                      launch_log[index].count, launch_log[index].address));
+    end
+
+    // fill saturates at 65535, and one batch can take all of it
+    begin
+      int full = node_id(0, 12'h6d1);
+      send(register_write_word(TARGET_TOP, 0, 4'b1110));
+      send(register_write_word(0, BATCH_LIMIT, 65535));
+      configure_random(full, 0, 0);
+      send(enqueue_word(full, 65000));
+      send(enqueue_word(full, 1000));
+      wait_settled(2000);
+      frozen = launch_log.size();
+      send(register_write_word(TARGET_TOP, 0, 4'hf));
+      wait_launch_of(full, frozen, 400, index);
+      if (launch_log[index].count != 65535) error($sformatf("%0d records launched from a full queue",
+                                                            launch_log[index].count));
+      send(register_write_word(0, BATCH_LIMIT, 16));
+      wait_quiet(100, 2000);
+    end
+
+    // a batch limit of 0 acts as 1
+    send(register_write_word(2, BATCH_LIMIT, 0));
+    wait_writes(1000);
+    frozen = launch_log.size();
+    send(enqueue_word(wrap, 3));
+    for (int i = 0; i < 3; i++) begin
+      wait_launch_of(wrap, frozen, 400, index);
+      if (launch_log[index].count != 1) error($sformatf("%0d records launched with the batch limit at 0",
+                                                        launch_log[index].count));
+      frozen = index + 1;
+    end
+    drain(6000);
+  endtask
+
+  initial begin
+    model = new();
+    commands = new();
+    order = new();
+    graph = new();
+    foreach (clusters[c]) clusters[c] = new(c);
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    random = new(longint'(seed));
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "relaunch": test_relaunch();
+      "reset": test_reset();
+      "completion": test_completion();
+      "race": test_race();
+      "pressure": test_pressure();
+      "saturate": test_saturate();
+      "burst": test_burst();
+      "inflight": test_inflight();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
