@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# the landing check: bench, mutants, the flow at full size as far as it goes, early sign-off,
+# equivalence, the floorplan and scan targets, and the project's own checks failing on bad inputs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+levels="wgs_bank wgs_dispatch wgs_top"
+passed=0
+failed=()
+
+# a project check listed in signoff/pending under its key stays open instead of failing, and a listed
+# key whose check passes fails, since its row must then be removed
+pending_row() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+step() {
+    local key=$1
+    local name=$2
+    shift 2
+    echo "=== $name"
+    if "$@"; then
+        if [ "$key" != - ] && pending_row "$key"; then
+            echo "=== $name: FAIL (passes, so its pending row $key must be removed)"
+            failed+=("$name")
+        else
+            echo "=== $name: pass"
+            passed=$((passed + 1))
+        fi
+    elif [ "$key" != - ] && pending_row "$key"; then
+        echo "=== $name: OPEN (pending: $(grep "^$key[[:space:]]" signoff/pending | cut -d' ' -f2-))"
+        passed=$((passed + 1))
+    else
+        echo "=== $name: FAIL"
+        failed+=("$name")
+    fi
+}
+
+# a sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL, and fails on FAIL or ERROR
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" >"$log" 2>&1
+    local status=$?
+    tail -n 40 "$log"
+    return $status
+}
+
+floorplan_check() {
+    python3 scripts/floorplan_check.py $1 build/$1/final.def --stage route \
+        --lef build/wgs_bank/views/wgs_bank.lef --lef build/wgs_dispatch/views/wgs_dispatch.lef
+}
+
+mkdir -p build/ci
+
+step - "design files match the file lists" python3 scripts/designs.py --check
+
+for level in $levels; do
+    step - "sign-off $level: lock, design, bench" \
+        signoff_step build/ci/$level.bench.log signoff/$level.toml --only lock,design,bench --out build/signoff/$level.bench
+done
+
+# mutants run beside the flow, three cores a level
+for level in $levels; do
+    (signoff_step build/ci/$level.mutants.log signoff/$level.toml --only mutants -j 3 --out build/signoff/$level.mutants
+     echo $? >build/ci/$level.mutants.status) &
+done
+
+step - "flow to routing at every level" make final-wgs_bank final-wgs_dispatch final-wgs_top
+
+for level in $levels; do
+    step - "flow checks $level" python3 scripts/flow_check.py $level
+    step ${level}_floorplan "floorplan and scan targets $level" floorplan_check $level
+    step - "early sign-off $level" \
+        signoff_step build/ci/$level.early.log signoff/$level.toml --early build/$level/place.def --out build/signoff/$level.early
+    step ${level}_equivalence "equivalence $level" make equivalence-$level
+done
+
+step scan_shift "scan shift through every chain" make scan-shift
+
+wait
+for level in $levels; do
+    step - "sign-off $level: mutants" test "$(cat build/ci/$level.mutants.status 2>/dev/null)" = 0
+    tail -n 30 build/ci/$level.mutants.log
+done
+
+step - "floorplan check fails on a bad layout" \
+    scripts/expect_failure.sh "FAIL fakeram_256x128 orientation" python3 scripts/floorplan_check.py wgs_bank tests/cases/floorplan_bad_bank.def
+step - "flow check fails on a bad summary" \
+    scripts/expect_failure.sh "FAIL wgs_bank route: worst setup slack at SS (ps): -4.5" python3 scripts/flow_check.py wgs_bank --build tests/cases/flow_bad
+step - "scan shift fails on a broken chain" make scan-shift-fails
+
+echo "${#failed[@]} failed: ${failed[*]}"
+echo "$passed passed, ${#failed[@]} failed"
+[ ${#failed[@]} -eq 0 ]

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Writes designs/wgs_top.json, wgs_bank.json and wgs_dispatch.json from the file lists."""
+import json
+import pathlib
+import sys
+
+root = pathlib.Path(__file__).resolve().parent.parent
+
+
+def read_list(path):
+    names = []
+    for line in (root / path).read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if line and not line.startswith("-") and line not in names:
+            names.append(line)
+    return names
+
+
+bank = read_list("rtl/bank/files.f")
+dispatch = read_list("rtl/dispatch/files.f")
+top = read_list("rtl/top/files.f")
+bench = read_list("tb/files.f")
+
+clocks = [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}]
+reset = {"port": "rst_n", "active": "low", "sync": True}
+plusargs = json.loads((root / "tb/runs.json").read_text())
+
+
+def bench_entry(rest, instance):
+    entry = {"top": "wgs_tb", "files": rest + bench, "inc": [], "data": [], "seconds": 40, "plusargs": plusargs}
+    if instance:
+        entry["instance"] = instance
+    return entry
+
+
+def design(top_name, files, bench_value, macros, sdc):
+    return {
+        "top": top_name,
+        "files": files,
+        "inc": [],
+        "clocks": clocks,
+        "reset": reset,
+        "bench": bench_value,
+        "spec": "doc/interface.rst",
+        "model": "model/wgs_model_pkg.sv",
+        "macros": macros,
+        "platform": "asap7",
+        "flow": {"config": "Makefile", "sdc": sdc},
+        "goal": {"figure": "bench_launches_per_kcycle", "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+
+
+every = list(dict.fromkeys(bank + dispatch + top))
+outputs = {
+    "wgs_top": design("wgs_top", every, bench_entry([], None),
+                      ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "wgs_bank", "wgs_dispatch"],
+                      ["constraints/wgs_top_func.sdc", "constraints/wgs_top_shift.sdc"]),
+    "wgs_bank": design("wgs_bank", bank,
+                       bench_entry([name for name in every if name not in bank], "dut.u_bank0"),
+                       ["fakeram_256x128", "fakeregfile_128x64"], ["constraints/wgs_bank.sdc"]),
+    "wgs_dispatch": design("wgs_dispatch", dispatch,
+                           bench_entry([name for name in every if name not in dispatch], "dut.u_dispatch"),
+                           ["fakeram_256x64"], ["constraints/wgs_dispatch.sdc"]),
+}
+
+check = "--check" in sys.argv
+stale = []
+for name, value in outputs.items():
+    path = root / "designs" / f"{name}.json"
+    text = json.dumps(value, indent=2) + "\n"
+    if check:
+        if not path.exists() or path.read_text() != text:
+            stale.append(str(path.relative_to(root)))
+    else:
+        path.write_text(text)
+if stale:
+    print("stale design files: " + ", ".join(stale) + " (run scripts/designs.py)")
+    sys.exit(1)
