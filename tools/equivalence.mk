@@ -1,8 +1,15 @@
 # make equivalence-LEVEL: the last netlist of the flow against the RTL, scan held off
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
-# with its inputs one folder below.
-EQUIV_WALL_S ?= 1800
+# with its inputs one folder below. The reset is held for four cycles, which covers the partition's own reset
+# register, and the interface asks for at least 16.
+EQUIV_WALL_S ?= 900
 equiv_dir = $(realpath build)/$(1)/equivalence
+
+# An x of the reference has to be matched whatever it holds (golden_x: free), unless the level lists the places
+# where its RTL leaves a value open (LEVEL_OPEN_VALUES, file:line). There any value of the netlist passes
+# (dont_care), and the reference's findings must then name those places and no other open value, so that
+# the looser claim covers nothing that was not looked at.
+golden_x = $(if $(strip $($(1)_OPEN_VALUES)),dont_care,free)
 
 .PHONY: $(addprefix equivalence-,$(LEVELS))
 
@@ -19,6 +26,16 @@ $(addprefix equivalence-,$(LEVELS)): equivalence-%:
 		--all-boxes --remove-port scan_out --findings $(call equiv_dir,$*)/findings.txt \
 		-o $(call equiv_dir,$*)/in/ref.v $(call rtl_sources,$($*_FILES)) > $(call equiv_dir,$*)/ref.log 2>&1 \
 		|| { tail -5 $(call equiv_dir,$*)/ref.log; exit 1; }
+	@if [ -n "$(strip $($*_OPEN_VALUES))" ]; then \
+	  findings=$(call equiv_dir,$*)/findings.txt; \
+	  found=$$(sed -n 's/^warning \([^ ]*:[0-9]*\): .*gives x there.*/\1/p' $$findings | sort -u | xargs); \
+	  listed=$$(printf '%s\n' $($*_OPEN_VALUES) | sort -u | xargs); \
+	  others=$$(grep -c -E '^(z|undriven|full_case|parallel_case) ' $$findings); \
+	  if [ "$$found" != "$$listed" ] || [ "$$others" -ne 0 ]; then \
+	    echo "equivalence $*: the reference leaves values open at '$$found' and has $$others other open values, but $*_OPEN_VALUES lists '$$listed'"; \
+	    exit 1; \
+	  fi; \
+	fi
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -26,11 +43,12 @@ $(addprefix equivalence-,$(LEVELS)): equivalence-%:
 	  echo "verilog_design2_top: '$*'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $(call golden_x,$*)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
