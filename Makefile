@@ -38,6 +38,10 @@ wgs_bank_MACROS := fakeram_256x128 fakeregfile_128x64
 wgs_dispatch_MACROS := fakeram_256x64
 wgs_bank_KEEP := wgs_key_builder wgs_group_winners wgs_winner_tree
 wgs_dispatch_KEEP :=
+# Places where the RTL leaves a value open, which the equivalence check lets the netlist fill as it likes. The
+# descriptor queue keeps 15 entries behind a 4-bit read pointer, so its read can name a 16th entry, which is x.
+# The pointer is reset to 0 and wraps from 14 to 0, so that read is never made.
+wgs_dispatch_OPEN_VALUES := rtl/dispatch/wgs_descriptor_queue.v:76
 
 export PLATFORM_DIR PLACE_SITE TAP_CELL PORT_BUFFER TECH_LEF CELL_LEFS THREADS DONT_USE
 # The register file's supply bars come too close to its dense pins, so the layout reads a copy with them
@@ -118,9 +122,10 @@ $(addprefix reports-,$(LEVELS)): reports-%: final-%
 	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py" \
 		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final PNR_HOOKS=$(PNR_HOOKS) \
 		PNR_RUN="$(PNR_RUN)" flow/reports.sh
-	@cat build/$*/reports/timing_ss.txt | head -2 | sed 's/^/$* routed /'
-	@head -2 build/$*/reports/hold_ff.txt | sed 's/^/$* routed, fast corner /'
-	@head -2 build/$*/reports/timing_shift.txt | sed 's/^/$* routed, shift /'
+	@grep -h '^worst slack' build/$*/reports/timing_ss.txt | sed 's/^/$* routed /'
+	@grep -h '^worst slack' build/$*/reports/hold_ff.txt | sed 's/^/$* routed, fast corner /'
+	@grep -h '^worst slack' build/$*/reports/timing_shift_ss.txt | sed 's/^/$* routed, shift, slow corner /'
+	@grep -h '^worst slack' build/$*/reports/timing_shift_ff.txt | sed 's/^/$* routed, shift, fast corner /'
 	@sed 's/^/$* /' build/$*/reports/scan_chains.txt
 	@cat build/$*/reports/outline.txt
 
@@ -136,3 +141,14 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 
 # the top level's own rules
 -include flow/top.mk
+
+# the top joins the default build
+all: final-wgs_top views-wgs_top
+
+# landing check and full sign-off
+.PHONY: ci signoff
+ci:
+	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh

@@ -20,9 +20,12 @@ foreach iterm $sram_pins { $iterm disconnect }
 clock_tree_synthesis -max_skew $clock_skew -max_slew $clock_slew
 
 # Leaf nets are those whose buffer drives register clock pins, and their parents those that drive the leaf
-# buffers. An SRAM near a leaf buffer joins its net. The record SRAMs have their clock pins at the far end of
-# their pin channels, 80 um and more from any register, where a leaf buffer loaded with that wire came 300 ps
-# late; they get a buffer of their own at the channel's mouth, fed from a parent net.
+# buffers. Every SRAM gets a buffer of its own, fed from the parent of the nearest leaf buffer, so that it is as
+# deep in the tree as the registers. An SRAM clock pin loads 25 fF, as much as 50 register pins, and two of them
+# on a leaf net took its registers to 130 ps of slew at the typical corner. The record SRAMs have their clock
+# pins at the far end of their pin channels, 80 um and more from any register; their buffer stands beside the
+# pins and takes the long wire on its input.
+
 # a net fed from the clock port through buffers alone, not from behind a clock gate
 proc ungated {net} {
     while {![llength [$net getBTerms]]} {
@@ -70,19 +73,11 @@ proc nearest {entries x y} {
     list $best $best_distance
 }
 
-set near_limit [ord::microns_to_dbu 30.0]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set groups {}
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found x y
-    lassign [nearest [dict values $leaves] $x $y] net distance
-    if {$distance <= $near_limit} {
-        $iterm connect $net
-        puts [format "clock: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$net getName] [ord::dbu_to_microns $distance]]
-        continue
-    }
-    # pins of a facing pair share their channel and one buffer
+    # pins of one SRAM, or of a facing pair that shares its channel, share one buffer
     set joined 0
     dict for {key members} $groups {
         lassign [[lindex $members 0] getAvgXY] found gx gy
@@ -114,7 +109,7 @@ dict for {key members} $groups {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     foreach iterm $members { $iterm connect $net }
-    # at the mouth of the channel, where the rows begin below the SRAMs; legalizing finds the site
+    # beside the pins; legalizing finds the site
     $buffer setLocation $x [expr {$y - [ord::microns_to_dbu $sram_clock_drop]}]
     $buffer setPlacementStatus PLACED
     puts [format "clock: %d SRAM pins on %s, fed from %s %.1f um away" [llength $members] [$buffer getName] \

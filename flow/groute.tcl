@@ -11,6 +11,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair puts its buffers at the driver of a net, where one may be too weak for all the loads (a BUFx2 on
+# the write data of all eight record SRAMs reached 440 ps of slew). repair_design mends them, and hold is
+# repaired again for what that takes back.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
 
@@ -20,5 +25,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+report_check_types -max_slew -max_capacitance -violators
 
 source flow/save.tcl

@@ -66,7 +66,7 @@ for level in $levels; do
      echo $? >build/ci/$level.mutants.status) &
 done
 
-step - "flow to routing at every level" make final-wgs_bank final-wgs_dispatch final-wgs_top
+step - "flow to routing at every level" make all
 
 for level in $levels; do
     step - "flow checks $level" python3 scripts/flow_check.py $level

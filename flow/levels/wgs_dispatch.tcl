@@ -46,5 +46,5 @@ set clock_slew 35
 set setup_margin 5
 set hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set sram_clock_buffer BUFx4_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_drop 1.0
