@@ -11,9 +11,14 @@ equiv_dir = $(realpath build)/$(1)/equivalence
 # the looser claim covers nothing that was not looked at.
 golden_x = $(if $(strip $($(1)_OPEN_VALUES)),dont_care,free)
 
-.PHONY: $(addprefix equivalence-,$(LEVELS))
+# The top is compared with the partitions as boxes at their pins, by the timing views of their routed layouts.
+EQUIV_LEVELS := $(LEVELS) wgs_top
+wgs_top_MACROS := wgs_bank wgs_dispatch
+equiv_lib = $(if $(filter $(1),wgs_bank wgs_dispatch),$(abspath build/wgs_top/views/$(1)_ss.lib),$(LIB_DIR)/$(1).lib)
 
-$(addprefix equivalence-,$(LEVELS)): equivalence-%:
+.PHONY: $(addprefix equivalence-,$(EQUIV_LEVELS))
+
+$(addprefix equivalence-,$(EQUIV_LEVELS)): equivalence-%:
 	@test -f build/$*/final.v -o -f build/$*/place.odb || { echo "equivalence $*: no netlist, run make place-$* first"; exit 1; }
 	@rm -rf $(call equiv_dir,$*) && mkdir -p $(call equiv_dir,$*)/in
 	@if [ -f build/$*/final.v ]; then cp build/$*/final.v $(call equiv_dir,$*)/in/layout.v; \
@@ -22,7 +27,7 @@ $(addprefix equivalence-,$(LEVELS)): equivalence-%:
 	@python3 flow/remove_ports.py $* $(call equiv_dir,$*)/in/layout.v $(call equiv_dir,$*)/in/net.v scan_out
 	@cp -r build/$*/stages $(call equiv_dir,$*)/in/stages
 	@$(SYNTH) ref --top $* $(foreach lib,$(SS_LIBS),--lib $(lib)) \
-		$(foreach m,$($*_MACROS),--lib $(LIB_DIR)/$(m).lib --blackbox $(m)) \
+		$(foreach m,$($*_MACROS),--lib $(call equiv_lib,$(m)) --blackbox $(m)) \
 		--all-boxes --remove-port scan_out --findings $(call equiv_dir,$*)/findings.txt \
 		-o $(call equiv_dir,$*)/in/ref.v $(call rtl_sources,$($*_FILES)) > $(call equiv_dir,$*)/ref.log 2>&1 \
 		|| { tail -5 $(call equiv_dir,$*)/ref.log; exit 1; }
@@ -41,7 +46,7 @@ $(addprefix equivalence-,$(LEVELS)): equivalence-%:
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$*'"; \
 	  echo "verilog_design2_top: '$*'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)))]"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(foreach m,$($*_MACROS),$(call equiv_lib,$(m)))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $(call golden_x,$*)"; \
 	  echo "coarse_cells: true"; \
