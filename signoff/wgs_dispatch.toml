@@ -17,6 +17,13 @@ name = "shift"
 sdc = ["constraints/wgs_dispatch.sdc"]
 vars = { MODE = "shift" }
 
+# bits outside the completion format and above the 9-bit dispatch registers are ignored, as the
+# interface specifies
+[[allow]]
+what = "unread_input"
+names = ["completion*_data[13]", "completion*_data[14]", "completion*_data[15]", "completion*_data[32]", "completion*_data[33]", "completion*_data[34]", "completion*_data[35]", "completion*_data[36]", "completion*_data[37]", "completion*_data[38]", "completion*_data[39]", "completion*_data[40]", "completion*_data[41]", "completion*_data[42]", "completion*_data[43]", "completion*_data[44]", "completion*_data[45]", "completion*_data[46]", "completion*_data[47]", "completion*_data[48]", "completion*_data[49]", "completion*_data[50]", "completion*_data[51]", "completion*_data[52]", "completion*_data[53]", "completion*_data[54]", "completion*_data[55]", "completion*_data[56]", "completion*_data[57]", "completion*_data[58]", "completion*_data[59]", "completion*_data[60]", "completion*_data[61]", "config_data[9]", "config_data[10]", "config_data[11]", "config_data[12]", "config_data[13]", "config_data[14]", "config_data[15]"]
+reason = "the completion format uses bits 63:62, 31:16 and 12:0 only, and the widest dispatch register has 9 bits"
+
 # launch and completion links pass the top without a register and keep the top's budgets
 [[timing.port]]
 name = "launch*"
