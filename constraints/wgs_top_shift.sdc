@@ -12,7 +12,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # board side of every port
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# TIMING_VIEW is set while the top's timing views are written, which must not hold the driver's delay
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

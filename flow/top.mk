@@ -1,6 +1,7 @@
 TOP_BUILD := build/wgs_top
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_THREADS ?= 4
+TOP_HOOKS := tools/pnr_top_hooks.tcl
 wgs_top_FILES ?= rtl/top/files.f
 
 # the top uses no SLVT cells, so its share stays within the limit whatever the partitions use
@@ -9,16 +10,19 @@ no_slvt = $(foreach lib,$(1),$(if $(findstring SLVT,$(lib)),,$(lib)))
 # partition views: the hardened ones once they exist, else placeholders of the planned sizes
 PARTITIONS := wgs_bank wgs_dispatch
 view_file = $(firstword $(wildcard build/$(1)/views/$(1)$(2)) $(TOP_BUILD)/placeholder/$(1)$(2))
-TOP_VIEW_FILES = $(foreach p,$(PARTITIONS),$(foreach suffix,.lef _ss.lib _ff.lib,$(call view_file,$(p),$(suffix))))
+TOP_VIEW_FILES = $(foreach p,$(PARTITIONS),$(foreach suffix,.lef _ss.lib _tt.lib _ff.lib,$(call view_file,$(p),$(suffix))))
 
+# the partitions' layouts and the kit's cells, merged under the top's DEF
+TOP_GDS_INPUTS = $(foreach p,$(PARTITIONS),build/$(p)/final.gds) \
+	$(CELL_GDS)
 top_env = env TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TOP_HOOKS=$(TOP_HOOKS) \
 	TOP_SS_LIBS="$(call no_slvt,$(SS_LIBS))" TOP_FF_LIBS="$(call no_slvt,$(FF_LIBS))"
 top_stage = $(STAGE) $(TOP_BUILD) $(2) $(1) \
-	"flow/top/load.tcl flow/top/$(2).tcl $(3) constraints/wgs_top_func.sdc $(PNR_HOOKS)" \
+	"flow/top/load.tcl flow/top/checks.tcl flow/top/$(2).tcl $(3) constraints/wgs_top_func.sdc $(PNR_HOOKS) $(TOP_HOOKS)" \
 	$(top_env) $(PNR_RUN) flow/top/$(2).tcl
 
-.PHONY: views-wgs_top synth-wgs_top place-wgs_top clean-wgs_top
+.PHONY: views-wgs_top synth-wgs_top place-wgs_top route-wgs_top final-wgs_top flat-timing clean-wgs_top
 
 views-wgs_top:
 	@mkdir -p $(TOP_VIEWS)
@@ -43,6 +47,45 @@ place-wgs_top: synth-wgs_top
 		$(top_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/place.def \
 		PICTURE_PNG=$(TOP_BUILD)/reports/place.png openroad -exit flow/top/picture.tcl
 	@cat $(TOP_BUILD)/reports/place_timing.txt
+
+route-wgs_top: place-wgs_top
+	@$(STAGE) $(TOP_BUILD) cts_views place "flow/top/cts_views.py" \
+		python3 flow/top/cts_views.py $(TOP_VIEWS) $(TOP_BUILD)/cts_views
+	@$(STAGE) $(TOP_BUILD) cts cts_views "flow/top/load.tcl flow/top/checks.tcl flow/top/cts.tcl constraints/wgs_top_func.sdc $(PNR_HOOKS) $(TOP_HOOKS)" \
+		$(top_env) TOP_VIEWS=$(TOP_BUILD)/cts_views $(PNR_RUN) flow/top/cts.tcl
+	@$(call top_stage,cts,repair,)
+	@$(call top_stage,repair,groute,)
+	@$(call top_stage,groute,route,)
+	@cat $(TOP_BUILD)/reports/route.checks.json
+
+final-wgs_top: route-wgs_top
+	@$(call top_stage,route,fill,)
+	@$(call top_stage,fill,final,)
+	@$(STAGE) $(TOP_BUILD) gds final "flow/top/gds.py $(TOP_GDS_INPUTS)" \
+		$(top_env) $(PYTHON_EXE) flow/top/gds.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_GDS_INPUTS)
+	@$(STAGE) $(TOP_BUILD) power_sources final "flow/top/power_sources.py" \
+		python3 flow/top/power_sources.py $(TOP_BUILD)/final.def $(TOP_BUILD)/power_sources.toml
+	@$(STAGE) $(TOP_BUILD) handoff final "flow/top/handoff.sh flow/top/handoff.tcl constraints/wgs_top_func.sdc" \
+		$(top_env) TOP_TT_LIBS="$(call no_slvt,$(TT_LIBS))" PNR_RUN="$(PNR_RUN)" flow/top/handoff.sh
+	@$(STAGE) $(TOP_BUILD) picture_final final "flow/top/picture.tcl" \
+		$(top_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def \
+		PICTURE_PNG=$(TOP_BUILD)/reports/final.png openroad -exit flow/top/picture.tcl
+	@cat $(TOP_BUILD)/reports/final.checks.json
+	@head -3 $(TOP_BUILD)/reports/final_timing.txt
+
+# flat timing of the routed levels, one session a mode and corner; all four
+# run, and the target fails if any does
+FLAT_ROOT ?= build
+FLAT_MACRO_LIBS = $(foreach m,$(wgs_bank_MACROS) $(wgs_dispatch_MACROS),$(LIB_DIR)/$(m).lib)
+flat-timing:
+	@mkdir -p $(TOP_BUILD)/logs
+	@status=0; for run in func:ss func:ff shift:ss shift:ff; do \
+		mode=$${run%:*}; corner=$${run#*:}; libs="$(SS_LIBS)"; [ $$corner = ff ] && libs="$(FF_LIBS)"; \
+		env THREADS=$(TOP_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROOT=$(FLAT_ROOT) \
+			FLAT_OUT=$(TOP_BUILD)/flat FLAT_LIBS="$$libs $(FLAT_MACRO_LIBS)" \
+			$(PNR_RUN) flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep '^flat ' $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log || tail -5 $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log; \
+	done; exit $$status
 
 clean-wgs_top:
 	rm -rf $(TOP_BUILD)

@@ -1,4 +1,5 @@
 source flow/top/load.tcl
+source flow/top/checks.tcl
 source flow/top/scan.tcl
 
 read_verilog $build/synth.v
@@ -21,10 +22,12 @@ set keepout_shift 42.0
 # three columns: banks two high on each side, dispatch and the top logic between
 set site_width 0.054
 set row_height 0.270
+# Rounded down to whole sites and rows, so that no channel grows past its 12 um.
+# The partitions snap further down onto their pin tracks.
 set die_width [expr {2 * $bank_width + $dispatch_width + 2 * $channel}]
 set die_height [expr {2 * $bank_height + $channel}]
-set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
-set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+set die_width [expr {floor($die_width / $site_width + 1e-6) * $site_width}]
+set die_height [expr {floor($die_height / $row_height + 1e-6) * $row_height}]
 puts [format "die %.3f x %.3f um: banks %.2f x %.2f, dispatch %.2f x %.2f, channels %.1f" \
     $die_width $die_height $bank_width $bank_height $dispatch_width $dispatch_height $channel]
 
@@ -71,11 +74,28 @@ set east [expr {$die_width - $bank_width}]
 place_partition u_bank0 0 $north R0
 place_partition u_bank1 [expr {$east - $keepout_shift}] $north MY
 place_partition u_bank2 0 0 MX
-place_partition u_bank3 $east 0 R180
+
+# The snap to the pin tracks can move a partition either way, so one that
+# lands more than a channel from its west neighbour is asked again further west.
+proc place_east_of {name west_edge x y orientation} {
+    set step 0.024
+    for {set try 0} {$try < 10} {incr try} {
+        place_partition $name $x $y $orientation
+        set left [ord::dbu_to_microns [[[[ord::get_db_block] findInst $name] getBBox] xMin]]
+        if {$left - $west_edge <= $::channel + 1e-6} return
+        set x [expr {$x - $step}]
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    }
+    error "floorplan: $name stays [expr {$left - $west_edge}] um from its neighbour"
+}
 
 # dispatch stands one channel above the south edge, which keeps room for the
 # cluster pins and their port buffers
-place_partition u_dispatch [expr {$bank_width + $channel}] $channel R0
+place_east_of u_dispatch $bank_width [expr {$bank_width + $channel}] $channel R0
+
+# u_bank3 follows dispatch as placed
+set dispatch_right [ord::dbu_to_microns [[[$block findInst u_dispatch] getBBox] xMax]]
+place_east_of u_bank3 $dispatch_right [expr {min($east, $dispatch_right + $channel)}] 0 R180
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -102,10 +122,24 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
 }
 
+# No rows within four rows of the north and south edges, so that no rail and
+# no via down to one meets the port pins there
+set edge_band [expr {4 * $row_height}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($edge_band * $dbu) || [$box yMax] > round(($die_height - $edge_band) * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2 -halo_width_y 2
 
 swap_scan_flops
+
+# supplies are joined with the grid, and timing waits for placement
+write_checks floorplan [dict create unconstrained_endpoints count_unconstrained unmatched_constraints count_unmatched \
+    illegal_macros count_illegal_macros cells count_cells cell_area_um2 cell_area]
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

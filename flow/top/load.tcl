@@ -16,13 +16,35 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $views/wgs_dispatch_$corner.lib
 }
 
-proc read_constraints {} {
-    read_sdc constraints/wgs_top_func.sdc
+# Warnings of names that match nothing are kept, since every stage reports
+# their count.
+set sdc_warnings {}
+proc read_constraints {{sdc constraints/wgs_top_func.sdc}} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set text [utl::teeStringEnd]
+    if {$failed} { error $message }
+    set ::sdc_warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|does nothing|matches nothing|empty).*$} $text]
+    # The layout leaves scan_en free, so that repair sees the shift paths from
+    # one scan flop to the next (hold) and buffers the enable's net. Each
+    # sign-off mode holds it by case analysis, so that its own paths switch only
+    # in shift, at 10 ns: they get ten cycles here, with hold kept at the edge.
+    unset_case_analysis [get_ports scan_en]
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
     source $::platform/setRC.tcl
-    if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+    foreach hooks {PNR_HOOKS TOP_HOOKS} {
+        if {[info exists ::env($hooks)] && [file exists $::env($hooks)]} { uplevel #0 [list source $::env($hooks)] }
+    }
 }
 
 proc load_checkpoint {stage} {
     read_db $::build/$stage.odb
     read_constraints
+}
+
+# settings of every stage from placement on
+proc layout_settings {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+    set_routing_layers -signal M2-M7 -clock M4-M7
 }

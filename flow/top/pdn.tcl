@@ -1,4 +1,5 @@
 source flow/top/load.tcl
+source flow/top/checks.tcl
 load_checkpoint pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -38,9 +39,36 @@ add_pdn_connect -grid dispatch -layers {M5 M6}
 add_pdn_connect -grid dispatch -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid dispatch -layers {M7 M8}
 
+# The straps keep clear of the port pins on the north and south edges and of
+# dispatch's pins, which stand two tracks apart on its north and south edges:
+# the grid is built around obstructions there, which go again after it. The
+# rails beside dispatch stay, fed by the straps on either side of it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set band [ord::microns_to_dbu 1.0]
+set dispatch [[$block findInst u_dispatch] getBBox]
+set bands [list \
+    [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}] {M1 M2 M3 M4 M5 M6 M7}] \
+    [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax] {M1 M2 M3 M4 M5 M6 M7}] \
+    [list [$dispatch xMin] [expr {[$dispatch yMin] - $band}] [$dispatch xMax] [$dispatch yMin] {M3 M4 M5 M6 M7}] \
+    [list [$dispatch xMin] [$dispatch yMax] [$dispatch xMax] [expr {[$dispatch yMax] + $band}] {M3 M4 M5 M6 M7}]]
+set pin_obstructions {}
+foreach entry $bands {
+    lassign $entry left bottom right top layers
+    foreach layer $layers {
+        lappend pin_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top]
+    }
+}
+
 pdngen
+
+foreach obstruction $pin_obstructions { odb::dbObstruction_destroy $obstruction }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+write_checks pdn [dict create unconstrained_endpoints count_unconstrained unmatched_constraints count_unmatched \
+    illegal_macros count_illegal_macros unconnected_supplies count_unconnected_supplies cells count_cells cell_area_um2 cell_area]
 
 write_db $build/pdn.odb
 write_def $build/pdn.def

@@ -1,4 +1,5 @@
 source flow/top/load.tcl
+source flow/top/checks.tcl
 load_checkpoint floorplan
 
 proc edges {inst} {
@@ -30,6 +31,9 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 set_io_pin_constraint -region left:$bank2_top-$bank0_bottom -pin_names [get_ports pressure*]
 
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+write_checks pins [dict create unconstrained_endpoints count_unconstrained unmatched_constraints count_unmatched \
+    illegal_macros count_illegal_macros cells count_cells cell_area_um2 cell_area]
 
 write_db $build/pins.odb
 write_def $build/pins.def

@@ -1,9 +1,9 @@
 source flow/top/load.tcl
+source flow/top/checks.tcl
 source flow/top/scan.tcl
 load_checkpoint pdn
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+layout_settings
 
 global_placement -timing_driven -density 0.6
 
@@ -43,6 +43,8 @@ foreach {from to} $passing {
     set end [expr {[string match u_* [lindex $to 0]] ? [get_pins $to] : [get_ports $to]}]
     report_checks -corner ss -path_delay max -from $start -to $end -fields {cap slew} >> $reports/place_passthrough.rpt
 }
+
+write_checks place [common_figures]
 
 write_db $build/place.odb
 write_def $build/place.def
