@@ -1,4 +1,4 @@
-include = "signoff/wgs_top.limits.toml"
+include = ["signoff/wgs_top.limits.toml", "signoff/wgs_top.power.toml"]
 design = "designs/wgs_top.json"
 patience = 4
 
