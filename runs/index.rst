@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Setup slack is at SS with 5% OCV and 30 ps of setup uncertainty in ``func``, hold at FF. Slack before the clock tree is with ideal clocks. Area is the standard-cell area without macros.
+One row for each run that decided something. Setup slack is at SS with 5% OCV and 30 ps of setup uncertainty in ``func``, hold at FF. Slack before the clock tree is with ideal clocks, and the routed figures are the sign-off command's. Area is the standard-cell area without macros.
 
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 run                    commit       level         stage reached   WNS (ps)   TNS (ps)   hold (ps)  overflow DRC   area (um2)
@@ -9,6 +9,9 @@ run                    commit       level         stage reached   WNS (ps)   TNS
 trial-netlist          8425f5b      wgs_bank      placement       +40.8      0          +2.3       0 (a)    n/a   2,958 (b)
 trial-netlist          8425f5b      wgs_dispatch  placement       +57.2      0          -21.3      0 (a)    n/a   2,457 (b)
 trial-netlist          8425f5b      wgs_top       placement       +42.0      0          +5.7       0 (a)    n/a   3,108
+first-route            a096767      wgs_bank      GDS             +26.2      0          +10.5      0        0     3,602
+first-route            a096767      wgs_dispatch  GDS             +35.2      0          +9.1       0        0     3,142
+top-route              7ecadcd      wgs_top       GDS             +16.4      0          +7.1       0        0     3,335
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -17,3 +20,5 @@ trial-netlist          8425f5b      wgs_top       placement       +42.0      0  
 Records:
 
 - ``trial-netlist.rst``: the first full-size synthesis and placement of every level.
+- ``first-route.rst``: the partitions routed, their outlines frozen, and their first sign-off failures closed.
+- ``top-route.rst``: the top routed against the partitions' views, and the flat timing across the levels.
