@@ -69,3 +69,5 @@ router violations             0              0              0
 The SRAM power is exactly the estimates (8 x 3 + 4 x 2 mW in a bank, 2 x 2 mW in dispatch), since sign-off reads copies of the SRAM views without internal power. Every figure that touches an SRAM rests on its typical-only view and is an estimate.
 
 Still open after this run: dispatch's rtl check, which finds the in-flight table's low SRAM only in the netlist (its word is written and read but drives no output), and the 139 dispatch inputs outside the completion format, which are now listed as unread by specification. The function group (bench, coverage, mutants, gate simulation) was not part of these runs.
+
+Pictures of the routed partitions: ``wgs_bank_final.png`` and ``wgs_dispatch_final.png``.

@@ -54,3 +54,5 @@ cluster outputs 41 to 76 ps    30 ps
 The launch outputs of dispatch take up to 76 ps of top wire where its constraints assume 30 ps. Flat timing still closes with 29.5 ps at dispatch, but the budget in dispatch's constraints is short by up to 46 ps. This is open.
 
 Not run in this record: the top's DRC, LVS, power and IR drop (which need each partition's whole sign-off report), and the levels check.
+
+Picture of the routed top: ``wgs_top_final.png``.
