@@ -21,25 +21,25 @@ Inside a bank the node is the 11-bit value ``node[10:0]``. Bits [10:8] select on
 Top-level ports
 ---------------
 
-=================== ===== ========= ==================================================
-port                width direction function
-=================== ===== ========= ==================================================
-``clk``             1     in        clock, 952 ps
-``rst_n``           1     in        synchronous reset, active low
-``scan_en``         1     in        scan shift enable, 0 in functional operation
-``scan_in``         20    in        scan chain inputs
-``scan_out``        20    out       scan chain outputs
-``command_valid``   1     in        command word valid
-``command_data``    64    in        command word
-``command_ready``   1     out       the block takes a command word
-``launchN_valid``   1     out       launch packet valid, cluster N (0 to 3)
-``launchN_data``    128   out       launch packet
-``launchN_credit``  1     in        the cluster freed one launch buffer entry
-``completionN_valid`` 1   in        completion valid, cluster N (0 to 3)
-``completionN_data``  64  in        completion
-``completionN_credit`` 1  out       the block freed one completion queue entry
-``pressure``        16    in        memory pressure, 0 is none
-=================== ===== ========= ==================================================
+====================== ===== ========= ============================================
+port                   width direction function
+====================== ===== ========= ============================================
+``clk``                1     in        clock, 952 ps
+``rst_n``              1     in        synchronous reset, active low
+``scan_en``            1     in        scan shift enable, 0 in functional operation
+``scan_in``            20    in        scan chain inputs
+``scan_out``           20    out       scan chain outputs
+``command_valid``      1     in        command word valid
+``command_data``       64    in        command word
+``command_ready``      1     out       the block takes a command word
+``launchN_valid``      1     out       launch packet valid, cluster N (0 to 3)
+``launchN_data``       128   out       launch packet
+``launchN_credit``     1     in        the cluster freed one launch buffer entry
+``completionN_valid``  1     in        completion valid, cluster N (0 to 3)
+``completionN_data``   64    in        completion
+``completionN_credit`` 1     out       the block freed one completion queue entry
+``pressure``           16    in        memory pressure, 0 is none
+====================== ===== ========= ============================================
 
 Scan chains 4b to 4b+3 run through bank b, chains 16 and 17 through dispatch and chains 18 and 19 through the top logic. Until the chains are stitched every ``scan_out`` bit is driven low.
 
@@ -252,23 +252,23 @@ Completions are taken one a cycle, round-robin over the four queues.
 Where requests meet
 -------------------
 
-============================================ ====================================================================
-case                                         outcome
-============================================ ====================================================================
-one node twice in consecutive slots          the second event sees the first's record and its key is the final one
+============================================= ========================================================================================================
+case                                          outcome
+============================================= ========================================================================================================
+one node twice in consecutive slots           the second event sees the first's record and its key is the final one
 two nodes of one key row in consecutive slots both keys are written, and the row that the group compare reads holds both
-one record SRAM in consecutive slots         a write-back that meets a read waits one cycle in the write buffer, and the read takes the buffered data
-one group twice in a row                     the group winner is rebuilt from the row with both keys
-pick against a node write                    the order at the bank decides. A pick that finds fill 0 is cancelled
-pick against a producer limit write          a pick that finds producer count at or above the new limit is cancelled
-completion with a free tag                   dropped, credit returned, nothing else changes
-full in-flight table                         launches wait for a tag, the descriptor queue fills and picks stop when pick credits run out
-no cluster with credit                       launches wait, nothing is dropped
-configuration behind a saturated bank        the configuration event reaches the bank within 20 cycles of reaching the head of the queue (see below)
-refresh against other events                 refresh takes only slots that no other event wants
-descriptors from several banks in one cycle  the order into dispatch is free. At most two wait in any bank's buffer
-several completions in one cycle             the order is free, each is taken within four cycles if the update path has credit
-============================================ ====================================================================
+one record SRAM in consecutive slots          a write-back that meets a read waits one cycle in the write buffer, and the read takes the buffered data
+one group twice in a row                      the group winner is rebuilt from the row with both keys
+pick against a node write                     the order at the bank decides. A pick that finds fill 0 is cancelled
+pick against a producer limit write           a pick that finds producer count at or above the new limit is cancelled
+completion with a free tag                    dropped, credit returned, nothing else changes
+full in-flight table                          launches wait for a tag, the descriptor queue fills and picks stop when pick credits run out
+no cluster with credit                        launches wait, nothing is dropped
+configuration behind a saturated bank         the configuration event reaches the bank within 20 cycles of reaching the head of the queue (see below)
+refresh against other events                  refresh takes only slots that no other event wants
+descriptors from several banks in one cycle   the order into dispatch is free. At most two wait in any bank's buffer
+several completions in one cycle              the order is free, each is taken within four cycles if the update path has credit
+============================================= ========================================================================================================
 
 Event priority at a bank is: pick, then a configuration event that has waited for four event slots (8 cycles at the head of the command queue), then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. A configuration event that has waited 16 cycles also holds off picks to its bank, and then takes the slot that is kept free for a relaunch, so that it reaches the bank's event register within 18 cycles of reaching the head of the queue. The command queue is served in order. A write to all banks leaves the queue once the last bank has taken it, each bank in its own slot.
 
@@ -322,28 +322,28 @@ A bank never stalls. Every input and output is registered next to its pin.
 
 Dispatch ``wgs_dispatch``.
 
-======================== ===== ========= =========================================================
-port                     width direction function
-======================== ===== ========= =========================================================
-``clk``, ``rst_n``       1     in        clock and registered reset from the top
-``scan_en``              1     in        scan shift enable
-``scan_in``, ``scan_out`` 2    in, out   scan chains
-``descriptor_*``               in        as the bank's, with a 13-bit ``descriptor_node``
-``update_credit``        4     in        bit b: the top freed one entry of bank b's update queue
-``config_valid``         1     in        register write
-``config_address``       8     in        register address
-``config_data``          16    in        register value
-``launchN_credit``       1     in        from cluster N
-``completionN_valid``    1     in        from cluster N
-``completionN_data``     64    in        from cluster N
-``pick_credit``          1     out       one descriptor queue entry was freed
-``update_valid``         1     out       update valid
-``update_kind``          1     out       0 fill, 1 done
-``update_node``          13    out       node id
-``update_count``         16    out       records added (fill), 0 for done
-``launchN_valid``        1     out       to cluster N
-``launchN_data``         128   out       to cluster N
-``completionN_credit``   1     out       to cluster N
-======================== ===== ========= =========================================================
+========================= ===== ========= =======================================================
+port                      width direction function
+========================= ===== ========= =======================================================
+``clk``, ``rst_n``        1     in        clock and registered reset from the top
+``scan_en``               1     in        scan shift enable
+``scan_in``, ``scan_out`` 2     in, out   scan chains
+``descriptor_*``                in        as the bank's, with a 13-bit ``descriptor_node``
+``update_credit``         4     in        bit b: the top freed one entry of bank b's update queue
+``config_valid``          1     in        register write
+``config_address``        8     in        register address
+``config_data``           16    in        register value
+``launchN_credit``        1     in        from cluster N
+``completionN_valid``     1     in        from cluster N
+``completionN_data``      64    in        from cluster N
+``pick_credit``           1     out       one descriptor queue entry was freed
+``update_valid``          1     out       update valid
+``update_kind``           1     out       0 fill, 1 done
+``update_node``           13    out       node id
+``update_count``          16    out       records added (fill), 0 for done
+``launchN_valid``         1     out       to cluster N
+``launchN_data``          128   out       to cluster N
+``completionN_credit``    1     out       to cluster N
+========================= ===== ========= =======================================================
 
 Each of the top's four update queues holds 8 updates. Once the block is ready the top gives dispatch 8 credits for each, and one for each update that it takes from a queue. Dispatch sends an update only with a credit for its bank. The launch and completion ports pass through the top without a register.
