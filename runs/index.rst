@@ -22,3 +22,4 @@ Records:
 - ``trial-netlist.rst``: the first full-size synthesis and placement of every level.
 - ``first-route.rst``: the partitions routed, their outlines frozen, and their first sign-off failures closed.
 - ``top-route.rst``: the top routed against the partitions' views, and the flat timing across the levels.
+- ``bench.rst``: the testbench, coverage and mutants on the RTL.
