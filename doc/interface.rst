@@ -118,7 +118,7 @@ field  bits      width name              meaning
 1      [31:16]   16    tail              queue index after the newest record
 2      [47:32]   16    fill              records waiting
 3      [55:48]   8     producer count    launches of this node in flight
-4      [63:56]   8     depth             graph depth, 0 for a leaf
+4      [63:56]   8     depth             graph depth from the roots, largest at the leaves
 5      [103:64]  40    base              byte address of queue slot 0
 6      [119:104] 16    stride            bytes per record
 \-     [127:120] 8     reserved          written 0

@@ -117,19 +117,19 @@ macro                  size (um)         count area (um2)
 ``fakeram_256x64``     16.72 x 42.00     2     1,404
 ====================== ================= ===== ==============
 
-With the estimated cell counts a bank would be 176 um square (30,976 um2 at 60% leaves 18,586 um2, of which 12,360 um2 are macros and 6,227 um2 cells) and dispatch 90 um square. The synthesized counts give smaller outlines.
+With the estimated cell counts a bank would be 176 um square (30,976 um2 at 60% leaves 18,586 um2, of which 12,360 um2 are macros and 6,227 um2 cells) and dispatch 90 um square. The outlines are fixed from the cell area of the first routed layout of each partition (taps, clock tree, hold and repair buffers included, and at least 1.15 times the synthesized area) plus its macros, so that the final layout reaches the stated utilization. Utilization counts cells, taps and macros over the core, and the core lies 2.16 um inside the die on every side.
 
-========= ================ ============ =================== ============ ================================
-level     outline (um)     utilization  cell area (um2)     top layer    supply pins
-========= ================ ============ =================== ============ ================================
-bank      166.6 x 166.6    60%          2,958 synthesized   M6           M6
-dispatch  85.9 x 85.9      64%          2,457 synthesized   M5           M5
-top       443 x 345        not a target                     M7           grid up to M9
-========= ================ ============ =================== ============ ================================
+========= ================ ================== ============ ============ ============ ================================
+level     outline (um)     die area (um2)     routed cells utilization  top layer    supply pins
+========= ================ ================== ============ ============ ============ ================================
+bank      168.21 x 168.21  28,294.6           3,718 um2    60%          M6           M6
+dispatch  88.83 x 88.83    7,890.8            3,159 um2    64%          M5           M5
+top       449.2 x 348.3    156,465.4                       not a target M7           grid up to M9
+========= ================ ================== ============ ============ ============ ================================
 
-Utilization counts cells, taps and macros over the core. The outlines are fixed at RTL freeze from the cell area of the first routed layout of each partition (taps, clock tree, hold and repair buffers included, and at least 1.15 times the synthesized area) plus its macros, so that the final layout reaches the stated utilization. Until then they are sized from the synthesized area with that factor of 1.15.
+A bank's core at 60% is (3,718 + 12,359) / 0.60 = 26,795 um2, 163.69 um a side and 168.01 um with its margins, which the placement grid rounds to 168.21 um. Dispatch's is (3,159 + 1,404) / 0.64 = 7,130 um2, 84.44 um a side and 88.76 um with its margins, rounded to 88.83 um.
 
-The top is three columns: a bank, a 12 um channel, the middle column as wide as dispatch, a 12 um channel and a bank, and two banks with a 12 um channel between them in height. With the estimated sizes that is 176 + 12 + 90 + 12 + 176 = 466 um by 176 + 12 + 176 = 364 um. The banks form the outer columns, two to a column with a 12 um channel between them. The middle column holds dispatch at the south edge and the top logic above it. Every channel between partitions is 12 um.
+The top is three columns: a bank, a 12 um channel, the middle column as wide as dispatch, a 12 um channel and a bank, and two banks with a 12 um channel between them in height. With the frozen partitions that is 168.21 + 12 + 88.83 + 12 + 168.21 = 449.25 um by 168.21 + 12 + 168.21 = 348.42 um, which the placement grid rounds down to 449.2 x 348.3 um so that no channel exceeds 12 um. With the estimated sizes it would have been 466 x 364 um. The banks form the outer columns, two to a column with a 12 um channel between them. The middle column holds dispatch at the south edge and the top logic above it. Every channel between partitions is 12 um.
 
 Banks are mirrored and never rotated, because every routing layer has a fixed direction.
 
@@ -193,3 +193,8 @@ Late change of the key
 ----------------------
 
 After sign-off the bank's key function changes: below a configured pressure threshold fill dominates, and above it depth does. The threshold is a new bank register written through the existing register-write event, which the top forwards by address without decoding it, so the top's RTL does not change. The key builder is its own module with registered inputs and outputs, and all 16 pressure bits already reach it. A threshold crossing raises the existing ``refresh_request``. The key builder's placement region is kept at a lower density so that the change can be placed without moving macros or pins.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 0a1076c, the last change under ``rtl/``, together with the outlines above. The specification, the testbench and the flow may still change. A change of the RTL after this point is an ECO, made as a patch on a copy, with its own sign-off configuration.

@@ -56,8 +56,8 @@ mkdir -p build/ci
 step - "design files match the file lists" python3 scripts/designs.py --check
 
 for level in $levels; do
-    step - "sign-off $level: lock, design, bench" \
-        signoff_step build/ci/$level.bench.log signoff/$level.toml --only lock,design,bench --out build/signoff/$level.bench
+    step - "sign-off $level: lock, design, bench, coverage" \
+        signoff_step build/ci/$level.bench.log signoff/$level.toml --only lock,design,bench,coverage --out build/signoff/$level.bench
 done
 
 # mutants run beside the flow, three cores a level
