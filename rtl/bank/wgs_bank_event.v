@@ -124,7 +124,16 @@ module wgs_bank_event (
 
     assign register_data = apply_data[15:0];
 
+    // The check starts once a reset has been seen, because a register's power-up value is arbitrary.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!bank_rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // the record and key forwarding rely on it
-    event_spacing: assert property (@(posedge clk) disable iff (!bank_rst_n) input_valid |=> !input_valid);
+    event_spacing: assert property (@(posedge clk) disable iff (!bank_rst_n || !checks_armed) input_valid |=> !input_valid);
 
 endmodule

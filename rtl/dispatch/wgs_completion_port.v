@@ -94,9 +94,19 @@ module wgs_completion_port (
         end
     end
 
+    // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
+    // this reset arrives through registers a cycle or more after the block's own.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // the cluster sends a completion only with a credit
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(push && !pop && occupancy == DEPTH));
         end
     end

@@ -114,9 +114,19 @@ module wgs_descriptor_queue (
         end
     end
 
+    // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
+    // this reset arrives through registers a cycle or more after the block's own.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // the top sends a descriptor only with a pick credit
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(push && !pop && stored == 4'd15));
         end
     end

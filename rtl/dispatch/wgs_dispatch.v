@@ -136,9 +136,19 @@ module wgs_dispatch (
         .read_entry(table_entry)
     );
 
+    // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
+    // this reset arrives through registers a cycle or more after the block's own.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // a write also drives the table's read data, so launches wait for reads
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checks_armed) begin
             assert (!(launch && table_busy));
         end
     end

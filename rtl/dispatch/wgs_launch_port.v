@@ -65,8 +65,18 @@ module wgs_launch_port (
         end
     end
 
+    // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
+    // this reset arrives through registers a cycle or more after the block's own.
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_armed) begin
             assert (!(credit_pulse && !launch && credits == 8'hFF));
             assert (!(launch && !ready));
         end

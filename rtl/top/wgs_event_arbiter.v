@@ -186,9 +186,19 @@ module wgs_event_arbiter (
     assign event_field = field_output;
     assign event_data = data_output;
 
+    // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
+    // this reset arrives through registers a cycle or more after the block's own.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // a pick is only made into a free slot
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checks_armed) begin
             assert (!(pick && !pick_allowed));
         end
     end

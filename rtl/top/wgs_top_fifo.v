@@ -55,9 +55,19 @@ module wgs_top_fifo #(
         end
     end
 
+    // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
+    // this reset arrives through registers a cycle or more after the block's own.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // overflow and underflow
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checks_armed) begin
             assert (!(push && full));
             assert (!(pop && empty));
         end
