@@ -197,4 +197,4 @@ After sign-off the bank's key function changes: below a configured pressure thre
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 0a1076c, the last change under ``rtl/``, together with the outlines above. The specification, the testbench and the flow may still change. A change of the RTL after this point is an ECO, made as a patch on a copy, with its own sign-off configuration.
+The RTL is frozen as of commit 76ccc93, together with the outlines above. The last change to the logic was 0a1076c, and 76ccc93 changed only when the assertions start. The specification, the testbench and the flow may still change. A change of the RTL after this point is an ECO, made as a patch on a copy, with its own sign-off configuration.
