@@ -13,3 +13,17 @@ wgs_bank,setup_slack_ns,0.026194
 wgs_bank,synth_cells,21014
 wgs_bank,timed_endpoints,23098
 wgs_bank,wire_length_um,244225
+wgs_dispatch,bench_launches_per_kcycle,377
+wgs_dispatch,bench_relaunch_cycles,13
+wgs_dispatch,cell_area_um2,3142.27
+wgs_dispatch,core_area_um2,7141.94
+wgs_dispatch,die_area_um2,7890.77
+wgs_dispatch,excepted_endpoints,0
+wgs_dispatch,exceptions,1
+wgs_dispatch,hold_slack_ns,0.009096
+wgs_dispatch,period_ns,0.952
+wgs_dispatch,power_mw,13.0464
+wgs_dispatch,setup_slack_ns,0.035207
+wgs_dispatch,synth_cells,16094
+wgs_dispatch,timed_endpoints,18908
+wgs_dispatch,wire_length_um,118264
