@@ -22,7 +22,7 @@ wgs_dispatch,excepted_endpoints,0
 wgs_dispatch,exceptions,1
 wgs_dispatch,hold_slack_ns,0.009096
 wgs_dispatch,period_ns,0.952
-wgs_dispatch,power_mw,13.0464
+wgs_dispatch,power_mw,13.7523
 wgs_dispatch,setup_slack_ns,0.035207
 wgs_dispatch,synth_cells,16094
 wgs_dispatch,timed_endpoints,18908
