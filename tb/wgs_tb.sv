@@ -265,6 +265,11 @@ module wgs_tb;
       else next_launch_credit[c] = clusters[c].credit_step(now);
       next_completion_valid[c] = clusters[c].completion_step(now, order, word);
       next_completion_data[c] = word;
+      // an idle link carries done and output words, which the block must ignore
+      if (!next_completion_valid[c]) begin
+        next_completion_data[c] = (64'(now) * 64'h9e37_79b9_7f4a_7c15) >> c;
+        next_completion_data[c][63:62] = 2'(1 + (now + c) % 2);
+      end
     end
   endfunction
 
@@ -656,6 +661,31 @@ module wgs_tb;
       wait_quiet(50, 2000);
       hold_dones(1);
     end
+    // Fills that reach a held node do not release it, so its launches stay a loop plus one apart.
+    hold_dones(0);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      int node = node_id(b, 12'h2a6 + 12'h111 * b);
+      int first;
+      int previous = -1;
+      configure_random(node, 2, 0);
+      wait_settled(1000);
+      first = launch_log.size();
+      send(enqueue_word(node, 40));
+      for (int i = 0; i < 16; i++) begin
+        cycles(3 + i % 5);
+        send(enqueue_word(node, 1));
+      end
+      wait_quiet(50, 2000);
+      for (int i = first; i < launch_log.size(); i++) begin
+        if (launch_log[i].node == node) begin
+          if (previous >= 0 && launch_log[i].time_seen - launch_log[previous].time_seen < 13) begin
+            error($sformatf("bank %0d: launches of node %0d %0d cycles apart while fills reached it", b, node,
+                            launch_log[i].time_seen - launch_log[previous].time_seen));
+          end
+          previous = i;
+        end
+      end
+    end
     $display("FIGURE relaunch_cycles %0d", longest);
     drain(2000);
   endtask
@@ -858,6 +888,42 @@ module wgs_tb;
       end
     end
 
+    // Four full queues are served in turn, one completion a cycle, so in 100 cycles each cluster
+    // gets about 25 credits back. Kinds 0 and 3 never reach a queue, so the queues are filled with
+    // dones of a tag that was never used.
+    begin
+      longint received[4];
+      foreach (clusters[c]) begin
+        received[c] = clusters[c].credits_received;
+        repeat (40) clusters[c].inject(done_completion_word(unused_tag), now);
+      end
+      cycles(100);
+      $display("completion credits in 100 cycles with every queue full: %0d %0d %0d %0d",
+               clusters[0].credits_received - received[0], clusters[1].credits_received - received[1],
+               clusters[2].credits_received - received[2], clusters[3].credits_received - received[3]);
+      foreach (clusters[c]) begin
+        if (clusters[c].credits_received - received[c] < 16) begin
+          error($sformatf("cluster %0d got %0d completion credits back in 100 cycles with every queue full", c,
+                          clusters[c].credits_received - received[c]));
+        end
+      end
+    end
+
+    // a done that finds the producer count at 0 leaves it there
+    begin
+      int index;
+      int from = launch_log.size();
+      send(enqueue_word(b, 1));
+      wait_launch_of(b, from, 300, index);
+      send(node_write_word(b, FIELD_PRODUCERS, 0));
+      wait_writes(400);
+      release_done(launch_log[index].tag);
+      cycles(60);
+      from = launch_log.size();
+      send(enqueue_word(b, 1));
+      wait_launch_of(b, from, 300, index);
+    end
+
     drain(4000);
   endtask
 
@@ -953,12 +1019,14 @@ module wgs_tb;
     // launch during the sweep, so a refresh that gave way to a pick and was not sent again would
     // leave one of them behind.
     begin
-      int quiet[64];
+      int quiet[94];
       int first;
       quiet[0] = node_id(1, 2047);
       quiet[1] = node_id(1, 0);
       quiet[2] = node_id(1, 1030);
       for (int i = 3; i < 64; i++) quiet[i] = node_id(1, 32 * i + i % 16);
+      // a run of neighbours, so that a pick takes the slot of a refresh still due
+      for (int i = 64; i < 94; i++) quiet[i] = node_id(1, 1474 + i);
       send(register_write_word(1, PRODUCER_LIMIT, 0));
       foreach (quiet[i]) configure_random(quiet[i], i % 4, 0);
       wait_writes(4000);
@@ -966,7 +1034,10 @@ module wgs_tb;
       wait_settled(4000);
       cycles(300);
       first = launch_log.size();
-      send(register_write_word(1, PRODUCER_LIMIT, 4));
+      // The limit becomes 8, and the low 11 bits of the data also land in the node field of the bank
+      // event. A register write must not rebuild that node's key, and the sweep, one node every second
+      // cycle, reaches node 1800 only after 3600 cycles.
+      send(register_write_word(1, PRODUCER_LIMIT, 16'h0708));
       wait_commands(100);
       written = last_taken_time;
       foreach (quiet[i]) begin
@@ -974,6 +1045,10 @@ module wgs_tb;
         if (i < 3) begin
           $display("node %0d launched %0d cycles after the producer limit was raised", quiet[i],
                    launch_log[index].time_seen - written);
+        end
+        if (quiet[i] == node_id(1, 1800) && launch_log[index].time_seen - written < 3600) begin
+          error($sformatf("node %0d launched %0d cycles after a register write that named it in its data",
+                          quiet[i], launch_log[index].time_seen - written));
         end
       end
     end
@@ -1227,6 +1302,34 @@ module wgs_tb;
     foreach (indexes[i]) configure_random(node_id(bank, indexes[i]), depths[i], 0);
   endtask
 
+  // one node in every group of every bank
+  function automatic int group_node(int bank, int group);
+    return node_id(bank, (group << 4) | 5);
+  endfunction
+
+  // Every group must reach the tree. The node of the last group has the highest key and is written
+  // last, so a group that copied another group's winner would win the tie and break the order.
+  task automatic every_group();
+    int first = launch_log.size();
+    bit launched[int];
+    send(register_write_word(TARGET_TOP, 0, 0));
+    for (int g = 0; g < 128; g++) begin
+      for (int b = 0; b < BANK_COUNT; b++) send(enqueue_word(group_node(b, g), 1));
+    end
+    for (int b = 0; b < BANK_COUNT; b++) send(enqueue_word(group_node(b, 127), 20));
+    wait_settled(4000);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b1;
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_quiet(100, 8000);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b0;
+    for (int i = first; i < launch_log.size(); i++) launched[launch_log[i].node] = 1'b1;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int g = 0; g < 128; g++) begin
+        if (!launched.exists(group_node(b, g))) error($sformatf("bank %0d: the node of group %0d was not launched", b, g));
+      end
+    end
+  endtask
+
   task automatic test_burst();
     int movers[4];
     int first;
@@ -1304,6 +1407,25 @@ module wgs_tb;
     cycles(30);
     burst_events(2);
     drain(6000);
+
+    every_group();
+    drain(6000);
+  endtask
+
+  // the done of one tag goes next
+  task automatic release_done(int tag);
+    foreach (clusters[c]) begin
+      foreach (clusters[c].waiting[j]) begin
+        if (clusters[c].waiting[j].is_done && clusters[c].waiting[j].word[7:0] == 8'(tag)) begin
+          pending_completion entry = clusters[c].waiting[j];
+          clusters[c].waiting.delete(j);
+          clusters[c].waiting.push_front(entry);
+          clusters[c].done_allowance++;
+          return;
+        end
+      end
+    end
+    give_up($sformatf("no cluster holds the done of tag %0d", tag));
   endtask
 
   // in-flight table, credits, enables and limits
@@ -1367,6 +1489,32 @@ module wgs_tb;
     hold_dones(0);
     wait_quiet(100, 6000);
 
+    // Every tag goes out again. Then, with no descriptor waiting, tag x + 128 is freed first and so
+    // becomes the spare, and tags x and 0 are freed behind it. The next three launches must take
+    // exactly these three tags, so a launch that also marked tag x in flight would leave one waiting.
+    hold_dones(1);
+    for (int i = 0; i < 32; i++) send(enqueue_word(nodes[i], 8));
+    begin
+      longint start = now;
+      while (model.tags_in_flight < TAG_COUNT) begin
+        cycles(1);
+        if (now - start > 4000) give_up($sformatf("only %0d launches in flight after every tag was freed",
+                                                  model.tags_in_flight));
+      end
+    end
+    for (int x = 1; x < 128; x++) begin
+      frozen = launch_log.size();
+      release_done(x + 128);
+      cycles(12);
+      release_done(x);
+      release_done(0);
+      cycles(12);
+      send(enqueue_word(nodes[x % 32], 3));
+      wait_launches(frozen + 3, 200);
+    end
+    hold_dones(0);
+    wait_quiet(100, 6000);
+
     // clusters that stop returning launch credits
     send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 4));
     send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 16));
@@ -1409,6 +1557,19 @@ module wgs_tb;
     if (launch_log.size() != frozen) error("a launch went out with every cluster disabled");
     send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 4'hf));
     for (int c = 0; c < 4; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 256));
+    wait_quiet(100, 6000);
+
+    // the last cluster launched to is the last candidate, so one enabled cluster takes every launch
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 4'b0100));
+    wait_writes(1000);
+    frozen = launch_log.size();
+    for (int i = 0; i < 4; i++) send(enqueue_word(nodes[i], 2));
+    wait_launches(frozen + 4, 400);
+    for (int i = frozen; i < launch_log.size(); i++) begin
+      if (launch_log[i].cluster != 2) error($sformatf("a launch went to cluster %0d with only cluster 2 enabled",
+                                                      launch_log[i].cluster));
+    end
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 4'hf));
     wait_quiet(100, 6000);
 
     // a batch never crosses the wrap of the queue
