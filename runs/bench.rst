@@ -25,19 +25,37 @@ Coverage
 Mutants
 -------
 
-::
+The first mutant run on the top's configuration (commit 95d155d) caught 27 of 30 and 16 of 20 in control logic, and the first runs on the partitions' configurations left seven survivors in the bank and four in dispatch. Each survivor was traced to what it would change at the block's ports, and the visible ones got checks in the bench (commit b2083b3):
 
-    all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
-    control   80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+======================================================== ================ ===========================================
+survivor                                                 now              run that catches it
+======================================================== ================ ===========================================
+group 125's winner never updates                         caught           burst (a node in every group of every bank)
+``input_kind <= KIND_WRITE`` stuck at 1                  caught           race (a register write whose data names a node)
+``release_valid`` stuck at 1                             caught           relaunch (a node fed while it relaunches)
+completion port 1's input valid stuck at 1               caught           completion (idle links carry words to ignore)
+tag 32 never freed                                       caught           inflight (all 256 tags in flight again)
+one launch also marks a second tag                       caught           inflight (tags freed in a chosen order)
+the last cluster launched to is never chosen             caught           inflight (one cluster enabled)
+a bit of ``last_queue``'s reset value stuck at 1         caught           completion (every queue filled)
+======================================================== ================ ===========================================
 
-The run took 1,128 s on three cores. Seven mutants survived and each needs a better test:
+After these checks:
 
-- ``wgs_group_winners.v:48``, ``release_valid`` stuck at 1 in bank 2
-- ``wgs_sram_256x64.v:10``, bit 7 of the stride written to the in-flight table stuck at 1
-- ``wgs_bank_registers.v:33``, bit 7 of pressure level 2 inverted
-- ``wgs_group_winners.v:27``, the reset term of a group's clock-gate enable stuck at 0
-- ``wgs_bank_event.v:79``, the end of the SRAM clear inverted
-- ``wgs_completion_port.v:42``, the input valid of completion port 1 stuck at 1
-- ``wgs_event_arbiter.v:121``, the pick term of the refresh grant stuck at 1
+============== ============== ==============
+configuration  all            control
+============== ============== ==============
+wgs_bank       28 of 30       17 of 20
+wgs_dispatch   30 of 30       20 of 20
+wgs_top        29 of 30       18 of 20
+============== ============== ==============
 
-The stride survivor writes only the in-flight table's low SRAM, whose word no output uses (listed in the pending list). The others are open test gaps.
+The survivors left change nothing that the ports can show, by the reasoning below, and stay listed here:
+
+- a group winner that reset does not clear, and groups whose clock gate is not enabled during reset (bank 4, 91, 102, top 94): the leftover winner is picked in the first cycle that the block is ready, before any command can be taken, and that pick is cancelled because the record was cleared, which sets the winner back to 0
+- a tail bit stuck in a done (bank 24): the tail is stored but never reaches a packet, a key or a count
+- a record SRAM's enable stuck at 1 (bank 92): it adds only reads, whose data is not used
+- bank 0's ``ready`` rising early while its clear still runs (top 96): the only effect is a refresh sweep over cleared records
+- a stride bit written into the in-flight table (top 25): only the table's high word is read back, as the pending list records
+
+The bench's nine runs take 3.1 s of simulation together. Coverage after the new checks: 826 of 826 lines and 334 of 335 branches on the top's configuration, and 100% of both on each partition's.

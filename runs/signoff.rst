@@ -1,0 +1,40 @@
+Whole sign-off
+==============
+
+The sign-off command ran whole, in both modes at the slow, typical and fast corners, on the layouts that ``make`` builds at eight threads from the frozen RTL (commit 76ccc93). Each run recorded its main figures in ``signoff.csv``.
+
+Partitions
+----------
+
+::
+
+    SIGNOFF PASS wgs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN wgs_dispatch (not signed off): 27 passed; open: rtl
+
+============================= ============== ==============
+figure                        wgs_bank       wgs_dispatch
+============================= ============== ==============
+setup slack, SS               +26.2 ps       +35.2 ps
+hold slack, FF                +10.5 ps       +9.1 ps
+utilization                   59.9%          64.2%
+die area                      28,294.6 um2   7,890.8 um2
+power (SRAM estimates incl.)  38.9 mW        13.8 mW
+static IR drop                0.43%          0.33%
+clock skew                    51.6 ps        13.1 ps
+port-register skew            33.9 ps        9.2 ps
+clock-pin slew, TT            33.1 ps        24.0 ps
+lines, branches covered       100%, 100%     100%, 100%
+mutants caught, all/control   93%, 85%       100%, 100%
+============================= ============== ==============
+
+The bank is signed off. Dispatch's one open item is its rtl check::
+
+    fail macros: only in the final netlist: u_inflight_table.u_low.u_macro (fakeram_256x64)
+
+The in-flight table keeps each launch's 128-bit record in two 256 x 64 SRAMs, as the requirements ask, and reads both at every done completion, but only the high word (node and cluster) drives an output. The check's own synthesis of the RTL therefore drops the low SRAM, while the flow keeps it. All 4,380 registers and every output are proved equal to the RTL. The item stays open in the pending list, because the cure is a change of the design (a use for the low word, or one SRAM fewer), which the frozen RTL does not take.
+
+The first whole run of the bank, before the assertions were armed by a reset, failed its gate simulation in all 18 items, because the top's FIFO assertions fired on the random start state in the cycles before the registered reset arrived::
+
+    fail synth/test=workload,seed=1: fails from seed2, ones: %Error: wgs_top_fifo.v:61: Assertion failed
+
+After commit 76ccc93 all 18 items pass.
