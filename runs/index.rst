@@ -12,6 +12,9 @@ trial-netlist          8425f5b      wgs_top       placement       +42.0      0  
 first-route            a096767      wgs_bank      GDS             +26.2      0          +10.5      0        0     3,602
 first-route            a096767      wgs_dispatch  GDS             +35.2      0          +9.1       0        0     3,142
 top-route              7ecadcd      wgs_top       GDS             +16.4      0          +7.1       0        0     3,335
+signoff                c514f99      wgs_bank      sign-off PASS   +26.2      0          +10.5      0        0     3,602
+signoff                c514f99      wgs_dispatch  sign-off OPEN   +35.2      0          +9.1       0        0     3,142
+signoff                c514f99      wgs_top       sign-off FAIL   +16.4      0          +7.1       0        0     3,335
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -23,3 +26,4 @@ Records:
 - ``first-route.rst``: the partitions routed, their outlines frozen, and their first sign-off failures closed.
 - ``top-route.rst``: the top routed against the partitions' views, and the flat timing across the levels.
 - ``bench.rst``: the testbench, coverage and mutants on the RTL.
+- ``signoff.rst``: the whole sign-off of every level on the layouts that ``make`` builds.
