@@ -38,3 +38,36 @@ The first whole run of the bank, before the assertions were armed by a reset, fa
     fail synth/test=workload,seed=1: fails from seed2, ones: %Error: wgs_top_fifo.v:61: Assertion failed
 
 After commit 76ccc93 all 18 items pass.
+
+Top
+---
+
+::
+
+    SIGNOFF FAIL wgs_top (not signed off): 27 passed; failed: ir; open: levels
+
+============================= ==============
+figure                        wgs_top
+============================= ==============
+setup slack, SS               +16.4 ps
+hold slack, FF                +7.1 ps
+power, all levels             179.5 mW
+static IR drop                2.64% VDD, 2.90% VSS (limit 2.0%)
+clock skew                    10.1 ps
+port-register skew            5.5 ps
+clock latency                 397 ps
+cells, all levels             115,835
+lines, branches covered       100%, 99.7%
+mutants caught, all/control   97%, 90%
+============================= ==============
+
+The DRC deck, LVS, routing, timing in both modes and at every corner, equivalence, gate simulation and the bench all pass at the top. Two items do not.
+
+The static drop misses the top's share of the 3% budget::
+
+    fail drop/VDD: 2.641 % (at most 2), 18.5 mV at u_bank1 (323.121, 264.102)
+    fail drop/VSS: 2.9043 % (at most 2), 20.3 mV at u_bank0 (84.105, 263.718)
+
+The worst node of each rail is the point where a bank's whole power of 38.9 mW enters the top's grid. The top's own cells see at most 0.63% on VDD. The grid from the bumps to the banks runs on M9 and M8 straps of 1.6 um every 21.6 um and on M7 straps over the banks, with 158 bumps 43.2 um apart for each rail. The next run should widen the M8 and M9 straps and look at how the banks' current is spread over their supply pins, and until then the item is listed as pending. The run began before that row was added, so the verdict reads FAIL rather than OPEN.
+
+The levels check finds dispatch's own run OPEN, which leaves the top open too.
