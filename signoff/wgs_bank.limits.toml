@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 168.21 um square, 60% utilization (cells, taps and macros over the core)
+[[goal]]
+figure = "die_area_um2"
+max = 28295

@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 88.83 um square, 64% utilization (cells, taps and macros over the core)
+[[goal]]
+figure = "die_area_um2"
+max = 7891

@@ -87,7 +87,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# the outline frozen at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 7891

@@ -71,3 +71,8 @@ min = 250
 [[goal]]
 figure = "bench_relaunch_cycles"
 max = 16
+
+# outline fixed at RTL freeze: the partitions, 12 um channels and the northeast keep-out, 449.2 x 348.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 156466
