@@ -180,6 +180,31 @@ The pressure level is the number of pressure levels 1 to 3 that the bank's regis
 
 The sum is formed without overflow before the limit is applied. The key is rebuilt by every event that reaches the node (a register write excepted), from the record as that event leaves it, the bank registers as that event finds them, and the pressure that the bank samples at its pins two cycles after it registers the event.
 
+Key with a pressure threshold
+-----------------------------
+
+The late change to the bank adds a pressure threshold. Below it fill dominates the key, and at or above it depth does, as in the key above. The change is made as an ECO on the signed-off bank, and all four banks take it. Everything else in this document holds for the changed design too.
+
+======== ===================== ===== ======== ============================================
+address  name                  width reset    function
+======== ===================== ===== ======== ============================================
+7        pressure threshold    16    0        pressure at or above it lets depth dominate the key
+8 to 255 unused                                written and ignored
+======== ===================== ===== ======== ============================================
+
+The key is::
+
+    shift = depth shift + pressure level
+    key   = 0                                                    if fill = 0 or producer count >= producer limit
+    key   = min(65535, 1 + (depth << shift) + min(fill, fill cap))   if pressure >= pressure threshold
+    key   = min(65535, 1 + (min(fill, fill cap) << shift) + depth)   if pressure < pressure threshold
+
+The pressure is the same registered sample that gives the pressure level. At equality depth dominates. After reset the threshold is 0, so every pressure is at or above it and the key is the one above until the threshold is written.
+
+A write to address 7 raises ``refresh_request`` as a write to addresses 1 to 6 does. So does a change of the comparison's result, when the pressure crosses the threshold in either direction, as a change of the pressure level does. The sweep then follows the refresh rule below. An event that reaches the bank after the register write is keyed with the new threshold, and one before it with the old one.
+
+The threshold is written with a register write (opcode 3) with target 0 to 4 and address 7. The top forwards it unchanged, so neither the top's RTL nor dispatch changes.
+
 Bank events
 -----------
 
@@ -227,6 +252,10 @@ A cluster is chosen round-robin, starting after the last cluster launched to, am
 
 A cancelled descriptor frees its queue entry and returns its pick credit without a tag or a launch.
 
+A cluster that takes a launch from its buffer and cannot start it returns it with a return completion (kind 3, below). Dispatch then reads the launch from its in-flight table and sends the same 128-bit packet, with the same tag, to another cluster. The tag stays in flight and the node's producer count does not change, so the bank sees nothing of the return. The returning cluster's in-flight count falls by one, and the new cluster's rises by one.
+
+The new cluster is chosen round-robin among the clusters that qualify as above, starting after the cluster that returned the launch, which comes last and takes the launch again only if no other cluster qualifies. The re-send uses one launch credit, is written to the in-flight table with its new cluster, and counts as a launch for the round-robin that follows. A returned launch goes ahead of new launches: while one waits, no new launch is made. Dispatch holds one returned launch at a time. While one waits, a completion queue whose oldest entry is another return is not served, and the other queues are. If a cluster qualifies, the packet is on its launch port at most 12 cycles after the return was on the completion port, when no completion is queued ahead of the return. While no cluster qualifies (for example, every cluster disabled), the returned launch waits, and so do new launches.
+
 Completions
 -----------
 
@@ -237,15 +266,17 @@ Completion, 64 bits:
 ========= =====================================================================
 bits      field
 ========= =====================================================================
-[63:62]   kind: 1 output records, 2 launch done, 0 and 3 are dropped
+[63:62]   kind: 1 output records, 2 launch done, 3 launch returned, 0 is dropped
 [31:16]   count (output records)
 [12:0]    target node id (output records)
-[7:0]     tag (launch done)
+[7:0]     tag (launch done, launch returned)
 ========= =====================================================================
 
 An output completion reports ``count`` records that a launch wrote to the target node's queue, and becomes a fill event for that node. A cluster reserves queue slots for its output in the order in which the target node's tail will advance, and reports its records in that slot order across all clusters and the command processor, each only after the records are written. Completions from different clusters can be taken in either order. A fill only adds to tail and fill, so once every reported record is written the order in which fills are applied does not change the result.
 
 A done completion reads the tag's entry in the in-flight table, frees the tag and the cluster's in-flight count, and becomes a done event for the launched node. A done completion whose tag is not in flight is dropped and its credit returned. It changes nothing else.
+
+A return completion frees the returning cluster's in-flight count and sends the launch again (see Launches). A return whose tag is not in flight is dropped and its credit returned, and changes nothing else. A cluster that returns a launch sends no done for it. A done or a return for the tag of a returned launch that still waits in dispatch is dropped and its credit returned.
 
 Completions are taken one a cycle, round-robin over the four queues.
 
@@ -262,6 +293,10 @@ one group twice in a row                      the group winner is rebuilt from t
 pick against a node write                     the order at the bank decides. A pick that finds fill 0 is cancelled
 pick against a producer limit write           a pick that finds producer count at or above the new limit is cancelled
 completion with a free tag                    dropped, credit returned, nothing else changes
+return with a free tag                        dropped, credit returned, nothing else changes
+return while no cluster qualifies             the returned launch waits, new launches wait behind it, other completion queues are served
+return and a done for another tag together    the order is free. Both are carried out, each reading the in-flight table in a cycle of its own
+done or return for a waiting returned launch  dropped, credit returned, the waiting launch is sent as before
 full in-flight table                          launches wait for a tag, the descriptor queue fills and picks stop when pick credits run out
 no cluster with credit                        launches wait, nothing is dropped
 configuration behind a saturated bank         the configuration event reaches the bank within 20 cycles of reaching the head of the queue (see below)
@@ -274,7 +309,7 @@ Event priority at a bank is: pick, then a configuration event that has waited fo
 
 Enqueues from the command port and fills from completions are applied in the order of the priority above, not in the order of arrival. Each source keeps its own order. The top keeps a bank's slot free in the cycle before a pick of that bank can be due, so that a relaunch never waits for the event spacing.
 
-Refresh. When a bank raises ``refresh_request`` the top sends that bank one refresh event for every node, 0 to 2047, in slots that nothing else wants. A request during a sweep restarts it at node 0. A request that arrives before the block is ready is kept, and its sweep starts once the block is ready. A disabled bank is swept too.
+Refresh. When a bank raises ``refresh_request`` the top sweeps that bank with refresh events, in slots that nothing else wants. A sweep goes through the nodes in order and wraps from 2047 to 0. It starts at the node after the last one that an earlier sweep refreshed (node 0 after reset), and ends once it has sent 2,048 refresh events since the latest request. A request during a sweep does not restart it. The sweep goes on from where it is, and only its end moves. So every node's key is rebuilt within 2,048 refresh events of each request, however often requests come. On a bank that takes no other events a refresh goes out every second cycle, and every key reflects a new pressure level at most 4,200 cycles after the change reaches the ``pressure`` port. A request that arrives before the block is ready is kept, and its sweep starts once the block is ready. A disabled bank is swept too.
 
 Update loop and hold
 --------------------
