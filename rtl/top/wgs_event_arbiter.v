@@ -116,6 +116,7 @@ module wgs_event_arbiter (
 
     reg refresh_active;
     reg [10:0] refresh_node;
+    reg [10:0] refresh_last;
 
     wire refresh_choice = open_slot & ~update_waiting & ~config_request & refresh_active;
     wire refresh_take = refresh_choice & ~pick;
@@ -123,17 +124,27 @@ module wgs_event_arbiter (
     assign config_grant = config_choice & ~pick;
     assign update_take = update_choice & ~pick;
 
-    // refresh sweep, restarted at node 0 by a request
+    // refresh sweep
+    // A request moves only the sweep's end, to the node that makes 2,048 refresh events after it. Restarting
+    // at node 0 instead would starve the high nodes while requests come faster than a sweep lasts.
+    wire [10:0] sweep_end = refresh_take ? refresh_node : refresh_node - 11'd1;
+
     always @(posedge clk) begin
         if (!reset_n) begin
             refresh_active <= 1'b0;
             refresh_node <= 11'd0;
-        end else if (refresh_input) begin
-            refresh_active <= 1'b1;
-            refresh_node <= 11'd0;
-        end else if (refresh_take) begin
-            refresh_active <= ~(&refresh_node);
-            refresh_node <= refresh_node + 11'd1;
+            refresh_last <= 11'd0;
+        end else begin
+            if (refresh_input) begin
+                refresh_active <= 1'b1;
+                refresh_last <= sweep_end;
+            end else if (refresh_take) begin
+                refresh_active <= refresh_node != refresh_last;
+            end
+
+            if (refresh_take) begin
+                refresh_node <= refresh_node + 11'd1;
+            end
         end
     end
 
