@@ -126,6 +126,8 @@ field  bits      width name              meaning
 
 Node write fields 7 to 15 are ignored. Queue indexes wrap at 65,536.
 
+No port shows the tail. The bank keeps it up to date on every enqueue and output completion, so that the record holds both queue pointers as the requirements list them, but no key, descriptor, packet or count depends on it.
+
 Bank registers
 --------------
 
