@@ -145,6 +145,17 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 # the top joins the default build
 all: final-wgs_top views-wgs_top
 
+# hand-off views of every level under build/handoff
+.PHONY: handoff $(addprefix handoff-,$(LEVELS) wgs_top)
+all: handoff
+handoff: $(addprefix handoff-,$(LEVELS) wgs_top)
+
+$(addprefix handoff-,$(LEVELS)): handoff-%: final-% views-%
+	@env $(call level_env,$*) CORNER_LIBS="$(SS_LIBS)" PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/handoff.sh $*
+
+handoff-wgs_top: final-wgs_top
+	@$(top_env) PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_top
+
 # landing check and full sign-off
 .PHONY: ci signoff
 ci:
