@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 LEVELS := wgs_bank wgs_dispatch
 
 include tools/tools.mk
