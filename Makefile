@@ -4,6 +4,7 @@ LEVELS := wgs_bank wgs_dispatch
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/sim.mk
+-include eco/eco.mk
 
 PYTHON_EXE ?= python3
 comma := ,
