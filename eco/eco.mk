@@ -3,7 +3,7 @@ ECO_PATCH ?= eco/wgs_bank_key.patch
 ECO_DIR ?= build/eco
 ECO_BAD := build/eco_bad
 
-.PHONY: eco-rtl eco-rtl-fails
+.PHONY: eco-rtl eco-rtl-fails eco-key-timing
 
 # The copy is rebuilt whenever a file under rtl/, the patch or the script differs from the last run.
 eco-rtl:
@@ -20,3 +20,15 @@ eco-rtl-fails:
 	@$(call expect_failure,damaged context line,$(ECO_BAD)/check.log,does not apply cleanly,\
 		$(MAKE) --no-print-directory eco-rtl ECO_PATCH=$(ECO_BAD)/damaged.patch ECO_DIR=$(ECO_BAD))
 	@test ! -e $(ECO_BAD)/rtl || { echo "eco: a failed run left $(ECO_BAD)/rtl behind"; exit 1; }
+
+# Key builder paths of the last synthesized bank at the slow corner, by ideal clocks and without wires.
+ECO_NETLIST ?= build/wgs_bank/synth.v
+eco-key-timing:
+	@test -s $(ECO_NETLIST) || { echo "eco: no $(ECO_NETLIST), run make synth-wgs_bank first"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	@env NETLIST=$(ECO_NETLIST) SS_LIBS="$(SS_LIBS)" \
+		MACRO_LIBS="$(foreach m,$(wgs_bank_MACROS),$(LIB_DIR)/$(m).lib)" \
+		sta -no_init -exit eco/key_timing.tcl > $(ECO_DIR)/key_timing.txt 2>&1 || \
+		{ tail -5 $(ECO_DIR)/key_timing.txt; exit 1; }
+	@grep -q 'slack (' $(ECO_DIR)/key_timing.txt || { echo "eco: no key path in $(ECO_DIR)/key_timing.txt"; exit 1; }
+	@grep -E '^(Startpoint|Endpoint):|^ +[0-9.]+ +data arrival time$$|slack \(|^u_' $(ECO_DIR)/key_timing.txt | sed 's/^/eco-key-timing /'
