@@ -65,7 +65,8 @@
       "+test=pressure +seed=1",
       "+test=saturate +seed=1",
       "+test=burst +seed=1",
-      "+test=inflight +seed=1"
+      "+test=inflight +seed=1",
+      "+test=sweep +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
     shift
 done
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload relaunch reset completion race pressure saturate burst inflight)
+    runs=($(sed -n 's/.*+test=\([a-z]*\).*/\1/p' tb/runs.json))
 fi
 
 work=build/tb/$simulator

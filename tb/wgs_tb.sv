@@ -1028,11 +1028,16 @@ module wgs_tb;
       // a run of neighbours, so that a pick takes the slot of a refresh still due
       for (int i = 64; i < 94; i++) quiet[i] = node_id(1, 1474 + i);
       send(register_write_word(1, PRODUCER_LIMIT, 0));
+      wait_commands(100);
+      written = last_taken_time;
       foreach (quiet[i]) configure_random(quiet[i], i % 4, 0);
       wait_writes(4000);
       foreach (quiet[i]) send(enqueue_word(quiet[i], 10));
       wait_settled(4000);
-      cycles(300);
+      // This is the bank's first sweep, so it starts at node 0, and once it has run to its end the
+      // next one starts at node 0 too. It ends within 4,220 cycles of the write plus one slot of two
+      // cycles for each of the 500 node writes and enqueues.
+      cycles(maximum(300, int'(written + 4220 + 2 * 500 - now)));
       first = launch_log.size();
       // The limit becomes 8, and the low 11 bits of the data also land in the node field of the bank
       // event. A register write must not rebuild that node's key, and the sweep, one node every second
@@ -1063,7 +1068,11 @@ module wgs_tb;
     hold_dones(0);
     cycles(10);
     pressure = 16'(value);
-    cycles(110);
+    cycles(10);
+    // the sweep may be anywhere in the bank, so an event rebuilds each probe node's key
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int i = 0; i < 5; i++) send(node_write_word(node_id(b, i), FIELD_DEPTH, (i == 0) ? 255 : 0));
+    end
     wait_settled(1000);
     hold_dones(1);
     for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b1;
@@ -1082,7 +1091,7 @@ module wgs_tb;
     int pairs[4];
     int probes[7] = '{16'h000f, 16'h0010, 16'h00ff, 16'h0100, 16'h0fff, 16'h1000, 16'hffff};
     int defaults[6] = '{16'h3fff, 16'h4000, 16'h7fff, 16'h8000, 16'hbfff, 16'hc000};
-    watchdog = 60000;
+    watchdog = 90000;
     set_clusters(8, 1, 1, 4, 8, 0, 1);
     start_block();
     send(register_write_word(TARGET_TOP, 0, 0));
@@ -1624,6 +1633,108 @@ module wgs_tb;
     drain(6000);
   endtask
 
+  // pressure that crosses level 1 at a fixed period
+  int toggle_period = 0;
+  longint toggle_origin = 0;
+
+  always @(negedge clk) begin
+    if (toggle_period > 0 && now > toggle_origin && (now - toggle_origin) % toggle_period == 0) begin
+      pressure = (pressure == 16'h4000) ? 16'h3fff : 16'h4000;
+    end
+  end
+
+  function automatic int bank_launches(int bank, int node, int from);
+    int total = 0;
+    for (int i = from; i < launch_log.size(); i++) begin
+      if (launch_log[i].node / NODES_PER_BANK == bank && launch_log[i].node != node) total++;
+    end
+    return total;
+  endfunction
+
+  // refresh sweep under a pressure that keeps changing
+  task automatic test_sweep();
+    int leaf = node_id(0, 2047);
+    int producer = node_id(0, 12'h0a3);
+    int first;
+    int index;
+    longint written;
+    longint bound;
+    longint enabled;
+    watchdog = 40000;
+    set_clusters(8, 1, 2, 10, 20, 0, 0);
+    start_block();
+
+    // Depth shift 0 gives the leaf keys 202 and 402 at levels 0 and 1, below the producer's 1002
+    // and 1003. Depth shift 3 gives it 1602 and 3202, above the producer's 1009 and 1017.
+    send(register_write_word(TARGET_TOP, 0, 4'b1110));
+    send(register_write_word(0, DEPTH_SHIFT, 0));
+    send(register_write_word(0, FILL_CAP, 1000));
+    send(register_write_word(0, PRODUCER_LIMIT, 16));
+    configure_random(leaf, 200, 0);
+    configure_random(producer, 1, 0);
+    send(enqueue_word(leaf, 1));
+    send(enqueue_word(producer, 60000));
+    wait_settled(2000);
+    pressure = 16'h3fff;
+    toggle_origin = now;
+    toggle_period = 1000;
+    cycles(1300);
+
+    // Idle bank. The write reaches the bank within 18 cycles of being taken and raises a request
+    // there, and the sweep then rebuilds every key within the 4,200 cycles that a pressure change
+    // is given, although four more changes arrive in that time.
+    send(register_write_word(0, DEPTH_SHIFT, 3));
+    wait_commands(100);
+    written = last_taken_time;
+    cycles(int'(written + 20 + 4200 - now));
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launches(first + 1, 200);
+    enabled = launch_log[first].time_seen;
+    if (launch_log[first].node != leaf) begin
+      error($sformatf("idle bank: node %0d launched first, %0d cycles after the depth shift write, ahead of the leaf",
+                      launch_log[first].node, enabled - written));
+    end
+
+    // The producer now relaunches every 13 cycles. The leaf gets records at depth shift 0, so its
+    // key is below the producer's whichever level a refresh finds.
+    send(register_write_word(0, DEPTH_SHIFT, 0));
+    wait_writes(400);
+    cycles(200);
+    first = launch_log.size();
+    send(enqueue_word(leaf, 1));
+    cycles(1500);
+    if (find_launch(leaf, first) >= 0) give_up("the leaf launched ahead of the producer at depth shift 0");
+    if (bank_launches(0, leaf, first) < 100) error("the producer did not keep launching");
+
+    // Busy bank. A refresh only takes a slot that no other event wants. Each done takes one slot of
+    // two cycles, and each pick its own slot and the cycle kept free before it, so four. Dones are at
+    // most the picks plus the 16 launches that the producer limit leaves in flight. The leaf must
+    // launch within the idle bound plus these slots, and 40 cycles from its new key to its launch.
+    first = launch_log.size();
+    send(register_write_word(0, DEPTH_SHIFT, 3));
+    wait_commands(100);
+    written = last_taken_time;
+    index = -1;
+    while (index < 0) begin
+      int picks = bank_launches(0, leaf, first);
+      bound = written + 20 + 4200 + 4 * picks + 2 * (picks + 16) + 40;
+      if (now > bound) begin
+        give_up($sformatf("busy bank: the leaf did not launch within %0d cycles of the depth shift write (%0d picks of the producer)",
+                          bound - written, picks));
+      end
+      cycles(1);
+      index = find_launch(leaf, first);
+    end
+    $display("busy bank: the leaf launched %0d cycles after the depth shift write, bound %0d cycles",
+             launch_log[index].time_seen - written, bound - written);
+    $display("FIGURE sweep_leaf_cycles %0d", launch_log[index].time_seen - written);
+
+    toggle_period = 0;
+    send(node_write_word(producer, FIELD_FILL, 0));
+    drain(4000);
+  endtask
+
   initial begin
     model = new();
     commands = new();
@@ -1645,6 +1756,7 @@ module wgs_tb;
       "saturate": test_saturate();
       "burst": test_burst();
       "inflight": test_inflight();
+      "sweep": test_sweep();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
