@@ -45,6 +45,7 @@ package wgs_model_pkg;
   // completion kinds
   localparam int KIND_OUTPUT = 1;
   localparam int KIND_DONE = 2;
+  localparam int KIND_RETURN = 3;
 
   function automatic int bank_register_reset(int address);
     case (address)
@@ -129,6 +130,13 @@ package wgs_model_pkg;
     return word;
   endfunction
 
+  function automatic bit [63:0] return_completion_word(int tag);
+    bit [63:0] word = '0;
+    word[63:62] = 2'(KIND_RETURN);
+    word[7:0] = 8'(tag);
+    return word;
+  endfunction
+
   // a fill or done that the block may not have applied yet
   class model_update;
     int node;
@@ -143,6 +151,23 @@ package wgs_model_pkg;
       this.is_done = is_done;
       this.cluster = cluster;
       this.sure_time = sure_time;
+    endfunction
+  endclass
+
+  // A returned launch, from its completion until it is sent again. It frees an in-flight place of
+  // the returning cluster as a done does, so it goes through the credit bookkeeping as one.
+  class model_return extends model_update;
+    int tag;
+    bit [127:0] packet;
+    longint sent_time;
+    longint taken_time;
+
+    function new(int cluster, int tag, bit [127:0] packet, longint now);
+      super.new(-1, 0, 1, cluster, NEVER);
+      this.tag = tag;
+      this.packet = packet;
+      this.sent_time = now;
+      this.taken_time = -1;
     endfunction
   endclass
 
@@ -270,6 +295,15 @@ package wgs_model_pkg;
     bit order_check[BANK_COUNT];
     launch_record last_launch;
 
+    // returned launches
+    longint return_settle = 12;
+    model_return returned[$];
+    bit [127:0] tag_packet[TAG_COUNT];
+    bit last_launch_resent;
+    int last_return_cluster;
+    longint returns_seen;
+    longint resends;
+
     function new();
       reset(0);
     endfunction
@@ -326,6 +360,11 @@ package wgs_model_pkg;
         completion_fifo[c].delete();
       end
       last_cluster = -1;
+      returned.delete();
+      last_launch_resent = 0;
+      last_return_cluster = -1;
+      returns_seen = 0;
+      resends = 0;
     endfunction
 
     function void mark_active(int node);
@@ -448,7 +487,7 @@ package wgs_model_pkg;
         updates.push_back(update);
       end else if (kind == KIND_DONE) begin
         int tag = int'(word[7:0]);
-        if (tag_busy[tag]) begin
+        if (tag_busy[tag] && waiting_return(tag) < 0) begin
           int node = tag_node[tag];
           tag_busy[tag] = 0;
           tags_in_flight--;
@@ -462,9 +501,66 @@ package wgs_model_pkg;
           update = new(node, 1, 1, cluster, NEVER);
           updates.push_back(update);
         end
+      end else if (kind == KIND_RETURN) begin
+        string problem = return_sent(cluster, int'(word[7:0]), now, update);
+        if (problem != "") return problem;
       end
       completion_fifo[cluster].push_back(update);
       return "";
+    endfunction
+
+    function int waiting_return(int tag);
+      foreach (returned[i]) if (returned[i].tag == tag) return i;
+      return -1;
+    endfunction
+
+    // A return of a free tag, or of one that already waits, changes nothing. Any other frees the
+    // cluster's in-flight place at once, and the tag stays in flight.
+    function string return_sent(int cluster, int tag, longint now, output model_update marker);
+      model_return entry;
+      marker = null;
+      if (!tag_busy[tag] || waiting_return(tag) >= 0) return "";
+      if (tag_cluster[tag] != cluster) begin
+        return $sformatf("cluster %0d returned tag %0d, which went to cluster %0d", cluster, tag, tag_cluster[tag]);
+      end
+      entry = new(cluster, tag, tag_packet[tag], now);
+      returned.push_back(entry);
+      inflight_low[cluster]--;
+      returns_seen++;
+      marker = entry;
+      return "";
+    endfunction
+
+    // the same packet again, to the next cluster in turn after the one that returned it
+    function string resend(int cluster, bit [127:0] packet, longint now, int index);
+      model_return entry = returned[index];
+      string problem = "";
+      returned.delete(index);
+      last_launch.time_seen = now;
+      last_launch.cluster = cluster;
+      last_launch.node = int'(packet[124:112]);
+      last_launch.tag = int'(packet[111:104]);
+      last_launch.depth = int'(packet[103:96]);
+      last_launch.head = int'(packet[95:80]);
+      last_launch.stride = int'(packet[79:64]);
+      last_launch.count = int'(packet[63:48]);
+      last_launch.address = longint'(packet[47:0]);
+      last_launch_resent = 1;
+      last_return_cluster = entry.cluster;
+      if (packet != entry.packet) begin
+        problem = $sformatf("tag %0d was sent again as 0x%032h, returned as 0x%032h", entry.tag, packet, entry.packet);
+      end else begin
+        last_cluster = entry.cluster;
+        problem = check_cluster(cluster, now);
+        if (problem != "") problem = $sformatf("re-send of tag %0d: %s", entry.tag, problem);
+      end
+      tag_cluster[entry.tag] = cluster;
+      launches_to[cluster]++;
+      inflight_low[cluster]++;
+      inflight_high[cluster]++;
+      last_cluster = cluster;
+      resends++;
+      return problem;
     endfunction
 
     function string completion_credit(int cluster, longint now);
@@ -479,6 +575,10 @@ package wgs_model_pkg;
       // credits beyond the first eight follow the completions in order
       if (completion_credits[cluster] > COMPLETION_QUEUE_DEPTH && completion_fifo[cluster].size() > 0) begin
         update = completion_fifo[cluster].pop_front();
+        begin
+          model_return entry;
+          if (update != null && $cast(entry, update)) entry.taken_time = now;
+        end
         if (update != null) begin
           update.sure_time = now + update_settle + launch_latency;
           if (update.is_done) done_taken_times[cluster].push_back(now + credit_settle);
@@ -777,6 +877,8 @@ package wgs_model_pkg;
       int chosen_registers[BANK_REGISTER_COUNT];
 
       settle(now);
+      foreach (returned[i]) if (returned[i].tag == int'(packet[111:104])) return resend(cluster, packet, now, i);
+      last_launch_resent = 0;
       record.time_seen = now;
       record.cluster = cluster;
       record.node = node;
@@ -794,6 +896,13 @@ package wgs_model_pkg;
       else if (tags_in_flight >= TAG_COUNT) problem = "more than 256 launches in flight";
       else problem = check_cluster(cluster, now);
       if (problem == "" && !bank_possibly_enabled(bank)) problem = $sformatf("bank %0d is disabled", bank);
+      foreach (returned[i]) begin
+        if (problem == "" && returned[i].taken_time >= 0 && now > returned[i].taken_time + return_settle) begin
+          problem = $sformatf("a new launch went out %0d cycles after the return of tag %0d was taken, ahead of it",
+                              now - returned[i].taken_time, returned[i].tag);
+        end
+      end
+      tag_packet[record.tag] = packet;
 
       node_write_count = node_writes.exists(node) ? node_writes[node].size() : 0;
       register_write_count = register_writes[bank].size();
@@ -873,6 +982,7 @@ package wgs_model_pkg;
           end
         end
       end
+      if (returned.size() != 0) return $sformatf("the returned launch of tag %0d was not sent again", returned[0].tag);
       if (tags_in_flight != 0) return $sformatf("%0d tags still in flight", tags_in_flight);
       return "";
     endfunction

@@ -91,6 +91,7 @@ module wgs_tb;
   bit credit_run_done[4] = '{default: 1'b0};
 
   launch_record launch_log[$];
+  int resent_index[int];
   longint last_launch_time = 0;
   longint last_taken_time = -1;
   longint enqueue_taken[int];
@@ -194,10 +195,12 @@ module wgs_tb;
         problem = model.launch(c, launch_data[c], now);
         if (problem != "") error($sformatf("launch to cluster %0d: %s", c, problem));
         launch_log.push_back(model.last_launch);
+        if (model.last_launch_resent) resent_index[model.last_launch.tag] = launch_log.size() - 1;
         if (verbose) begin
-          $display("%0d: launch cluster %0d node %0d tag %0d depth %0d head %0d stride %0d count %0d address 0x%0h", now,
-                   c, model.last_launch.node, model.last_launch.tag, model.last_launch.depth, model.last_launch.head,
-                   model.last_launch.stride, model.last_launch.count, model.last_launch.address);
+          $display("%0d: launch cluster %0d node %0d tag %0d depth %0d head %0d stride %0d count %0d address 0x%0h%s",
+                   now, c, model.last_launch.node, model.last_launch.tag, model.last_launch.depth,
+                   model.last_launch.head, model.last_launch.stride, model.last_launch.count,
+                   model.last_launch.address, model.last_launch_resent ? " again" : "");
         end
         last_launch_time = now;
         problem = clusters[c].take_launch(model.last_launch, graph, order, random, now);
@@ -268,7 +271,7 @@ module wgs_tb;
       // an idle link carries done and output words, which the block must ignore
       if (!next_completion_valid[c]) begin
         next_completion_data[c] = (64'(now) * 64'h9e37_79b9_7f4a_7c15) >> c;
-        next_completion_data[c][63:62] = 2'(1 + (now + c) % 2);
+        next_completion_data[c][63:62] = 2'(1 + (now + c) % 3);
       end
     end
   endfunction
@@ -848,7 +851,7 @@ module wgs_tb;
     second_tag = launch_log[1].tag;
     for (int t = 0; t < TAG_COUNT && unused_tag < 0; t++) if (!model.tag_ever_used[t]) unused_tag = t;
 
-    // a done of a free tag, a done of a tag never used, and kinds 0 and 3
+    // a done of a free tag, a done of a tag never used, kind 0, and a return of a tag never used
     cycles(20);
     if (first_tag != second_tag) clusters[first_cluster].inject(done_completion_word(first_tag), now);
     clusters[(first_cluster + 1) % 4].inject(done_completion_word(unused_tag), now);
@@ -859,6 +862,7 @@ module wgs_tb;
     word[63:62] = 2'b00;
     clusters[2].inject(word, now);
     word[63:62] = 2'b11;
+    word[7:0] = 8'(unused_tag);
     clusters[3].inject(word, now);
     cycles(300);
     if (launch_log.size() != 2) error("a dropped completion started a launch");
@@ -889,8 +893,8 @@ module wgs_tb;
     end
 
     // Four full queues are served in turn, one completion a cycle, so in 100 cycles each cluster
-    // gets about 25 credits back. Kinds 0 and 3 never reach a queue, so the queues are filled with
-    // dones of a tag that was never used.
+    // gets about 25 credits back. Kind 0 never reaches a queue, so the queues are filled with dones
+    // of a tag that was never used.
     begin
       longint received[4];
       foreach (clusters[c]) begin
@@ -1467,13 +1471,13 @@ module wgs_tb;
     cycles(200);
     if (launch_log.size() != frozen) error("a launch went out with every tag in flight");
 
-    // kinds 0 and 3 that carry tags in flight free nothing
+    // kind 0 that carries tags in flight frees nothing
     begin
       bit [63:0] word = done_completion_word(launch_log[0].tag);
       word[63:62] = 2'b00;
       clusters[0].inject(word, now);
       word = done_completion_word(launch_log[1].tag);
-      word[63:62] = 2'b11;
+      word[63:62] = 2'b00;
       clusters[1].inject(word, now);
     end
     cycles(100);
@@ -1735,6 +1739,316 @@ module wgs_tb;
     drain(4000);
   endtask
 
+  // returned launches
+  task automatic launch_on(int cluster, int node, output int index);
+    int from = launch_log.size();
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 1 << cluster));
+    wait_writes(400);
+    send(enqueue_word(node, 1));
+    wait_launch_of(node, from, 400, index);
+    if (launch_log[index].cluster != cluster) give_up($sformatf("a launch went to cluster %0d with only cluster %0d enabled",
+                                                              launch_log[index].cluster, cluster));
+  endtask
+
+  task automatic give_back(int index);
+    if (!clusters[launch_log[index].cluster].return_held(launch_log[index].tag, now)) begin
+      give_up($sformatf("cluster %0d holds no launch of tag %0d to return", launch_log[index].cluster,
+                        launch_log[index].tag));
+    end
+  endtask
+
+  task automatic wait_resend(int tag, int from, int limit, output int index);
+    longint start = now;
+    while (!resent_index.exists(tag) || resent_index[tag] < from) begin
+      @(negedge clk);
+      if (now - start > limit) give_up($sformatf("the returned launch of tag %0d was not sent again", tag));
+    end
+    index = resent_index[tag];
+  endtask
+
+  function automatic int next_enabled(int after, int mask);
+    for (int step_count = 1; step_count <= CLUSTER_COUNT; step_count++) begin
+      int c = (after + step_count) % CLUSTER_COUNT;
+      if (mask[c]) return c;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit same_launch(int a, int b);
+    return launch_log[a].node == launch_log[b].node && launch_log[a].tag == launch_log[b].tag
+        && launch_log[a].depth == launch_log[b].depth && launch_log[a].head == launch_log[b].head
+        && launch_log[a].stride == launch_log[b].stride && launch_log[a].count == launch_log[b].count
+        && launch_log[a].address == launch_log[b].address;
+  endfunction
+
+  task automatic expect_credit(int cluster, longint credits_seen, int limit, string what);
+    longint start = now;
+    while (clusters[cluster].credits_received == credits_seen) begin
+      @(negedge clk);
+      if (now - start > limit) begin
+        error($sformatf("cluster %0d got no completion credit back for %s within %0d cycles", cluster, what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_enable(int mask);
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, mask));
+    wait_writes(400);
+  endtask
+
+  task automatic test_return();
+    int nodes[8];
+    int held[4];
+    int index;
+    int resent;
+    int from;
+    int tag;
+    int longest = 0;
+    longint credits_seen;
+    watchdog = 60000;
+    set_clusters(8, 1, 2, 10, 20, 0, 1);
+    start_block();
+    resent_index.delete();
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 255));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    foreach (nodes[i]) begin
+      nodes[i] = node_id(i % 4, 12'h0c0 + 12'h101 * i);
+      configure_random(nodes[i], i % 3, 0);
+    end
+    wait_settled(2000);
+
+    // The packet goes out again unchanged, on the next enabled cluster after the one that returned
+    // it, which takes it again only when it is the only one. The block is quiet, so the packet must
+    // be on its port within 12 cycles of the return.
+    for (int r = 0; r < CLUSTER_COUNT; r++) begin
+      for (int m = 0; m < 4; m++) begin
+        int mask;
+        int expected;
+        case (m)
+          0: mask = 4'hf;
+          1: mask = 4'hf & ~(1 << ((r + 1) % 4));
+          2: mask = (1 << r) | (1 << ((r + 3) % 4));
+          default: mask = 1 << r;
+        endcase
+        launch_on(r, nodes[(2 * r + m) % 8], index);
+        set_enable(mask);
+        cycles(10);
+        tag = launch_log[index].tag;
+        from = launch_log.size();
+        give_back(index);
+        wait_resend(tag, from, 100, resent);
+        expected = next_enabled(r, mask);
+        if (resent != from) error($sformatf("a launch went out ahead of the returned launch of tag %0d", tag));
+        if (launch_log[resent].cluster != expected) begin
+          error($sformatf("tag %0d returned by cluster %0d with clusters %b enabled went to cluster %0d, not %0d", tag, r,
+                          mask[3:0], launch_log[resent].cluster, expected));
+        end
+        if (!same_launch(index, resent)) error($sformatf("tag %0d went out again with other fields", tag));
+        if (launch_log[resent].time_seen - completion_sent_time[r] > longest) begin
+          longest = int'(launch_log[resent].time_seen - completion_sent_time[r]);
+        end
+        release_done(tag);
+        cycles(20);
+      end
+    end
+    $display("returned launch sent again at most %0d cycles after the return", longest);
+    if (longest > 12) error($sformatf("a returned launch went out again %0d cycles after the return, 12 allowed", longest));
+
+    // one launch held on each cluster
+    set_enable(4'hf);
+    from = launch_log.size();
+    for (int i = 0; i < 4; i++) send(enqueue_word(nodes[i], 1));
+    wait_launches(from + 4, 400);
+    held = '{-1, -1, -1, -1};
+    for (int i = from; i < from + 4; i++) held[launch_log[i].cluster] = i;
+    foreach (held[c]) if (held[c] < 0) give_up("four launches did not go to four clusters");
+
+    // Every cluster disabled, with new launches queued. The return waits and is taken, a second
+    // return waits in its queue, and the other queues are served, dones and returns of the
+    // waiting tag among them.
+    set_enable(0);
+    from = launch_log.size();
+    for (int i = 4; i < 8; i++) send(enqueue_word(nodes[i], 1));
+    cycles(60);
+    credits_seen = clusters[0].credits_received;
+    give_back(held[0]);
+    expect_credit(0, credits_seen, 30, "a return while every cluster was disabled");
+    credits_seen = clusters[1].credits_received;
+    give_back(held[1]);
+    cycles(40);
+    if (clusters[1].credits_received != credits_seen) error("a second return was taken while a returned launch waited");
+    credits_seen = clusters[2].credits_received;
+    release_done(launch_log[held[2]].tag);
+    expect_credit(2, credits_seen, 30, "a done while a returned launch waited");
+    credits_seen = clusters[3].credits_received;
+    clusters[3].inject_output(nodes[7], 2, order, now);
+    expect_credit(3, credits_seen, 30, "an output completion while a returned launch waited");
+    credits_seen = clusters[2].credits_received;
+    clusters[2].inject(done_completion_word(launch_log[held[0]].tag), now);
+    expect_credit(2, credits_seen, 30, "a done of the waiting tag");
+    credits_seen = clusters[3].credits_received;
+    clusters[3].inject(return_completion_word(launch_log[held[0]].tag), now);
+    expect_credit(3, credits_seen, 30, "a return of the waiting tag");
+    cycles(100);
+    if (launch_log.size() != from) error("a launch went out with every cluster disabled");
+
+    // one cluster enabled: both returned launches go ahead of the new ones
+    set_enable(4'b0100);
+    wait_launches(from + 1, 200);
+    if (!model.last_launch_resent && launch_log[from].tag != launch_log[held[0]].tag) begin
+      error($sformatf("node %0d launched ahead of the waiting returned launch", launch_log[from].node));
+    end else if (!same_launch(from, held[0]) || launch_log[from].cluster != 2) begin
+      error($sformatf("the waiting returned launch went out as node %0d tag %0d on cluster %0d", launch_log[from].node,
+                      launch_log[from].tag, launch_log[from].cluster));
+    end
+    wait_resend(launch_log[held[1]].tag, from, 200, resent);
+    if (launch_log[resent].time_seen - launch_log[from].time_seen > 16) begin
+      error($sformatf("the second returned launch went out %0d cycles after the first, 16 allowed",
+                      launch_log[resent].time_seen - launch_log[from].time_seen));
+    end
+    wait_launches(from + 7, 400);
+    set_enable(4'hf);
+    hold_dones(0);
+    wait_quiet(100, 4000);
+    hold_dones(1);
+
+    // returns of a freed tag and of a tag never used are dropped
+    begin
+      int freed = launch_log[held[3]].tag;
+      int unused = -1;
+      longint credits[4];
+      for (int t = 0; t < TAG_COUNT && unused < 0; t++) if (!model.tag_ever_used[t]) unused = t;
+      foreach (clusters[c]) credits[c] = clusters[c].credits_received;
+      from = launch_log.size();
+      clusters[1].inject(return_completion_word(freed), now);
+      clusters[2].inject(return_completion_word(unused), now);
+      expect_credit(1, credits[1], 30, "a return of a free tag");
+      expect_credit(2, credits[2], 30, "a return of a tag never used");
+      cycles(100);
+      if (launch_log.size() != from) error("a return of a free tag started a launch");
+    end
+
+    // A return and a done of another tag in one cycle, each of a node at its producer limit. The
+    // done lets its node launch again, and the returned node stays at its limit.
+    send(register_write_word(3, PRODUCER_LIMIT, 1));
+    begin
+      int pair[2];
+      int launched[2];
+      pair[0] = node_id(3, 12'h2d5);
+      pair[1] = node_id(3, 12'h5a9);
+      foreach (pair[i]) configure_random(pair[i], 1 + i, 0);
+      wait_settled(1000);
+      for (int round = 0; round < 2; round++) begin
+        int back = pair[round];
+        int other = pair[1 - round];
+        int p;
+        int q;
+        from = launch_log.size();
+        foreach (pair[i]) send(enqueue_word(pair[i], 2));
+        foreach (pair[i]) wait_launch_of(pair[i], from, 400, launched[i]);
+        p = launch_log[launched[round]].cluster;
+        q = launch_log[launched[1 - round]].cluster;
+        if (p == q) give_up("both nodes launched to one cluster");
+        cycles(60);
+        from = launch_log.size();
+        give_back(launched[round]);
+        release_done(launch_log[launched[1 - round]].tag);
+        cycles(2);
+        if (completion_sent_time[p] != completion_sent_time[q]) error("the return and the done were not sent together");
+        wait_resend(launch_log[launched[round]].tag, from, 40, resent);
+        if (launch_log[resent].time_seen - completion_sent_time[p] > 16) begin
+          error($sformatf("a return sent with a done went out again %0d cycles later, 16 allowed",
+                          launch_log[resent].time_seen - completion_sent_time[p]));
+        end
+        wait_launch_of(other, from, 200, index);
+        cycles(150);
+        for (int i = from; i < launch_log.size(); i++) begin
+          if (launch_log[i].node == back && i != resent) error($sformatf("node %0d launched again after its return", back));
+        end
+        hold_dones(0);
+        wait_quiet(100, 2000);
+        hold_dones(1);
+      end
+    end
+    send(register_write_word(3, PRODUCER_LIMIT, 255));
+
+    // in-flight counts at the cluster limits: the returning cluster's count falls and the new
+    // cluster's rises
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 1, 2));
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 2, 1));
+    set_enable(4'b0110);
+    from = launch_log.size();
+    for (int i = 0; i < 3; i++) send(enqueue_word(nodes[i], 1));
+    wait_launches(from + 3, 400);
+    send(enqueue_word(nodes[3], 1));
+    cycles(100);
+    if (launch_log.size() != from + 3) error("a launch went out with both enabled clusters at their limits");
+    for (int c = 1; c <= 2; c++) begin
+      int held_index = -1;
+      for (int i = from; i < from + 3; i++) if (launch_log[i].cluster == c) held_index = i;
+      if (held_index < 0) give_up($sformatf("cluster %0d took none of three launches", c));
+      tag = launch_log[held_index].tag;
+      give_back(held_index);
+      wait_resend(tag, from, 40, resent);
+      if (launch_log[resent].cluster != c) begin
+        error($sformatf("tag %0d returned by cluster %0d at its limit went to cluster %0d", tag, c, launch_log[resent].cluster));
+      end
+      cycles(100);
+      if (find_launch(nodes[3], from) >= 0) error($sformatf("a launch went out after cluster %0d took its return again", c));
+    end
+    release_done(tag);
+    wait_launch_of(nodes[3], from, 100, index);
+    if (launch_log[index].cluster != 2) error($sformatf("the launch after a done of cluster 2 went to cluster %0d",
+                                                        launch_log[index].cluster));
+    for (int c = 0; c < CLUSTER_COUNT; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 256));
+    set_enable(4'hf);
+    hold_dones(0);
+    wait_quiet(100, 4000);
+    hold_dones(1);
+
+    // With every tag in flight a return frees none, so its re-send is the only launch.
+    begin
+      int frozen;
+      for (int i = 0; i < 8; i++) send(enqueue_word(nodes[i], 40));
+      while (model.tags_in_flight < TAG_COUNT) begin
+        cycles(1);
+        if (now > watchdog - 20000) give_up($sformatf("only %0d launches in flight", model.tags_in_flight));
+      end
+      cycles(50);
+      frozen = launch_log.size();
+      tag = launch_log[frozen - 1].tag;
+      give_back(frozen - 1);
+      cycles(100);
+      if (launch_log.size() != frozen + 1 || !resent_index.exists(tag) || resent_index[tag] != frozen) begin
+        error($sformatf("%0d launches after a return with every tag in flight, one re-send expected",
+                        launch_log.size() - frozen));
+      end
+      hold_dones(0);
+      wait_quiet(100, 8000);
+    end
+
+    // traffic with returns from every cluster
+    begin
+      int roots[$];
+      int graph_list[$];
+      set_clusters(6, 1, 4, 30, 90, 1, 0);
+      foreach (clusters[c]) clusters[c].return_percent = 15;
+      send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 4));
+      send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 16));
+      build_graph(4, 3, roots, graph_list);
+      wait_settled(4000);
+      for (int t = 0; t < 3000; t++) begin
+        @(negedge clk);
+        feed(roots, graph_list, 300, 0);
+      end
+      foreach (clusters[c]) clusters[c].return_percent = 0;
+      drain(20000);
+    end
+    $display("returns %0d, re-sends %0d", model.returns_seen, model.resends);
+    $display("FIGURE return_resend_cycles %0d", longest);
+  endtask
+
   initial begin
     model = new();
     commands = new();
@@ -1757,6 +2071,7 @@ module wgs_tb;
       "burst": test_burst();
       "inflight": test_inflight();
       "sweep": test_sweep();
+      "return": test_return();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -93,6 +93,8 @@ package wgs_tb_pkg;
     bit hold_done = 0;
     int done_allowance = 0;
     bit hold_credit = 0;
+    int return_percent = 0;
+    int returns_due = 0;
 
     int completion_credits;
     bit started;
@@ -139,11 +141,18 @@ package wgs_tb_pkg;
                                 random_source random, longint now);
       cluster_task task_entry = new();
       longint finish;
+      longint credit_time;
       launches_held++;
       if (launches_held > buffer_size) begin
         return $sformatf("cluster %0d received a launch with all %0d buffer entries full", index, buffer_size);
       end
-      credit_due.push_back(now + random.range(consume_min, consume_max));
+      credit_time = now + random.range(consume_min, consume_max);
+      credit_due.push_back(credit_time);
+      if (returns_due > 0 || (return_percent > 0 && random.chance(return_percent))) begin
+        if (returns_due > 0) returns_due--;
+        queue_return(launch.tag, credit_time + 1);
+        return "";
+      end
       task_entry.tag = launch.tag;
       task_entry.node = launch.node;
       task_entry.outputs_waiting = 0;
@@ -173,6 +182,34 @@ package wgs_tb_pkg;
         waiting.push_back(done_entry);
       end
       return "";
+    endfunction
+
+    // the launch leaves the buffer unstarted, so its credit goes back and a return follows it
+    function void queue_return(int tag, longint ready_time);
+      pending_completion entry = new();
+      entry.word = return_completion_word(tag);
+      entry.ready_time = ready_time;
+      entry.target = -1;
+      entry.is_done = 0;
+      entry.owner = null;
+      waiting.push_back(entry);
+    endfunction
+
+    // a launch whose done is held goes back instead, as the next completion
+    function bit return_held(int tag, longint now);
+      foreach (waiting[i]) begin
+        if (waiting[i].is_done && waiting[i].word[7:0] == 8'(tag) && waiting[i].owner.outputs_waiting == 0) begin
+          pending_completion entry = waiting[i];
+          waiting.delete(i);
+          entry.word = return_completion_word(tag);
+          entry.ready_time = now;
+          entry.is_done = 0;
+          entry.owner = null;
+          waiting.push_front(entry);
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // a completion that belongs to no launch
