@@ -66,7 +66,8 @@
       "+test=saturate +seed=1",
       "+test=burst +seed=1",
       "+test=inflight +seed=1",
-      "+test=sweep +seed=1"
+      "+test=sweep +seed=1",
+      "+test=return +seed=1"
     ],
     "instance": "dut.u_bank0"
   },

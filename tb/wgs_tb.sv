@@ -1724,7 +1724,7 @@ module wgs_tb;
       int picks = bank_launches(0, leaf, first);
       bound = written + 20 + 4200 + 4 * picks + 2 * (picks + 16) + 40;
       if (now > bound) begin
-        give_up($sformatf("busy bank: the leaf did not launch within %0d cycles of the depth shift write (%0d picks of the producer)",
+        give_up($sformatf("busy bank: the leaf did not launch within %0d cycles of the depth shift write (%0d picks)",
                           bound - written, picks));
       end
       cycles(1);
@@ -1746,8 +1746,10 @@ module wgs_tb;
     wait_writes(400);
     send(enqueue_word(node, 1));
     wait_launch_of(node, from, 400, index);
-    if (launch_log[index].cluster != cluster) give_up($sformatf("a launch went to cluster %0d with only cluster %0d enabled",
-                                                              launch_log[index].cluster, cluster));
+    if (launch_log[index].cluster != cluster) begin
+      give_up($sformatf("a launch went to cluster %0d with only cluster %0d enabled", launch_log[index].cluster,
+                        cluster));
+    end
   endtask
 
   task automatic give_back(int index);
@@ -1841,8 +1843,8 @@ module wgs_tb;
         expected = next_enabled(r, mask);
         if (resent != from) error($sformatf("a launch went out ahead of the returned launch of tag %0d", tag));
         if (launch_log[resent].cluster != expected) begin
-          error($sformatf("tag %0d returned by cluster %0d with clusters %b enabled went to cluster %0d, not %0d", tag, r,
-                          mask[3:0], launch_log[resent].cluster, expected));
+          error($sformatf("tag %0d returned by cluster %0d with clusters %b enabled went to cluster %0d, not %0d",
+                          tag, r, mask[3:0], launch_log[resent].cluster, expected));
         end
         if (!same_launch(index, resent)) error($sformatf("tag %0d went out again with other fields", tag));
         if (launch_log[resent].time_seen - completion_sent_time[r] > longest) begin
@@ -1853,7 +1855,7 @@ module wgs_tb;
       end
     end
     $display("returned launch sent again at most %0d cycles after the return", longest);
-    if (longest > 12) error($sformatf("a returned launch went out again %0d cycles after the return, 12 allowed", longest));
+    if (longest > 12) error($sformatf("a returned launch went out %0d cycles after its return, 12 allowed", longest));
 
     // one launch held on each cluster
     set_enable(4'hf);
@@ -1865,8 +1867,8 @@ module wgs_tb;
     foreach (held[c]) if (held[c] < 0) give_up("four launches did not go to four clusters");
 
     // Every cluster disabled, with new launches queued. The return waits and is taken, a second
-    // return waits in its queue, and the other queues are served, dones and returns of the
-    // waiting tag among them.
+    // return waits in its queue, and the other queues are served, a done of the waiting tag among
+    // them.
     set_enable(0);
     from = launch_log.size();
     for (int i = 4; i < 8; i++) send(enqueue_word(nodes[i], 1));
@@ -1887,9 +1889,6 @@ module wgs_tb;
     credits_seen = clusters[2].credits_received;
     clusters[2].inject(done_completion_word(launch_log[held[0]].tag), now);
     expect_credit(2, credits_seen, 30, "a done of the waiting tag");
-    credits_seen = clusters[3].credits_received;
-    clusters[3].inject(return_completion_word(launch_log[held[0]].tag), now);
-    expect_credit(3, credits_seen, 30, "a return of the waiting tag");
     cycles(100);
     if (launch_log.size() != from) error("a launch went out with every cluster disabled");
 
@@ -1942,29 +1941,32 @@ module wgs_tb;
       for (int round = 0; round < 2; round++) begin
         int back = pair[round];
         int other = pair[1 - round];
-        int p;
-        int q;
+        int back_cluster;
+        int done_cluster;
         from = launch_log.size();
         foreach (pair[i]) send(enqueue_word(pair[i], 2));
         foreach (pair[i]) wait_launch_of(pair[i], from, 400, launched[i]);
-        p = launch_log[launched[round]].cluster;
-        q = launch_log[launched[1 - round]].cluster;
-        if (p == q) give_up("both nodes launched to one cluster");
+        back_cluster = launch_log[launched[round]].cluster;
+        done_cluster = launch_log[launched[1 - round]].cluster;
+        if (back_cluster == done_cluster) give_up("both nodes launched to one cluster");
         cycles(60);
         from = launch_log.size();
         give_back(launched[round]);
         release_done(launch_log[launched[1 - round]].tag);
         cycles(2);
-        if (completion_sent_time[p] != completion_sent_time[q]) error("the return and the done were not sent together");
+        if (completion_sent_time[back_cluster] != completion_sent_time[done_cluster]) begin
+          error("the return and the done were not sent together");
+        end
+        // the done may be taken and read the table first, so the bound is 12 cycles and one round of the queues
         wait_resend(launch_log[launched[round]].tag, from, 40, resent);
-        if (launch_log[resent].time_seen - completion_sent_time[p] > 16) begin
+        if (launch_log[resent].time_seen - completion_sent_time[back_cluster] > 16) begin
           error($sformatf("a return sent with a done went out again %0d cycles later, 16 allowed",
-                          launch_log[resent].time_seen - completion_sent_time[p]));
+                          launch_log[resent].time_seen - completion_sent_time[back_cluster]));
         end
         wait_launch_of(other, from, 200, index);
         cycles(150);
         for (int i = from; i < launch_log.size(); i++) begin
-          if (launch_log[i].node == back && i != resent) error($sformatf("node %0d launched again after its return", back));
+          if (launch_log[i].node == back && i != resent) error($sformatf("node %0d launched after its return", back));
         end
         hold_dones(0);
         wait_quiet(100, 2000);
@@ -1992,10 +1994,11 @@ module wgs_tb;
       give_back(held_index);
       wait_resend(tag, from, 40, resent);
       if (launch_log[resent].cluster != c) begin
-        error($sformatf("tag %0d returned by cluster %0d at its limit went to cluster %0d", tag, c, launch_log[resent].cluster));
+        error($sformatf("tag %0d returned by cluster %0d at its limit went to cluster %0d", tag, c,
+                        launch_log[resent].cluster));
       end
       cycles(100);
-      if (find_launch(nodes[3], from) >= 0) error($sformatf("a launch went out after cluster %0d took its return again", c));
+      if (find_launch(nodes[3], from) >= 0) error($sformatf("a launch went out after cluster %0d took its return", c));
     end
     release_done(tag);
     wait_launch_of(nodes[3], from, 100, index);
@@ -2045,6 +2048,31 @@ module wgs_tb;
       foreach (clusters[c]) clusters[c].return_percent = 0;
       drain(20000);
     end
+
+    // A return of the waiting tag from another cluster is dropped and takes its credit back while
+    // the launch waits, so the launch goes out once and only its own done follows.
+    hold_dones(1);
+    set_enable(4'hf);
+    from = launch_log.size();
+    send(enqueue_word(nodes[5], 1));
+    wait_launch_of(nodes[5], from, 400, index);
+    set_enable(0);
+    tag = launch_log[index].tag;
+    from = launch_log.size();
+    give_back(index);
+    cycles(40);
+    begin
+      int other = (launch_log[index].cluster + 2) % CLUSTER_COUNT;
+      credits_seen = clusters[other].credits_received;
+      clusters[other].inject(return_completion_word(tag), now);
+      expect_credit(other, credits_seen, 30, "a return of the waiting tag");
+    end
+    set_enable(4'hf);
+    wait_resend(tag, from, 100, resent);
+    cycles(100);
+    if (launch_log.size() != from + 1) error($sformatf("%0d launches after a return of the waiting tag, one expected",
+                                                       launch_log.size() - from));
+    drain(4000);
     $display("returns %0d, re-sends %0d", model.returns_seen, model.resends);
     $display("FIGURE return_resend_cycles %0d", longest);
   endtask
