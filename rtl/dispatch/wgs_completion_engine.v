@@ -3,7 +3,7 @@ module wgs_completion_engine (
     input rst_n,
     input [3:0] update_credit,
     input [3:0] available,
-    input [3:0] entry_done,
+    input [7:0] entry_kind,
     input [63:0] entry_count,
     input [51:0] entry_node,
     output [3:0] take,
@@ -12,10 +12,12 @@ module wgs_completion_engine (
     output [255:0] tags_in_flight,
     output table_read,
     output [7:0] table_tag,
-    // verilator lint_off UNUSEDSIGNAL
-    // only the node and cluster of the stored launch are needed here
-    input [127:0] table_entry,
-    // verilator lint_on UNUSEDSIGNAL
+    input [1:0] table_cluster,
+    input [12:0] table_node,
+    input return_waiting,
+    input [7:0] waiting_tag,
+    input resend_stalled,
+    output reg returned,
     output reg [3:0] cluster_done,
     output reg update_valid,
     output reg update_kind,
@@ -27,12 +29,39 @@ module wgs_completion_engine (
 
     // stage occupancy
     reg read_valid;
+    reg [1:0] read_kind;
     reg check_valid;
+    reg return_first;
     reg [2:0] buffered;
 
-    // round-robin pick over the queues
-    wire room = ({2'd0, read_valid} + {2'd0, check_valid} + buffered) < BUFFER_DEPTH;
+    wire read_done = read_kind == 2'd2;
+    wire read_return = read_kind == 2'd3;
+    wire read_update = read_valid & ~read_return;
 
+    // a return needs no room in the update buffer
+    wire room = ({2'd0, read_update} + {2'd0, check_valid} + buffered) < BUFFER_DEPTH;
+
+    // One return is carried at a time, from its table read until it is sent again. Table reads
+    // wait in the two cycles before it can first go, the second for the case that only the
+    // returning cluster's freed count lets it go, and whenever a read alone holds it back, so
+    // that a stream of dones never delays it.
+    wire return_busy = (read_valid & read_return) | returned | return_waiting;
+    wire reads_held = returned | return_first | resend_stalled;
+
+    reg [3:0] eligible;
+    integer queue;
+
+    always @(*) begin
+        for (queue = 0; queue < 4; queue = queue + 1) begin
+            if (entry_kind[queue*2 +: 2] == 2'd3) begin
+                eligible[queue] = available[queue] & ~return_busy;
+            end else begin
+                eligible[queue] = available[queue] & room & ~(entry_kind[queue*2 + 1] & reads_held);
+            end
+        end
+    end
+
+    // round-robin pick over the queues
     reg [1:0] last_queue;
     reg [1:0] chosen_queue;
     reg [1:0] candidate;
@@ -44,14 +73,14 @@ module wgs_completion_engine (
         chosen_queue = last_queue;
         for (step = 1; step <= 4; step = step + 1) begin
             candidate = last_queue + step[1:0];
-            if (!queue_found && available[candidate]) begin
+            if (!queue_found && eligible[candidate]) begin
                 queue_found = 1'b1;
                 chosen_queue = candidate;
             end
         end
     end
 
-    wire pick = room & queue_found;
+    wire pick = queue_found;
 
     assign take = {4{pick}} & (4'd1 << chosen_queue);
 
@@ -64,7 +93,6 @@ module wgs_completion_engine (
     end
 
     // read stage
-    reg read_done;
     reg [15:0] read_count;
     reg [12:0] read_node;
 
@@ -78,19 +106,23 @@ module wgs_completion_engine (
 
     always @(posedge clk) begin
         if (pick) begin
-            read_done <= entry_done[chosen_queue];
+            read_kind <= entry_kind[chosen_queue*2 +: 2];
             read_count <= entry_count[chosen_queue*16 +: 16];
             read_node <= entry_node[chosen_queue*13 +: 13];
         end
     end
 
-    // the table is read for every done, the tag vector decides whether it counts
-    assign table_read = read_valid & read_done;
+    // the table is read for every done and return, the tag vector decides whether it counts
+    assign table_read = read_valid & read_kind[1];
     assign table_tag = read_node[7:0];
 
     reg [255:0] in_flight;
+    reg [12:0] check_node;
 
-    wire tag_known = in_flight[read_node[7:0]];
+    // a done or return for the launch that is being returned is dropped
+    wire waiting_match = (return_waiting && waiting_tag == read_node[7:0]) || (returned && check_node[7:0] == read_node[7:0]);
+    wire tag_known = in_flight[read_node[7:0]] & ~waiting_match;
+    wire release_tag = read_valid & read_done & ~waiting_match;
 
     // clearing a tag that is already free is harmless, and no launch writes in a read cycle
     integer tag;
@@ -102,7 +134,7 @@ module wgs_completion_engine (
             for (tag = 0; tag < 256; tag = tag + 1) begin
                 if (launch && launch_tag == tag[7:0]) begin
                     in_flight[tag] <= 1'b1;
-                end else if (table_read && read_node[7:0] == tag[7:0]) begin
+                end else if (release_tag && read_node[7:0] == tag[7:0]) begin
                     in_flight[tag] <= 1'b0;
                 end
             end
@@ -114,13 +146,16 @@ module wgs_completion_engine (
     // check stage, table data arrives
     reg check_done;
     reg [15:0] check_count;
-    reg [12:0] check_node;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             check_valid <= 1'b0;
+            returned <= 1'b0;
+            return_first <= 1'b0;
         end else begin
-            check_valid <= read_valid & (~read_done | tag_known);
+            check_valid <= read_update & (~read_done | tag_known);
+            returned <= read_valid & read_return & tag_known;
+            return_first <= returned;
         end
     end
 
@@ -132,15 +167,16 @@ module wgs_completion_engine (
         end
     end
 
-    wire [12:0] launched_node = table_entry[124:112];
-    wire [1:0] launched_cluster = table_entry[126:125];
-    wire [29:0] update_entry = {check_done, check_done ? launched_node : check_node, check_count};
+    wire [29:0] update_entry = {check_done, check_done ? table_node : check_node, check_count};
+
+    // a return frees its count in the cluster that the table names, as a done does
+    wire freed = (check_valid & check_done) | returned;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             cluster_done <= 4'd0;
         end else begin
-            cluster_done <= {4{check_valid & check_done}} & (4'd1 << launched_cluster);
+            cluster_done <= {4{freed}} & (4'd1 << table_cluster);
         end
     end
 
@@ -235,6 +271,9 @@ module wgs_completion_engine (
     always @(posedge clk) begin
         if (rst_n && checks_armed) begin
             assert (!(check_valid && !send && buffered == BUFFER_DEPTH));
+            assert (!(pick && entry_kind[chosen_queue*2 +: 2] == 2'd3 && return_busy));
+            assert (!(returned && return_waiting));
+            assert (!(return_waiting && !in_flight[waiting_tag]));
         end
     end
 

@@ -8,13 +8,13 @@ module wgs_completion_port (
     // verilator lint_on UNUSEDSIGNAL
     input take,
     output available,
-    output entry_done,
+    output [1:0] entry_kind,
     output [15:0] entry_count,
     output [12:0] entry_node,
     output reg completion_credit
 );
 
-    localparam WIDTH = 30;
+    localparam WIDTH = 31;
     localparam DEPTH = 8;
 
     // port registers
@@ -37,11 +37,11 @@ module wgs_completion_port (
         incoming_node <= completion_data[12:0];
     end
 
-    // kinds 0 and 3 are dropped here and only return their credit
-    wire kept = incoming_kind == 2'd1 || incoming_kind == 2'd2;
+    // kind 0 is dropped here and only returns its credit
+    wire kept = incoming_kind != 2'd0;
     wire arriving = incoming_valid & kept;
     wire dropping = incoming_valid & ~kept;
-    wire [WIDTH-1:0] incoming = {incoming_kind == 2'd2, incoming_count, incoming_node};
+    wire [WIDTH-1:0] incoming = {incoming_kind, incoming_count, incoming_node};
 
     // queue
     reg [WIDTH-1:0] entries [0:DEPTH-1];
@@ -53,9 +53,24 @@ module wgs_completion_port (
     wire pop = take & queued;
     wire push = arriving & ~(take & ~queued);
 
+    // The kind at the head is kept in a register of its own, because the engine's choice of a
+    // queue depends on it and a read of the queue memory would come too late for that choice.
+    reg [1:0] head_kind;
+
+    wire [2:0] next_read = read_pointer + 3'd1;
+
+    always @(posedge clk) begin
+        if (pop && occupancy != 4'd1) begin
+            head_kind <= entries[next_read][WIDTH-1:WIDTH-2];
+        end else if (pop || !queued) begin
+            head_kind <= incoming_kind;
+        end
+    end
+
     // an empty queue passes the arriving completion straight on
     assign available = queued | arriving;
-    assign {entry_done, entry_count, entry_node} = queued ? entries[read_pointer] : incoming;
+    assign entry_kind = queued ? head_kind : incoming_kind;
+    assign {entry_count, entry_node} = queued ? entries[read_pointer][WIDTH-3:0] : incoming[WIDTH-3:0];
 
     always @(posedge clk) begin
         if (push) begin

@@ -95,7 +95,14 @@ module wgs_dispatch (
     wire [3:0] cluster_ready;
     wire table_busy;
     wire [255:0] tags_in_flight;
+    wire returned;
+    wire [126:0] returned_entry;
+    wire return_waiting;
+    wire [7:0] waiting_tag;
+    wire resend_stalled;
     wire launch;
+    wire resend;
+    wire [124:0] resend_packet;
     wire [3:0] launch_select;
     wire [1:0] launch_cluster;
     wire [7:0] launch_tag;
@@ -115,7 +122,14 @@ module wgs_dispatch (
         .cluster_ready(cluster_ready),
         .table_busy(table_busy),
         .tags_in_flight(tags_in_flight),
+        .returned(returned),
+        .table_entry(returned_entry),
+        .return_waiting(return_waiting),
+        .waiting_tag(waiting_tag),
+        .resend_stalled(resend_stalled),
         .launch(launch),
+        .resend(resend),
+        .resend_packet(resend_packet),
         .launch_select(launch_select),
         .launch_cluster(launch_cluster),
         .launch_tag(launch_tag),
@@ -124,17 +138,22 @@ module wgs_dispatch (
 
     // in-flight table, the cluster goes into the spare packet bits
     wire [7:0] table_tag;
+    // verilator lint_off UNUSEDSIGNAL
+    // the top bit is written 0
     wire [127:0] table_entry;
+    // verilator lint_on UNUSEDSIGNAL
 
     wgs_inflight_table u_inflight_table (
         .clk(clk),
-        .write_enable(launch),
-        .write_tag(launch_tag),
-        .write_entry({1'b0, launch_cluster, launch_packet[124:0]}),
+        .write_enable(launch | resend),
+        .write_tag(return_waiting ? resend_packet[111:104] : launch_tag),
+        .write_entry({1'b0, launch_cluster, return_waiting ? resend_packet : launch_packet[124:0]}),
         .read_enable(table_busy),
         .read_tag(table_tag),
         .read_entry(table_entry)
     );
+
+    assign returned_entry = table_entry[126:0];
 
     // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
     // this reset arrives through registers a cycle or more after the block's own.
@@ -146,10 +165,11 @@ module wgs_dispatch (
         end
     end
 
-    // a write also drives the table's read data, so launches wait for reads
+    // a write also drives the table's read data, so launches and re-sends wait for reads
     always @(posedge clk) begin
         if (reset_n && checks_armed) begin
             assert (!(launch && table_busy));
+            assert (!(resend && table_busy));
         end
     end
 
@@ -177,7 +197,9 @@ module wgs_dispatch (
         .limit(cluster_limit[8:0]),
         .launch_credit(launch0_credit),
         .launch(launch_select[0]),
+        .resend(resend),
         .packet(launch_packet),
+        .resend_packet(resend_packet),
         .done(cluster_done[0]),
         .ready(cluster_ready[0]),
         .launch_valid(launch0_valid),
@@ -191,7 +213,9 @@ module wgs_dispatch (
         .limit(cluster_limit[17:9]),
         .launch_credit(launch1_credit),
         .launch(launch_select[1]),
+        .resend(resend),
         .packet(launch_packet),
+        .resend_packet(resend_packet),
         .done(cluster_done[1]),
         .ready(cluster_ready[1]),
         .launch_valid(launch1_valid),
@@ -205,7 +229,9 @@ module wgs_dispatch (
         .limit(cluster_limit[26:18]),
         .launch_credit(launch2_credit),
         .launch(launch_select[2]),
+        .resend(resend),
         .packet(launch_packet),
+        .resend_packet(resend_packet),
         .done(cluster_done[2]),
         .ready(cluster_ready[2]),
         .launch_valid(launch2_valid),
@@ -219,7 +245,9 @@ module wgs_dispatch (
         .limit(cluster_limit[35:27]),
         .launch_credit(launch3_credit),
         .launch(launch_select[3]),
+        .resend(resend),
         .packet(launch_packet),
+        .resend_packet(resend_packet),
         .done(cluster_done[3]),
         .ready(cluster_ready[3]),
         .launch_valid(launch3_valid),
@@ -229,7 +257,7 @@ module wgs_dispatch (
     // completion ports
     wire [3:0] completion_available;
     wire [3:0] completion_take;
-    wire [3:0] completion_done;
+    wire [7:0] completion_kind;
     wire [63:0] completion_count;
     wire [51:0] completion_node;
 
@@ -240,7 +268,7 @@ module wgs_dispatch (
         .completion_data(completion0_data),
         .take(completion_take[0]),
         .available(completion_available[0]),
-        .entry_done(completion_done[0]),
+        .entry_kind(completion_kind[1:0]),
         .entry_count(completion_count[15:0]),
         .entry_node(completion_node[12:0]),
         .completion_credit(completion0_credit)
@@ -253,7 +281,7 @@ module wgs_dispatch (
         .completion_data(completion1_data),
         .take(completion_take[1]),
         .available(completion_available[1]),
-        .entry_done(completion_done[1]),
+        .entry_kind(completion_kind[3:2]),
         .entry_count(completion_count[31:16]),
         .entry_node(completion_node[25:13]),
         .completion_credit(completion1_credit)
@@ -266,7 +294,7 @@ module wgs_dispatch (
         .completion_data(completion2_data),
         .take(completion_take[2]),
         .available(completion_available[2]),
-        .entry_done(completion_done[2]),
+        .entry_kind(completion_kind[5:4]),
         .entry_count(completion_count[47:32]),
         .entry_node(completion_node[38:26]),
         .completion_credit(completion2_credit)
@@ -279,7 +307,7 @@ module wgs_dispatch (
         .completion_data(completion3_data),
         .take(completion_take[3]),
         .available(completion_available[3]),
-        .entry_done(completion_done[3]),
+        .entry_kind(completion_kind[7:6]),
         .entry_count(completion_count[63:48]),
         .entry_node(completion_node[51:39]),
         .completion_credit(completion3_credit)
@@ -290,7 +318,7 @@ module wgs_dispatch (
         .rst_n(reset_n),
         .update_credit(update_credit),
         .available(completion_available),
-        .entry_done(completion_done),
+        .entry_kind(completion_kind),
         .entry_count(completion_count),
         .entry_node(completion_node),
         .take(completion_take),
@@ -299,7 +327,12 @@ module wgs_dispatch (
         .tags_in_flight(tags_in_flight),
         .table_read(table_busy),
         .table_tag(table_tag),
-        .table_entry(table_entry),
+        .table_cluster(table_entry[126:125]),
+        .table_node(table_entry[124:112]),
+        .return_waiting(return_waiting),
+        .waiting_tag(waiting_tag),
+        .resend_stalled(resend_stalled),
+        .returned(returned),
         .cluster_done(cluster_done),
         .update_valid(update_valid),
         .update_kind(update_kind),

@@ -5,7 +5,9 @@ module wgs_launch_port (
     input [8:0] limit,
     input launch_credit,
     input launch,
+    input resend,
     input [127:0] packet,
+    input [124:0] resend_packet,
     input done,
     output ready,
     output reg launch_valid,
@@ -60,7 +62,9 @@ module wgs_launch_port (
     end
 
     always @(posedge clk) begin
-        if (launch) begin
+        if (launch && resend) begin
+            launch_data <= {3'd0, resend_packet};
+        end else if (launch) begin
             launch_data <= packet;
         end
     end

@@ -12,7 +12,14 @@ module wgs_packet_builder (
     input [3:0] cluster_ready,
     input table_busy,
     input [255:0] tags_in_flight,
+    input returned,
+    input [126:0] table_entry,
+    output return_waiting,
+    output [7:0] waiting_tag,
+    output resend_stalled,
     output launch,
+    output resend,
+    output [124:0] resend_packet,
     output [3:0] launch_select,
     output [1:0] launch_cluster,
     output [7:0] launch_tag,
@@ -114,39 +121,89 @@ module wgs_packet_builder (
         end
     end
 
-    // round-robin cluster choice
+    // returned launch, read back from the in-flight table
+    reg returned_valid;
+    reg [1:0] returned_cluster;
+    reg [124:0] returned_packet;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            returned_valid <= 1'b0;
+        end else if (returned) begin
+            returned_valid <= 1'b1;
+        end else if (resend) begin
+            returned_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (returned) begin
+            returned_cluster <= table_entry[126:125];
+            returned_packet <= table_entry[124:0];
+        end
+    end
+
+    assign return_waiting = returned_valid;
+    assign waiting_tag = returned_packet[111:104];
+
+    // round-robin cluster choice, after the returning cluster for a returned launch
     reg [1:0] last_cluster;
     reg [1:0] chosen_cluster;
     reg [1:0] candidate;
-    reg cluster_found;
+    reg chosen;
     integer step;
 
+    wire [1:0] first_cluster = returned_valid ? returned_cluster : last_cluster;
+    wire cluster_found = |cluster_ready;
+
     always @(*) begin
-        cluster_found = 1'b0;
-        chosen_cluster = last_cluster;
+        chosen = 1'b0;
+        chosen_cluster = first_cluster;
         for (step = 1; step <= 4; step = step + 1) begin
-            candidate = last_cluster + step[1:0];
-            if (!cluster_found && cluster_ready[candidate]) begin
-                cluster_found = 1'b1;
+            candidate = first_cluster + step[1:0];
+            if (!chosen && cluster_ready[candidate]) begin
+                chosen = 1'b1;
                 chosen_cluster = candidate;
             end
         end
     end
 
-    // a table read owns the in-flight table for this cycle
-    assign launch = staged & spare_valid & cluster_found & ~table_busy;
+    // A table read owns the in-flight table for this cycle. New launches also wait from the
+    // cycle in which a return's table data arrives, so none goes out ahead of the returned one.
+    assign resend = returned_valid & cluster_found & ~table_busy;
+    assign resend_stalled = returned_valid & cluster_found & table_busy;
+    assign launch = staged & spare_valid & cluster_found & ~table_busy & ~returned_valid & ~returned;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_cluster <= 2'd3;
-        end else if (launch) begin
+        end else if (launch | resend) begin
             last_cluster <= chosen_cluster;
         end
     end
 
-    assign launch_select = {4{launch}} & (4'd1 << chosen_cluster);
+    assign launch_select = {4{launch | resend}} & (4'd1 << chosen_cluster);
     assign launch_cluster = chosen_cluster;
     assign launch_tag = spare_tag;
     assign launch_packet = {3'd0, staged_node, spare_tag, staged_depth, staged_head, staged_stride, staged_count, record_address};
+    assign resend_packet = returned_packet;
+
+    // The checks start once a reset has been seen, because a register's power-up value is arbitrary and
+    // this reset arrives through registers a cycle or more after the block's own.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    // one returned launch at a time
+    always @(posedge clk) begin
+        if (rst_n && checks_armed) begin
+            assert (!(returned && returned_valid));
+            assert (!(resend && launch));
+        end
+    end
 
 endmodule
