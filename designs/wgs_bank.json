@@ -67,7 +67,8 @@
       "+test=burst +seed=1",
       "+test=inflight +seed=1",
       "+test=sweep +seed=1",
-      "+test=return +seed=1"
+      "+test=return +seed=1",
+      "+test=waiting +seed=1"
     ],
     "instance": "dut.u_bank0"
   },

@@ -1821,8 +1821,8 @@ module wgs_tb;
     wait_settled(2000);
 
     // The packet goes out again unchanged, on the next enabled cluster after the one that returned
-    // it, which takes it again only when it is the only one. The block is quiet, so the packet must
-    // be on its port within 12 cycles of the return.
+    // it, which takes it again only when it is the only one. The block is quiet, so the packet is on
+    // its port 5 cycles after the return.
     for (int r = 0; r < CLUSTER_COUNT; r++) begin
       for (int m = 0; m < 4; m++) begin
         int mask;
@@ -1850,12 +1850,15 @@ module wgs_tb;
         if (launch_log[resent].time_seen - completion_sent_time[r] > longest) begin
           longest = int'(launch_log[resent].time_seen - completion_sent_time[r]);
         end
+        if (launch_log[resent].time_seen - completion_sent_time[r] != 5) begin
+          error($sformatf("tag %0d returned by cluster %0d went out %0d cycles after its return, not 5", tag, r,
+                          launch_log[resent].time_seen - completion_sent_time[r]));
+        end
         release_done(tag);
         cycles(20);
       end
     end
     $display("returned launch sent again at most %0d cycles after the return", longest);
-    if (longest > 12) error($sformatf("a returned launch went out %0d cycles after its return, 12 allowed", longest));
 
     // one launch held on each cluster
     set_enable(4'hf);
@@ -1957,10 +1960,10 @@ module wgs_tb;
         if (completion_sent_time[back_cluster] != completion_sent_time[done_cluster]) begin
           error("the return and the done were not sent together");
         end
-        // the done may be taken and read the table first, so the bound is 12 cycles and one round of the queues
+        // the done may read the table first, which costs the return one cycle
         wait_resend(launch_log[launched[round]].tag, from, 40, resent);
-        if (launch_log[resent].time_seen - completion_sent_time[back_cluster] > 16) begin
-          error($sformatf("a return sent with a done went out again %0d cycles later, 16 allowed",
+        if (launch_log[resent].time_seen - completion_sent_time[back_cluster] > 6) begin
+          error($sformatf("a return sent with a done went out again %0d cycles later, 6 allowed",
                           launch_log[resent].time_seen - completion_sent_time[back_cluster]));
         end
         wait_launch_of(other, from, 200, index);
@@ -1993,6 +1996,10 @@ module wgs_tb;
       tag = launch_log[held_index].tag;
       give_back(held_index);
       wait_resend(tag, from, 40, resent);
+      if (launch_log[resent].time_seen - completion_sent_time[c] != 6) begin
+        error($sformatf("tag %0d returned by cluster %0d at its limit went out %0d cycles after its return, not 6", tag,
+                        c, launch_log[resent].time_seen - completion_sent_time[c]));
+      end
       if (launch_log[resent].cluster != c) begin
         error($sformatf("tag %0d returned by cluster %0d at its limit went to cluster %0d", tag, c,
                         launch_log[resent].cluster));
@@ -2049,13 +2056,30 @@ module wgs_tb;
       drain(20000);
     end
 
+    $display("returns %0d, re-sends %0d", model.returns_seen, model.resends);
+    $display("FIGURE return_resend_cycles %0d", longest);
+  endtask
+
+  task automatic test_waiting();
+    int node = node_id(2, 12'h3e5);
+    int index;
+    int resent;
+    int from;
+    int tag;
+    longint credits_seen;
+    watchdog = 10000;
+    set_clusters(8, 1, 2, 10, 20, 0, 1);
+    start_block();
+    resent_index.delete();
+    configure_random(node, 1, 0);
+    wait_settled(1000);
+
     // A return of the waiting tag from another cluster is dropped and takes its credit back while
     // the launch waits, so the launch goes out once and only its own done follows.
-    hold_dones(1);
     set_enable(4'hf);
     from = launch_log.size();
-    send(enqueue_word(nodes[5], 1));
-    wait_launch_of(nodes[5], from, 400, index);
+    send(enqueue_word(node, 1));
+    wait_launch_of(node, from, 400, index);
     set_enable(0);
     tag = launch_log[index].tag;
     from = launch_log.size();
@@ -2073,8 +2097,6 @@ module wgs_tb;
     if (launch_log.size() != from + 1) error($sformatf("%0d launches after a return of the waiting tag, one expected",
                                                        launch_log.size() - from));
     drain(4000);
-    $display("returns %0d, re-sends %0d", model.returns_seen, model.resends);
-    $display("FIGURE return_resend_cycles %0d", longest);
   endtask
 
   initial begin
@@ -2100,6 +2122,7 @@ module wgs_tb;
       "inflight": test_inflight();
       "sweep": test_sweep();
       "return": test_return();
+      "waiting": test_waiting();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
