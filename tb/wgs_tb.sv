@@ -1808,6 +1808,8 @@ module wgs_tb;
     int tag;
     int longest = 0;
     longint credits_seen;
+    longint enabled;
+    longint quiet_latency;
     watchdog = 60000;
     set_clusters(8, 1, 2, 10, 20, 0, 1);
     start_block();
@@ -1881,6 +1883,9 @@ module wgs_tb;
     expect_credit(0, credits_seen, 30, "a return while every cluster was disabled");
     credits_seen = clusters[1].credits_received;
     give_back(held[1]);
+    cycles(2);
+    clusters[1].inject(done_completion_word(TAG_COUNT - 1), now);
+    clusters[1].inject_output(nodes[6], 3, order, now);
     cycles(40);
     if (clusters[1].credits_received != credits_seen) error("a second return was taken while a returned launch waited");
     credits_seen = clusters[2].credits_received;
@@ -1897,7 +1902,9 @@ module wgs_tb;
 
     // one cluster enabled: both returned launches go ahead of the new ones
     set_enable(4'b0100);
+    enabled = last_taken_time;
     wait_launches(from + 1, 200);
+    quiet_latency = launch_log[from].time_seen - enabled;
     if (!model.last_launch_resent && launch_log[from].tag != launch_log[held[0]].tag) begin
       error($sformatf("node %0d launched ahead of the waiting returned launch", launch_log[from].node));
     end else if (!same_launch(from, held[0]) || launch_log[from].cluster != 2) begin
@@ -1909,7 +1916,7 @@ module wgs_tb;
       error($sformatf("the second returned launch went out %0d cycles after the first, 16 allowed",
                       launch_log[resent].time_seen - launch_log[from].time_seen));
     end
-    wait_launches(from + 7, 400);
+    wait_launches(from + 10, 400);
     set_enable(4'hf);
     hold_dones(0);
     wait_quiet(100, 4000);
@@ -1975,11 +1982,57 @@ module wgs_tb;
         wait_quiet(100, 2000);
         hold_dones(1);
       end
+
+      // A done of the returned tag from another cluster, one cycle behind the return, finds the
+      // launch waiting in dispatch and is dropped, so the node stays at its limit.
+      from = launch_log.size();
+      send(enqueue_word(pair[0], 2));
+      wait_launch_of(pair[0], from, 400, launched[0]);
+      cycles(60);
+      tag = launch_log[launched[0]].tag;
+      from = launch_log.size();
+      give_back(launched[0]);
+      cycles(1);
+      clusters[(launch_log[launched[0]].cluster + 1) % CLUSTER_COUNT].inject(done_completion_word(tag), now);
+      wait_resend(tag, from, 40, resent);
+      cycles(150);
+      for (int i = from; i < launch_log.size(); i++) begin
+        if (launch_log[i].node == pair[0] && i != resent) error("a done of a returned tag let its node launch again");
+      end
+      hold_dones(0);
+      wait_quiet(100, 2000);
+      hold_dones(1);
     end
     send(register_write_word(3, PRODUCER_LIMIT, 255));
 
-    // in-flight counts at the cluster limits: the returning cluster's count falls and the new
-    // cluster's rises
+    // Dones from the other three clusters right behind a return are not queued ahead of it, so
+    // the packet still goes out 5 cycles after the return.
+    from = launch_log.size();
+    for (int i = 0; i < 8; i++) send(enqueue_word(nodes[i], 2));
+    wait_launches(from + 16, 400);
+    cycles(60);
+    index = from + 4;
+    tag = launch_log[index].tag;
+    from = launch_log.size();
+    give_back(index);
+    cycles(1);
+    foreach (clusters[c]) if (c != launch_log[index].cluster) clusters[c].done_allowance = 4;
+    wait_resend(tag, from, 40, resent);
+    if (launch_log[resent].time_seen - completion_sent_time[launch_log[index].cluster] != 5) begin
+      error($sformatf("a return with dones behind it went out %0d cycles after the return, not 5",
+                      launch_log[resent].time_seen - completion_sent_time[launch_log[index].cluster]));
+    end
+    hold_dones(0);
+    wait_quiet(100, 2000);
+    hold_dones(1);
+
+    // In-flight counts at the cluster limits: the returning cluster's count falls and the new
+    // cluster's rises. Clusters 0 and 3 hold launches whose dones follow each return, and must not
+    // hold up the re-send.
+    set_enable(4'b1001);
+    from = launch_log.size();
+    for (int i = 4; i < 8; i++) send(enqueue_word(nodes[i], 2));
+    wait_launches(from + 8, 400);
     send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 1, 2));
     send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 2, 1));
     set_enable(4'b0110);
@@ -1995,6 +2048,9 @@ module wgs_tb;
       if (held_index < 0) give_up($sformatf("cluster %0d took none of three launches", c));
       tag = launch_log[held_index].tag;
       give_back(held_index);
+      cycles(1);
+      clusters[0].done_allowance += 2;
+      clusters[3].done_allowance += 2;
       wait_resend(tag, from, 40, resent);
       if (launch_log[resent].time_seen - completion_sent_time[c] != 6) begin
         error($sformatf("tag %0d returned by cluster %0d at its limit went out %0d cycles after its return, not 6", tag,
@@ -2013,6 +2069,34 @@ module wgs_tb;
                                                         launch_log[index].cluster));
     for (int c = 0; c < CLUSTER_COUNT; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 256));
     set_enable(4'hf);
+    hold_dones(0);
+    wait_quiet(100, 4000);
+    hold_dones(1);
+
+    // A return waits with every cluster disabled while the other clusters send a stream of dones.
+    // Once a cluster is enabled the launch must go out as soon as it does on a quiet block.
+    from = launch_log.size();
+    for (int i = 0; i < 8; i++) send(enqueue_word(nodes[i], 10));
+    wait_launches(from + 80, 2000);
+    cycles(60);
+    index = -1;
+    for (int i = from; i < launch_log.size() && index < 0; i++) if (launch_log[i].cluster == 0) index = i;
+    tag = launch_log[index].tag;
+    set_enable(0);
+    from = launch_log.size();
+    give_back(index);
+    cycles(40);
+    for (int c = 1; c < CLUSTER_COUNT; c++) clusters[c].done_allowance = 100;
+    cycles(20);
+    set_enable(4'hf);
+    enabled = last_taken_time;
+    wait_resend(tag, from, 200, resent);
+    $display("returned launch sent again %0d cycles after the enable was taken, %0d on a quiet block",
+             launch_log[resent].time_seen - enabled, quiet_latency);
+    if (launch_log[resent].time_seen - enabled > quiet_latency + 4) begin
+      error($sformatf("a stream of dones held up a waiting returned launch for %0d cycles after the enable, %0d quiet",
+                      launch_log[resent].time_seen - enabled, quiet_latency));
+    end
     hold_dones(0);
     wait_quiet(100, 4000);
     hold_dones(1);
