@@ -159,14 +159,12 @@ package wgs_model_pkg;
   class model_return extends model_update;
     int tag;
     bit [127:0] packet;
-    longint sent_time;
     longint taken_time;
 
-    function new(int cluster, int tag, bit [127:0] packet, longint now);
+    function new(int cluster, int tag, bit [127:0] packet);
       super.new(-1, 0, 1, cluster, NEVER);
       this.tag = tag;
       this.packet = packet;
-      this.sent_time = now;
       this.taken_time = -1;
     endfunction
   endclass
@@ -295,12 +293,12 @@ package wgs_model_pkg;
     bit order_check[BANK_COUNT];
     launch_record last_launch;
 
-    // returned launches
-    longint return_settle = 12;
+    // Returned launches. The credit of a return and every launch are registered, so a new launch
+    // seen after the return's credit was made after the return was taken.
+    longint return_settle = 0;
     model_return returned[$];
     bit [127:0] tag_packet[TAG_COUNT];
     bit last_launch_resent;
-    int last_return_cluster;
     longint returns_seen;
     longint resends;
 
@@ -362,7 +360,6 @@ package wgs_model_pkg;
       last_cluster = -1;
       returned.delete();
       last_launch_resent = 0;
-      last_return_cluster = -1;
       returns_seen = 0;
       resends = 0;
     endfunction
@@ -502,7 +499,7 @@ package wgs_model_pkg;
           updates.push_back(update);
         end
       end else if (kind == KIND_RETURN) begin
-        string problem = return_sent(cluster, int'(word[7:0]), now, update);
+        string problem = return_sent(cluster, int'(word[7:0]), update);
         if (problem != "") return problem;
       end
       completion_fifo[cluster].push_back(update);
@@ -516,14 +513,14 @@ package wgs_model_pkg;
 
     // A return of a free tag, or of one that already waits, changes nothing. Any other frees the
     // cluster's in-flight place at once, and the tag stays in flight.
-    function string return_sent(int cluster, int tag, longint now, output model_update marker);
+    function string return_sent(int cluster, int tag, output model_update marker);
       model_return entry;
       marker = null;
       if (!tag_busy[tag] || waiting_return(tag) >= 0) return "";
       if (tag_cluster[tag] != cluster) begin
         return $sformatf("cluster %0d returned tag %0d, which went to cluster %0d", cluster, tag, tag_cluster[tag]);
       end
-      entry = new(cluster, tag, tag_packet[tag], now);
+      entry = new(cluster, tag, tag_packet[tag]);
       returned.push_back(entry);
       inflight_low[cluster]--;
       returns_seen++;
@@ -546,7 +543,6 @@ package wgs_model_pkg;
       last_launch.count = int'(packet[63:48]);
       last_launch.address = longint'(packet[47:0]);
       last_launch_resent = 1;
-      last_return_cluster = entry.cluster;
       if (packet != entry.packet) begin
         problem = $sformatf("tag %0d was sent again as 0x%032h, returned as 0x%032h", entry.tag, packet, entry.packet);
       end else begin

@@ -94,7 +94,6 @@ package wgs_tb_pkg;
     int done_allowance = 0;
     bit hold_credit = 0;
     int return_percent = 0;
-    int returns_due = 0;
 
     int completion_credits;
     bit started;
@@ -148,8 +147,7 @@ package wgs_tb_pkg;
       end
       credit_time = now + random.range(consume_min, consume_max);
       credit_due.push_back(credit_time);
-      if (returns_due > 0 || (return_percent > 0 && random.chance(return_percent))) begin
-        if (returns_due > 0) returns_due--;
+      if (return_percent > 0 && random.chance(return_percent)) begin
         queue_return(launch.tag, credit_time + 1);
         return "";
       end
