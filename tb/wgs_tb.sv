@@ -91,6 +91,7 @@ module wgs_tb;
   bit credit_run_done[4] = '{default: 1'b0};
 
   launch_record launch_log[$];
+  int resent_index[int];
   longint last_launch_time = 0;
   longint last_taken_time = -1;
   longint enqueue_taken[int];
@@ -194,10 +195,12 @@ module wgs_tb;
         problem = model.launch(c, launch_data[c], now);
         if (problem != "") error($sformatf("launch to cluster %0d: %s", c, problem));
         launch_log.push_back(model.last_launch);
+        if (model.last_launch_resent) resent_index[model.last_launch.tag] = launch_log.size() - 1;
         if (verbose) begin
-          $display("%0d: launch cluster %0d node %0d tag %0d depth %0d head %0d stride %0d count %0d address 0x%0h", now,
-                   c, model.last_launch.node, model.last_launch.tag, model.last_launch.depth, model.last_launch.head,
-                   model.last_launch.stride, model.last_launch.count, model.last_launch.address);
+          $display("%0d: launch cluster %0d node %0d tag %0d depth %0d head %0d stride %0d count %0d address 0x%0h%s",
+                   now, c, model.last_launch.node, model.last_launch.tag, model.last_launch.depth,
+                   model.last_launch.head, model.last_launch.stride, model.last_launch.count,
+                   model.last_launch.address, model.last_launch_resent ? " again" : "");
         end
         last_launch_time = now;
         problem = clusters[c].take_launch(model.last_launch, graph, order, random, now);
@@ -268,7 +271,7 @@ module wgs_tb;
       // an idle link carries done and output words, which the block must ignore
       if (!next_completion_valid[c]) begin
         next_completion_data[c] = (64'(now) * 64'h9e37_79b9_7f4a_7c15) >> c;
-        next_completion_data[c][63:62] = 2'(1 + (now + c) % 2);
+        next_completion_data[c][63:62] = 2'(1 + (now + c) % 3);
       end
     end
   endfunction
@@ -848,7 +851,7 @@ module wgs_tb;
     second_tag = launch_log[1].tag;
     for (int t = 0; t < TAG_COUNT && unused_tag < 0; t++) if (!model.tag_ever_used[t]) unused_tag = t;
 
-    // a done of a free tag, a done of a tag never used, and kinds 0 and 3
+    // a done of a free tag, a done of a tag never used, kind 0, and a return of a tag never used
     cycles(20);
     if (first_tag != second_tag) clusters[first_cluster].inject(done_completion_word(first_tag), now);
     clusters[(first_cluster + 1) % 4].inject(done_completion_word(unused_tag), now);
@@ -859,6 +862,7 @@ module wgs_tb;
     word[63:62] = 2'b00;
     clusters[2].inject(word, now);
     word[63:62] = 2'b11;
+    word[7:0] = 8'(unused_tag);
     clusters[3].inject(word, now);
     cycles(300);
     if (launch_log.size() != 2) error("a dropped completion started a launch");
@@ -889,8 +893,8 @@ module wgs_tb;
     end
 
     // Four full queues are served in turn, one completion a cycle, so in 100 cycles each cluster
-    // gets about 25 credits back. Kinds 0 and 3 never reach a queue, so the queues are filled with
-    // dones of a tag that was never used.
+    // gets about 25 credits back. Kind 0 never reaches a queue, so the queues are filled with dones
+    // of a tag that was never used.
     begin
       longint received[4];
       foreach (clusters[c]) begin
@@ -1028,11 +1032,16 @@ module wgs_tb;
       // a run of neighbours, so that a pick takes the slot of a refresh still due
       for (int i = 64; i < 94; i++) quiet[i] = node_id(1, 1474 + i);
       send(register_write_word(1, PRODUCER_LIMIT, 0));
+      wait_commands(100);
+      written = last_taken_time;
       foreach (quiet[i]) configure_random(quiet[i], i % 4, 0);
       wait_writes(4000);
       foreach (quiet[i]) send(enqueue_word(quiet[i], 10));
       wait_settled(4000);
-      cycles(300);
+      // This is the bank's first sweep, so it starts at node 0, and once it has run to its end the
+      // next one starts at node 0 too. It ends within 4,220 cycles of the write plus one slot of two
+      // cycles for each of the 500 node writes and enqueues.
+      cycles(maximum(300, int'(written + 4220 + 2 * 500 - now)));
       first = launch_log.size();
       // The limit becomes 8, and the low 11 bits of the data also land in the node field of the bank
       // event. A register write must not rebuild that node's key, and the sweep, one node every second
@@ -1063,7 +1072,11 @@ module wgs_tb;
     hold_dones(0);
     cycles(10);
     pressure = 16'(value);
-    cycles(110);
+    cycles(10);
+    // the sweep may be anywhere in the bank, so an event rebuilds each probe node's key
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int i = 0; i < 5; i++) send(node_write_word(node_id(b, i), FIELD_DEPTH, (i == 0) ? 255 : 0));
+    end
     wait_settled(1000);
     hold_dones(1);
     for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b1;
@@ -1082,7 +1095,7 @@ module wgs_tb;
     int pairs[4];
     int probes[7] = '{16'h000f, 16'h0010, 16'h00ff, 16'h0100, 16'h0fff, 16'h1000, 16'hffff};
     int defaults[6] = '{16'h3fff, 16'h4000, 16'h7fff, 16'h8000, 16'hbfff, 16'hc000};
-    watchdog = 60000;
+    watchdog = 90000;
     set_clusters(8, 1, 1, 4, 8, 0, 1);
     start_block();
     send(register_write_word(TARGET_TOP, 0, 0));
@@ -1458,13 +1471,13 @@ module wgs_tb;
     cycles(200);
     if (launch_log.size() != frozen) error("a launch went out with every tag in flight");
 
-    // kinds 0 and 3 that carry tags in flight free nothing
+    // kind 0 that carries tags in flight frees nothing
     begin
       bit [63:0] word = done_completion_word(launch_log[0].tag);
       word[63:62] = 2'b00;
       clusters[0].inject(word, now);
       word = done_completion_word(launch_log[1].tag);
-      word[63:62] = 2'b11;
+      word[63:62] = 2'b00;
       clusters[1].inject(word, now);
     end
     cycles(100);
@@ -1624,6 +1637,552 @@ module wgs_tb;
     drain(6000);
   endtask
 
+  // pressure that crosses level 1 at a fixed period
+  int toggle_period = 0;
+  longint toggle_origin = 0;
+
+  always @(negedge clk) begin
+    if (toggle_period > 0 && now > toggle_origin && (now - toggle_origin) % toggle_period == 0) begin
+      pressure = (pressure == 16'h4000) ? 16'h3fff : 16'h4000;
+    end
+  end
+
+  function automatic int bank_launches(int bank, int node, int from);
+    int total = 0;
+    for (int i = from; i < launch_log.size(); i++) begin
+      if (launch_log[i].node / NODES_PER_BANK == bank && launch_log[i].node != node) total++;
+    end
+    return total;
+  endfunction
+
+  // refresh sweep under a pressure that keeps changing
+  task automatic test_sweep();
+    int leaf = node_id(0, 2047);
+    int producer = node_id(0, 12'h0a3);
+    int first;
+    int index;
+    longint written;
+    longint bound;
+    longint enabled;
+    watchdog = 40000;
+    set_clusters(8, 1, 2, 10, 20, 0, 0);
+    start_block();
+
+    // Depth shift 0 gives the leaf keys 202 and 402 at levels 0 and 1, below the producer's 1002
+    // and 1003. Depth shift 3 gives it 1602 and 3202, above the producer's 1009 and 1017.
+    send(register_write_word(TARGET_TOP, 0, 4'b1110));
+    send(register_write_word(0, DEPTH_SHIFT, 0));
+    send(register_write_word(0, FILL_CAP, 1000));
+    send(register_write_word(0, PRODUCER_LIMIT, 16));
+    configure_random(leaf, 200, 0);
+    configure_random(producer, 1, 0);
+    send(enqueue_word(leaf, 1));
+    send(enqueue_word(producer, 60000));
+    wait_settled(2000);
+    pressure = 16'h3fff;
+    toggle_origin = now;
+    toggle_period = 1000;
+    cycles(1300);
+
+    // Idle bank. The write reaches the bank within 18 cycles of being taken and raises a request
+    // there, and the sweep then rebuilds every key within the 4,200 cycles that a pressure change
+    // is given, although four more changes arrive in that time.
+    send(register_write_word(0, DEPTH_SHIFT, 3));
+    wait_commands(100);
+    written = last_taken_time;
+    cycles(int'(written + 20 + 4200 - now));
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launches(first + 1, 200);
+    enabled = launch_log[first].time_seen;
+    if (launch_log[first].node != leaf) begin
+      error($sformatf("idle bank: node %0d launched first, %0d cycles after the depth shift write, ahead of the leaf",
+                      launch_log[first].node, enabled - written));
+    end
+
+    // The producer now relaunches every 13 cycles. The leaf gets records at depth shift 0, so its
+    // key is below the producer's whichever level a refresh finds.
+    send(register_write_word(0, DEPTH_SHIFT, 0));
+    wait_writes(400);
+    cycles(200);
+    first = launch_log.size();
+    send(enqueue_word(leaf, 1));
+    cycles(1500);
+    if (find_launch(leaf, first) >= 0) give_up("the leaf launched ahead of the producer at depth shift 0");
+    if (bank_launches(0, leaf, first) < 100) error("the producer did not keep launching");
+
+    // Busy bank. A refresh only takes a slot that no other event wants. Each done takes one slot of
+    // two cycles, and each pick its own slot and the cycle kept free before it, so four. Dones are at
+    // most the picks plus the 16 launches that the producer limit leaves in flight. The leaf must
+    // launch within the idle bound plus these slots, and 40 cycles from its new key to its launch.
+    first = launch_log.size();
+    send(register_write_word(0, DEPTH_SHIFT, 3));
+    wait_commands(100);
+    written = last_taken_time;
+    index = -1;
+    while (index < 0) begin
+      int picks = bank_launches(0, leaf, first);
+      bound = written + 20 + 4200 + 4 * picks + 2 * (picks + 16) + 40;
+      if (now > bound) begin
+        give_up($sformatf("busy bank: the leaf did not launch within %0d cycles of the depth shift write (%0d picks)",
+                          bound - written, picks));
+      end
+      cycles(1);
+      index = find_launch(leaf, first);
+    end
+    $display("busy bank: the leaf launched %0d cycles after the depth shift write, bound %0d cycles",
+             launch_log[index].time_seen - written, bound - written);
+    $display("FIGURE sweep_leaf_cycles %0d", launch_log[index].time_seen - written);
+
+    toggle_period = 0;
+    send(node_write_word(producer, FIELD_FILL, 0));
+    drain(4000);
+  endtask
+
+  // returned launches
+  task automatic launch_on(int cluster, int node, output int index);
+    int from = launch_log.size();
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 1 << cluster));
+    wait_writes(400);
+    send(enqueue_word(node, 1));
+    wait_launch_of(node, from, 400, index);
+    if (launch_log[index].cluster != cluster) begin
+      give_up($sformatf("a launch went to cluster %0d with only cluster %0d enabled", launch_log[index].cluster,
+                        cluster));
+    end
+  endtask
+
+  task automatic give_back(int index);
+    if (!clusters[launch_log[index].cluster].return_held(launch_log[index].tag, now)) begin
+      give_up($sformatf("cluster %0d holds no launch of tag %0d to return", launch_log[index].cluster,
+                        launch_log[index].tag));
+    end
+  endtask
+
+  task automatic wait_resend(int tag, int from, int limit, output int index);
+    longint start = now;
+    while (!resent_index.exists(tag) || resent_index[tag] < from) begin
+      @(negedge clk);
+      if (now - start > limit) give_up($sformatf("the returned launch of tag %0d was not sent again", tag));
+    end
+    index = resent_index[tag];
+  endtask
+
+  function automatic int next_enabled(int after, int mask);
+    for (int step_count = 1; step_count <= CLUSTER_COUNT; step_count++) begin
+      int c = (after + step_count) % CLUSTER_COUNT;
+      if (mask[c]) return c;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit same_launch(int a, int b);
+    return launch_log[a].node == launch_log[b].node && launch_log[a].tag == launch_log[b].tag
+        && launch_log[a].depth == launch_log[b].depth && launch_log[a].head == launch_log[b].head
+        && launch_log[a].stride == launch_log[b].stride && launch_log[a].count == launch_log[b].count
+        && launch_log[a].address == launch_log[b].address;
+  endfunction
+
+  task automatic expect_credit(int cluster, longint credits_seen, int limit, string what);
+    longint start = now;
+    while (clusters[cluster].credits_received == credits_seen) begin
+      @(negedge clk);
+      if (now - start > limit) begin
+        error($sformatf("cluster %0d got no completion credit back for %s within %0d cycles", cluster, what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_enable(int mask);
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, mask));
+    wait_writes(400);
+  endtask
+
+  task automatic test_return();
+    int nodes[8];
+    int held[4];
+    int index;
+    int resent;
+    int from;
+    int tag;
+    int longest = 0;
+    longint credits_seen;
+    longint enabled;
+    longint quiet_latency;
+    watchdog = 60000;
+    set_clusters(8, 1, 2, 10, 20, 0, 1);
+    start_block();
+    resent_index.delete();
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 255));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    foreach (nodes[i]) begin
+      nodes[i] = node_id(i % 4, 12'h0c0 + 12'h101 * i);
+      configure_random(nodes[i], i % 3, 0);
+    end
+    wait_settled(2000);
+
+    // The packet goes out again unchanged, on the next enabled cluster after the one that returned
+    // it, which takes it again only when it is the only one. The block is quiet, so the packet is on
+    // its port 5 cycles after the return.
+    for (int r = 0; r < CLUSTER_COUNT; r++) begin
+      for (int m = 0; m < 4; m++) begin
+        int mask;
+        int expected;
+        case (m)
+          0: mask = 4'hf;
+          1: mask = 4'hf & ~(1 << ((r + 1) % 4));
+          2: mask = (1 << r) | (1 << ((r + 3) % 4));
+          default: mask = 1 << r;
+        endcase
+        launch_on(r, nodes[(2 * r + m) % 8], index);
+        set_enable(mask);
+        cycles(10);
+        tag = launch_log[index].tag;
+        from = launch_log.size();
+        give_back(index);
+        wait_resend(tag, from, 100, resent);
+        expected = next_enabled(r, mask);
+        if (resent != from) error($sformatf("a launch went out ahead of the returned launch of tag %0d", tag));
+        if (launch_log[resent].cluster != expected) begin
+          error($sformatf("tag %0d returned by cluster %0d with clusters %b enabled went to cluster %0d, not %0d",
+                          tag, r, mask[3:0], launch_log[resent].cluster, expected));
+        end
+        if (!same_launch(index, resent)) error($sformatf("tag %0d went out again with other fields", tag));
+        if (launch_log[resent].time_seen - completion_sent_time[r] > longest) begin
+          longest = int'(launch_log[resent].time_seen - completion_sent_time[r]);
+        end
+        if (launch_log[resent].time_seen - completion_sent_time[r] != 5) begin
+          error($sformatf("tag %0d returned by cluster %0d went out %0d cycles after its return, not 5", tag, r,
+                          launch_log[resent].time_seen - completion_sent_time[r]));
+        end
+        release_done(tag);
+        cycles(20);
+      end
+    end
+    $display("returned launch sent again at most %0d cycles after the return", longest);
+
+    // one launch held on each cluster
+    set_enable(4'hf);
+    from = launch_log.size();
+    for (int i = 0; i < 4; i++) send(enqueue_word(nodes[i], 1));
+    wait_launches(from + 4, 400);
+    held = '{-1, -1, -1, -1};
+    for (int i = from; i < from + 4; i++) held[launch_log[i].cluster] = i;
+    foreach (held[c]) if (held[c] < 0) give_up("four launches did not go to four clusters");
+
+    // Every cluster disabled, with new launches queued. The return waits and is taken, a second
+    // return waits in its queue, and the other queues are served, a done of the waiting tag among
+    // them.
+    set_enable(0);
+    from = launch_log.size();
+    for (int i = 4; i < 8; i++) send(enqueue_word(nodes[i], 1));
+    cycles(60);
+    credits_seen = clusters[0].credits_received;
+    give_back(held[0]);
+    expect_credit(0, credits_seen, 30, "a return while every cluster was disabled");
+    credits_seen = clusters[1].credits_received;
+    give_back(held[1]);
+    cycles(2);
+    clusters[1].inject(done_completion_word(TAG_COUNT - 1), now);
+    clusters[1].inject_output(nodes[6], 3, order, now);
+    cycles(40);
+    if (clusters[1].credits_received != credits_seen) error("a second return was taken while a returned launch waited");
+    credits_seen = clusters[2].credits_received;
+    release_done(launch_log[held[2]].tag);
+    expect_credit(2, credits_seen, 30, "a done while a returned launch waited");
+    credits_seen = clusters[3].credits_received;
+    clusters[3].inject_output(nodes[7], 2, order, now);
+    expect_credit(3, credits_seen, 30, "an output completion while a returned launch waited");
+    credits_seen = clusters[2].credits_received;
+    clusters[2].inject(done_completion_word(launch_log[held[0]].tag), now);
+    expect_credit(2, credits_seen, 30, "a done of the waiting tag");
+    cycles(100);
+    if (launch_log.size() != from) error("a launch went out with every cluster disabled");
+
+    // one cluster enabled: both returned launches go ahead of the new ones
+    set_enable(4'b0100);
+    enabled = last_taken_time;
+    wait_launches(from + 1, 200);
+    quiet_latency = launch_log[from].time_seen - enabled;
+    if (!model.last_launch_resent && launch_log[from].tag != launch_log[held[0]].tag) begin
+      error($sformatf("node %0d launched ahead of the waiting returned launch", launch_log[from].node));
+    end else if (!same_launch(from, held[0]) || launch_log[from].cluster != 2) begin
+      error($sformatf("the waiting returned launch went out as node %0d tag %0d on cluster %0d", launch_log[from].node,
+                      launch_log[from].tag, launch_log[from].cluster));
+    end
+    wait_resend(launch_log[held[1]].tag, from, 200, resent);
+    if (launch_log[resent].time_seen - launch_log[from].time_seen > 16) begin
+      error($sformatf("the second returned launch went out %0d cycles after the first, 16 allowed",
+                      launch_log[resent].time_seen - launch_log[from].time_seen));
+    end
+    wait_launches(from + 10, 400);
+    set_enable(4'hf);
+    hold_dones(0);
+    wait_quiet(100, 4000);
+    hold_dones(1);
+
+    // returns of a freed tag and of a tag never used are dropped
+    begin
+      int freed = launch_log[held[3]].tag;
+      int unused = -1;
+      longint credits[4];
+      for (int t = 0; t < TAG_COUNT && unused < 0; t++) if (!model.tag_ever_used[t]) unused = t;
+      foreach (clusters[c]) credits[c] = clusters[c].credits_received;
+      from = launch_log.size();
+      clusters[1].inject(return_completion_word(freed), now);
+      clusters[2].inject(return_completion_word(unused), now);
+      expect_credit(1, credits[1], 30, "a return of a free tag");
+      expect_credit(2, credits[2], 30, "a return of a tag never used");
+      cycles(100);
+      if (launch_log.size() != from) error("a return of a free tag started a launch");
+    end
+
+    // A return and a done of another tag in one cycle, each of a node at its producer limit. The
+    // done lets its node launch again, and the returned node stays at its limit.
+    send(register_write_word(3, PRODUCER_LIMIT, 1));
+    begin
+      int pair[2];
+      int launched[2];
+      pair[0] = node_id(3, 12'h2d5);
+      pair[1] = node_id(3, 12'h5a9);
+      foreach (pair[i]) configure_random(pair[i], 1 + i, 0);
+      wait_settled(1000);
+      for (int round = 0; round < 2; round++) begin
+        int back = pair[round];
+        int other = pair[1 - round];
+        int back_cluster;
+        int done_cluster;
+        from = launch_log.size();
+        foreach (pair[i]) send(enqueue_word(pair[i], 2));
+        foreach (pair[i]) wait_launch_of(pair[i], from, 400, launched[i]);
+        back_cluster = launch_log[launched[round]].cluster;
+        done_cluster = launch_log[launched[1 - round]].cluster;
+        if (back_cluster == done_cluster) give_up("both nodes launched to one cluster");
+        cycles(60);
+        from = launch_log.size();
+        give_back(launched[round]);
+        release_done(launch_log[launched[1 - round]].tag);
+        cycles(2);
+        if (completion_sent_time[back_cluster] != completion_sent_time[done_cluster]) begin
+          error("the return and the done were not sent together");
+        end
+        // the done may read the table first, which costs the return one cycle
+        wait_resend(launch_log[launched[round]].tag, from, 40, resent);
+        if (launch_log[resent].time_seen - completion_sent_time[back_cluster] > 6) begin
+          error($sformatf("a return sent with a done went out again %0d cycles later, 6 allowed",
+                          launch_log[resent].time_seen - completion_sent_time[back_cluster]));
+        end
+        wait_launch_of(other, from, 200, index);
+        cycles(150);
+        for (int i = from; i < launch_log.size(); i++) begin
+          if (launch_log[i].node == back && i != resent) error($sformatf("node %0d launched after its return", back));
+        end
+        hold_dones(0);
+        wait_quiet(100, 2000);
+        hold_dones(1);
+      end
+
+      // A done of the returned tag from another cluster, one cycle behind the return, finds the
+      // launch waiting in dispatch and is dropped, so the node stays at its limit.
+      from = launch_log.size();
+      send(enqueue_word(pair[0], 2));
+      wait_launch_of(pair[0], from, 400, launched[0]);
+      cycles(60);
+      tag = launch_log[launched[0]].tag;
+      from = launch_log.size();
+      give_back(launched[0]);
+      cycles(1);
+      clusters[(launch_log[launched[0]].cluster + 1) % CLUSTER_COUNT].inject(done_completion_word(tag), now);
+      wait_resend(tag, from, 40, resent);
+      cycles(150);
+      for (int i = from; i < launch_log.size(); i++) begin
+        if (launch_log[i].node == pair[0] && i != resent) error("a done of a returned tag let its node launch again");
+      end
+      hold_dones(0);
+      wait_quiet(100, 2000);
+      hold_dones(1);
+    end
+    send(register_write_word(3, PRODUCER_LIMIT, 255));
+
+    // Dones from the other three clusters right behind a return are not queued ahead of it, so
+    // the packet still goes out 5 cycles after the return.
+    from = launch_log.size();
+    for (int i = 0; i < 8; i++) send(enqueue_word(nodes[i], 2));
+    wait_launches(from + 16, 400);
+    cycles(60);
+    index = from + 4;
+    tag = launch_log[index].tag;
+    from = launch_log.size();
+    give_back(index);
+    cycles(1);
+    foreach (clusters[c]) if (c != launch_log[index].cluster) clusters[c].done_allowance = 4;
+    wait_resend(tag, from, 40, resent);
+    if (launch_log[resent].time_seen - completion_sent_time[launch_log[index].cluster] != 5) begin
+      error($sformatf("a return with dones behind it went out %0d cycles after the return, not 5",
+                      launch_log[resent].time_seen - completion_sent_time[launch_log[index].cluster]));
+    end
+    hold_dones(0);
+    wait_quiet(100, 2000);
+    hold_dones(1);
+
+    // In-flight counts at the cluster limits: the returning cluster's count falls and the new
+    // cluster's rises. Clusters 0 and 3 hold launches whose dones follow each return, and must not
+    // hold up the re-send.
+    set_enable(4'b1001);
+    from = launch_log.size();
+    for (int i = 4; i < 8; i++) send(enqueue_word(nodes[i], 2));
+    wait_launches(from + 8, 400);
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 1, 2));
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 2, 1));
+    set_enable(4'b0110);
+    from = launch_log.size();
+    for (int i = 0; i < 3; i++) send(enqueue_word(nodes[i], 1));
+    wait_launches(from + 3, 400);
+    send(enqueue_word(nodes[3], 1));
+    cycles(100);
+    if (launch_log.size() != from + 3) error("a launch went out with both enabled clusters at their limits");
+    for (int c = 1; c <= 2; c++) begin
+      int held_index = -1;
+      for (int i = from; i < from + 3; i++) if (launch_log[i].cluster == c) held_index = i;
+      if (held_index < 0) give_up($sformatf("cluster %0d took none of three launches", c));
+      tag = launch_log[held_index].tag;
+      give_back(held_index);
+      cycles(1);
+      clusters[0].done_allowance += 2;
+      clusters[3].done_allowance += 2;
+      wait_resend(tag, from, 40, resent);
+      if (launch_log[resent].time_seen - completion_sent_time[c] != 6) begin
+        error($sformatf("tag %0d returned by cluster %0d at its limit went out %0d cycles after its return, not 6", tag,
+                        c, launch_log[resent].time_seen - completion_sent_time[c]));
+      end
+      if (launch_log[resent].cluster != c) begin
+        error($sformatf("tag %0d returned by cluster %0d at its limit went to cluster %0d", tag, c,
+                        launch_log[resent].cluster));
+      end
+      cycles(100);
+      if (find_launch(nodes[3], from) >= 0) error($sformatf("a launch went out after cluster %0d took its return", c));
+    end
+    release_done(tag);
+    wait_launch_of(nodes[3], from, 100, index);
+    if (launch_log[index].cluster != 2) error($sformatf("the launch after a done of cluster 2 went to cluster %0d",
+                                                        launch_log[index].cluster));
+    for (int c = 0; c < CLUSTER_COUNT; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 256));
+    set_enable(4'hf);
+    hold_dones(0);
+    wait_quiet(100, 4000);
+    hold_dones(1);
+
+    // A return waits with every cluster disabled while the other clusters send a stream of dones.
+    // Once a cluster is enabled the launch must go out as soon as it does on a quiet block.
+    from = launch_log.size();
+    for (int i = 0; i < 8; i++) send(enqueue_word(nodes[i], 10));
+    wait_launches(from + 80, 2000);
+    cycles(60);
+    index = -1;
+    for (int i = from; i < launch_log.size() && index < 0; i++) if (launch_log[i].cluster == 0) index = i;
+    tag = launch_log[index].tag;
+    set_enable(0);
+    from = launch_log.size();
+    give_back(index);
+    cycles(40);
+    for (int c = 1; c < CLUSTER_COUNT; c++) clusters[c].done_allowance = 100;
+    cycles(20);
+    set_enable(4'hf);
+    enabled = last_taken_time;
+    wait_resend(tag, from, 200, resent);
+    $display("returned launch sent again %0d cycles after the enable was taken, %0d on a quiet block",
+             launch_log[resent].time_seen - enabled, quiet_latency);
+    if (launch_log[resent].time_seen - enabled > quiet_latency + 4) begin
+      error($sformatf("a stream of dones held up a waiting returned launch for %0d cycles after the enable, %0d quiet",
+                      launch_log[resent].time_seen - enabled, quiet_latency));
+    end
+    hold_dones(0);
+    wait_quiet(100, 4000);
+    hold_dones(1);
+
+    // With every tag in flight a return frees none, so its re-send is the only launch.
+    begin
+      int frozen;
+      for (int i = 0; i < 8; i++) send(enqueue_word(nodes[i], 40));
+      while (model.tags_in_flight < TAG_COUNT) begin
+        cycles(1);
+        if (now > watchdog - 20000) give_up($sformatf("only %0d launches in flight", model.tags_in_flight));
+      end
+      cycles(50);
+      frozen = launch_log.size();
+      tag = launch_log[frozen - 1].tag;
+      give_back(frozen - 1);
+      cycles(100);
+      if (launch_log.size() != frozen + 1 || !resent_index.exists(tag) || resent_index[tag] != frozen) begin
+        error($sformatf("%0d launches after a return with every tag in flight, one re-send expected",
+                        launch_log.size() - frozen));
+      end
+      hold_dones(0);
+      wait_quiet(100, 8000);
+    end
+
+    // traffic with returns from every cluster
+    begin
+      int roots[$];
+      int graph_list[$];
+      set_clusters(6, 1, 4, 30, 90, 1, 0);
+      foreach (clusters[c]) clusters[c].return_percent = 15;
+      send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 4));
+      send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 16));
+      build_graph(4, 3, roots, graph_list);
+      wait_settled(4000);
+      for (int t = 0; t < 3000; t++) begin
+        @(negedge clk);
+        feed(roots, graph_list, 300, 0);
+      end
+      foreach (clusters[c]) clusters[c].return_percent = 0;
+      drain(20000);
+    end
+
+    $display("returns %0d, re-sends %0d", model.returns_seen, model.resends);
+    $display("FIGURE return_resend_cycles %0d", longest);
+  endtask
+
+  task automatic test_waiting();
+    int node = node_id(2, 12'h3e5);
+    int index;
+    int resent;
+    int from;
+    int tag;
+    longint credits_seen;
+    watchdog = 10000;
+    set_clusters(8, 1, 2, 10, 20, 0, 1);
+    start_block();
+    resent_index.delete();
+    configure_random(node, 1, 0);
+    wait_settled(1000);
+
+    // A return of the waiting tag from another cluster is dropped and takes its credit back while
+    // the launch waits, so the launch goes out once and only its own done follows.
+    set_enable(4'hf);
+    from = launch_log.size();
+    send(enqueue_word(node, 1));
+    wait_launch_of(node, from, 400, index);
+    set_enable(0);
+    tag = launch_log[index].tag;
+    from = launch_log.size();
+    give_back(index);
+    cycles(40);
+    begin
+      int other = (launch_log[index].cluster + 2) % CLUSTER_COUNT;
+      credits_seen = clusters[other].credits_received;
+      clusters[other].inject(return_completion_word(tag), now);
+      expect_credit(other, credits_seen, 30, "a return of the waiting tag");
+    end
+    set_enable(4'hf);
+    wait_resend(tag, from, 100, resent);
+    cycles(100);
+    if (launch_log.size() != from + 1) error($sformatf("%0d launches after a return of the waiting tag, one expected",
+                                                       launch_log.size() - from));
+    drain(4000);
+  endtask
+
   initial begin
     model = new();
     commands = new();
@@ -1645,6 +2204,9 @@ module wgs_tb;
       "saturate": test_saturate();
       "burst": test_burst();
       "inflight": test_inflight();
+      "sweep": test_sweep();
+      "return": test_return();
+      "waiting": test_waiting();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
