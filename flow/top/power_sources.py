@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Writes the top's supply feed points for sign-off's IR analysis, as a [power] fragment of its configuration.
 
-Usage: power_sources.py DEF OUTPUT [--pitch UM] [--pad UM]
+Usage: power_sources.py DEF OUTPUT [--pitch UM] [--pad UM] [--origin X Y]
 
-Bumps stand on the M9 straps at a regular pitch, VDD and VSS in a checkerboard, so that each rail's bumps are
-one pitch apart in both directions and the other rail's lie between them. M9 is thin, so a bump is not one
-point: each gets feed points along the strap that it sits on, spread over the pad's width.
+Bumps stand at a regular pitch, VDD and VSS in a checkerboard, so that each rail's bumps are one pitch apart in
+both directions and the other rail's lie at the centres between them. The bump array is the package's and does
+not follow the grid. A pad joins every M9 strap of its net that runs under it, and M9 is thin, so each such strap
+gets feed points along it over the pad's width.
 """
 import argparse
 import re
@@ -37,21 +38,28 @@ def stripes(def_file, layer):
     return die, found
 
 
-def feed_points(die, net_stripes, pitch, pad, column_phase, row_phase):
-    """Bumps every second stripe of the net, rows one pitch apart, points along the stripe under each pad."""
+def feed_points(die, net_stripes, pitch, pad, first_x, first_y):
+    """Bumps from (first_x, first_y) on, one pitch apart; points on each strap of the net under each pad."""
     left, bottom, right, top = die
-    columns = sorted(net_stripes)[column_phase::2]
-    points = []
     half = pad / 2
     offsets = [-half + index * pad / 4 for index in range(5)]
-    row = bottom + row_phase
+    points = []
+    bumps = 0
+    row = first_y
     while row + half <= top:
-        if row - half >= bottom:
-            for x, low, high in columns:
-                points.extend(["M9", round(x, 3), round(row + offset, 3)] for offset in offsets
-                              if low <= row + offset <= high)
+        column = first_x
+        while column + half <= right:
+            if row - half >= bottom and column - half >= left:
+                under = [stripe for stripe in net_stripes if abs(stripe[0] - column) <= half]
+                if not under:
+                    raise ValueError(f"no strap under the bump at ({column:.1f}, {row:.1f})")
+                bumps += 1
+                for x, low, high in under:
+                    points.extend(["M9", round(x, 3), round(row + offset, 3)] for offset in offsets
+                                  if low <= row + offset <= high)
+            column += pitch
         row += pitch
-    return points
+    return bumps, points
 
 
 def main():
@@ -60,6 +68,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--pitch", type=float, default=43.2, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="width of a bump's pad, um")
+    parser.add_argument("--origin", type=float, nargs=2, default=(8.0, 21.6), metavar=("X", "Y"),
+                        help="centre of the first VDD bump, um from the die's lower left corner")
     arguments = parser.parse_args()
 
     try:
@@ -69,21 +79,27 @@ def main():
         return 2
     lines = [
         "# Written by flow/top/power_sources.py from the top's routed DEF; run it again after a change of the grid.",
-        f"# Bumps of each rail every {arguments.pitch} um on the M9 straps, VDD and VSS in a checkerboard,",
-        f"# each fed at five points along its strap over a {arguments.pad} um pad.",
+        f"# Bumps of each rail every {arguments.pitch} um, VDD and VSS in a checkerboard, each feeding every M9",
+        f"# strap of its net under its {arguments.pad} um pad at five points along the strap.",
         "[power]",
     ]
-    for net, column_phase, row_phase in (("VDD", 0, arguments.pitch / 2), ("VSS", 1, arguments.pitch)):
+    x, y = die[0] + arguments.origin[0], die[1] + arguments.origin[1]
+    half_pitch = arguments.pitch / 2
+    for net, first_x, first_y in (("VDD", x, y), ("VSS", x + half_pitch, y + half_pitch)):
         if net not in found:
             print(f"power_sources: no M9 stripes of {net}")
             return 1
-        points = feed_points(die, found[net], arguments.pitch, arguments.pad, column_phase, row_phase)
+        try:
+            bumps, points = feed_points(die, found[net], arguments.pitch, arguments.pad, first_x, first_y)
+        except ValueError as error:
+            print(f"power_sources: {net}: {error}")
+            return 1
         if not points:
             print(f"power_sources: no feed point of {net} fits the die")
             return 1
         body = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
         lines.append(f"sources.{net} = [{body}]")
-        print(f"power_sources: {net} {len(points) // 5} bumps, {len(points)} points")
+        print(f"power_sources: {net} {bumps} bumps, {len(points)} points")
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return 0
