@@ -184,6 +184,26 @@ A bank's grid has M1 and M2 rails with M5 and M6 straps, and dispatch's stops at
 
 The static IR-drop limit of 3% per rail is shared between the levels, whose drops add: 1.0% within each partition and 2.0% at the top. The SRAM power estimates are 3 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``. Their Liberty views carry internal power of their own, so power analysis is given run-time copies of those views without internal power, and each estimate is counted once. Figures that rest on the typical-only SRAM views are estimates.
 
+The top's grid is fed at bumps on a 43.2 um pitch for each rail, with VDD and VSS in a checkerboard. Each bump has a 16 um pad that joins every M9 strap of its rail under it. A bank draws 38.9 mW in its own sign-off run, which is 55.6 mA from each rail at 0.7 V. Sign-off's IR analysis takes a hardened block's current in at one node of each supply pin, at the block's centre. A bank's current therefore enters each of its 31 M6 pin straps of a rail in the bank's middle column (1.8 mA a strap), runs along the strap to the via arrays of the M7 straps on either side, and rises to M8. M8 carries it sideways to the M9 straps, and M9 carries it to the bumps.
+
+Sign-off counts M7, M8 and M9 at 0.401 ohm a square, and a cut of V6, V7 or V8 at 8.2, 8.2 and 6.3 ohm. Every crossing has a via array of 28 cuts or more, so the vias add well under 1 mV. The M6 pins from the middle column to the nearest M7 straps (4.32 and 6.48 um away at the 10.8 um pitch) take 5 to 7 mV of the top's 14 mV share. M8 and M9 are sized to leave that path most of the share. One M8 strap of a rail over a bank carries the bank's current times its pitch over the bank's height of 168.2 um. Half of it flows each way over half a pitch to the next M9 strap of the rail, so the drop along M8 is the bank's current times the square of the pitch and the sheet resistance, over four times the height and the strap's width.
+
+================================ ============= =============
+M8 and M9 straps                 first grid    present grid
+================================ ============= =============
+width                            1.6 um        2.0 um
+pitch of one rail's straps       21.6 um       6.0 um
+resistance of one strap          0.251 ohm/um  0.200 ohm/um
+M8 straps of a rail over a bank  7.8           28
+current in one M8 strap          7.1 mA        2.0 mA
+half pitch to the next M9 strap  10.8 um       3.0 um
+drop along M8                    9.7 mV        0.6 mV
+================================ ============= =============
+
+The straps are 2.0 um wide, the widest that the deck allows on M8 and M9, and the two rails alternate 3.0 um apart with 1.0 um between them. Their vias are cut at a pitch of 0.114 um between M8 and M9 and 0.078 um between M6 and M7, to keep the cut spacing rules.
+
+With this grid sign-off's analysis gives the top 1.14% on VDD and 1.10% on VSS, both at a bank's entry, of which the M6 pins take 5.6 and 5.2 mV (run closure-ir). With the bank's own 0.43% that is 1.57% of the 3% per rail.
+
 Threshold voltage
 -----------------
 
