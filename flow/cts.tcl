@@ -20,11 +20,12 @@ foreach iterm $sram_pins { $iterm disconnect }
 clock_tree_synthesis -max_skew $clock_skew -max_slew $clock_slew
 
 # Leaf nets are those whose buffer drives register clock pins, and their parents those that drive the leaf
-# buffers. Every SRAM gets a buffer of its own, fed from the parent of the nearest leaf buffer, so that it is as
-# deep in the tree as the registers. An SRAM clock pin loads 25 fF, as much as 50 register pins, and two of them
-# on a leaf net took its registers to 130 ps of slew at the typical corner. The record SRAMs have their clock
-# pins at the far end of their pin channels, 80 um and more from any register; their buffer stands beside the
-# pins and takes the long wire on its input.
+# buffers. Every SRAM gets a buffer of its own beside its pins, so that it is as deep in the tree as the
+# registers. An SRAM clock pin loads 25 fF, as much as 50 register pins, and two of them on a leaf net took its
+# registers to 130 ps of slew at the typical corner. The record SRAMs have their clock pins at the far end of
+# their pin channels, 80 um and more from any register. That wire gets a driver of its own, a sibling of the
+# nearest leaf's parent buffer: hung on the parent net, it doubled the load of a BUFx4 and clocked that branch's
+# registers 35 ps late, a port register among them.
 
 # a net fed from the clock port through buffers alone, not from behind a clock gate
 proc ungated {net} {
@@ -103,20 +104,59 @@ dict for {key members} $groups {
     set parent_entries {}
     foreach {name entries} $parents { foreach entry $entries { lappend parent_entries $entry } }
     lassign [nearest $parent_entries $x $y] parent distance
+    set feed_net $parent
+    set driver ""
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set feed [odb::dbInst_create $block $buffer_master sram_clock_feed_$count]
+        set feed_net [odb::dbNet_create $block sram_clock_feed_$count]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect [[$driver findITerm A] getNet]
+        [$feed findITerm Y] connect $feed_net
+        lassign [$driver getLocation] fx fy
+        $feed setLocation $fx $fy
+        $feed setPlacementStatus PLACED
+    }
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
     set net [odb::dbNet_create $block sram_clock_$count]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
     foreach iterm $members { $iterm connect $net }
     # beside the pins; legalizing finds the site
     $buffer setLocation $x [expr {$y - [ord::microns_to_dbu $sram_clock_drop]}]
     $buffer setPlacementStatus PLACED
     puts [format "clock: %d SRAM pins on %s, fed from %s %.1f um away" [llength $members] [$buffer getName] \
-        [$parent getName] [ord::dbu_to_microns $distance]]
+        [$feed_net getName] [ord::dbu_to_microns $distance]]
     incr count
 }
+
+# port buffers to their pins
+# Global placement leaves a port buffer anywhere between its pin and its register, and repair moves it there
+# again. An output pin driven over 80 um of wire reached 140 ps of slew and slowed the top's buffer behind it by
+# 30 ps, a delay that no budget of this level sees. Each buffer goes to its pin and stays there, fixed, and the
+# long wire on the register side is this level's to time and repair.
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+}
+puts "ports: [llength $port_buffers] port buffers moved to their pins"
+
 detailed_placement
+foreach buffer $port_buffers { $buffer setPlacementStatus FIRM }
 global_connect
 
 estimate_parasitics -placement
