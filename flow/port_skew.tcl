@@ -20,12 +20,25 @@ proc report_port_skew {path} {
         if {[string match */CLK [get_full_name $pin]]} { lappend pins $pin }
     }
     set pins [get_pins [lsort -unique [lmap pin $pins { get_full_name $pin }]]]
+    set roots {}
+    foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+        lappend roots [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {![llength $roots]} {
+        error "clk drives no cell"
+    }
     set handle [open $path w]
     foreach scene [lmap found [sta::scenes] { $found name }] {
         set times {}
         foreach pin $pins { lappend times [get_full_name $pin] [register_latency $pin $scene] }
         set values [dict values $times]
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+        # The top balances this level's clock pin by the latency that it takes for the port registers, counted
+        # from the pin without the driving cell that the constraints give it.
+        set root [expr {[tcl::mathop::+ {*}[lmap pin $roots { register_latency $pin $scene }]] / [llength $roots]}]
+        puts $handle [format "%s: port registers %.1f ps behind the clock pin" $scene [expr {$mean - $root}]]
+
         set worst 0.0
         set worst_pin ""
         dict for {name time} $times {

@@ -8,12 +8,32 @@ layout_settings
 set_wire_rc -clock -layer M5
 
 # The partitions' clock pins are sinks whose insertion delay is the latency
-# that their timing views give, here the earliest register of each view, since
-# the port registers stand next to the clock pin. The tree reaches them that
-# much earlier than the top's own registers.
+# that their timing views give, here that of each partition's port registers,
+# so that they meet the top's registers. The tree reaches the pins that much
+# earlier than the top's own registers.
+# Buffers stand up to 150 um apart: at the default spacing the tree reached
+# the top's registers 24 ps later, and every register of the die waits for that.
 if {![info exists cts_options]} { set cts_options {} }
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R {*}$cts_options
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -distance_between_buffers 150 {*}$cts_options
 set_propagated_clock [all_clocks]
+
+# Launch outputs keep the one port buffer that stands below dispatch's pin.
+# Hold repair with its 25 ps margin put a second buffer behind it on estimated
+# wires, where the routed layout shows 60 ps of hold slack at FF, and that
+# buffer is counted in dispatch's budget for these links.
+set held 0
+foreach port [get_ports {launch*_valid launch*_data[*] completion*_credit}] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        foreach held_net [list $net [[$buffer findITerm A] getNet]] {
+            $held_net setDoNotTouch 1
+            incr held
+        }
+    }
+}
+puts "cts: $held nets of the cluster outputs held from repair"
 
 estimate_parasitics -placement
 detailed_placement
