@@ -46,12 +46,15 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # scan ports
 # The scan ports run from the north pins to the bank's port corner without a register at the top. They get the
 # top's port budget (430 ps in, 475 ps out, or 40% of the shift period) plus the top's wire and repeaters on the
-# way (scan_route) and the lateness of this bank's registers against the top's, from which the top's budget
-# counts (top_latency, early and late). Both are assumed until the top's tree and repeaters are built, and
-# must be checked against its layout. The route is about 250 um of repeated M4 and M5. For hold the route is
-# taken as nothing, since the top may add it later than it adds its clock.
-set scan_route [dict get {slow 80 typical 55 fast 40} $role]
-set top_latency [dict get {slow {0 40} typical {0 30} fast {0 25}} $role]
+# way (scan_in_route, scan_out_route) and the lateness of the registers at the chain's ends against the top's,
+# from which the top's budget counts (top_latency, early and late). All are the top's routed figures with a
+# margin of about 20%, since the routes moved by up to 60 ps from one build of the top to the next. The routes
+# reached 139 ps in and 194 ps out at SS, 82 and 139 ps at TT and 69 and 108 ps at FF, and the registers lay 9
+# ps before to 11 ps after the top's. For hold the route is taken as nothing, since the top may add it later
+# than it adds its clock.
+set scan_in_route [dict get {slow 170 typical 125 fast 100} $role]
+set scan_out_route [dict get {slow 230 typical 170 fast 135} $role]
+set top_latency [dict get {slow {-15 20} typical {-15 20} fast {-15 20}} $role]
 lassign $top_latency latency_early latency_late
 if {$mode eq "shift"} {
     set scan_in_budget [expr {0.4 * $period}]
@@ -62,7 +65,15 @@ if {$mode eq "shift"} {
 }
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max [expr {$scan_in_budget + $scan_route - $latency_early}] $scan_inputs
+set_input_delay {*}$outside -max [expr {$scan_in_budget + $scan_in_route - $latency_early}] $scan_inputs
 set_input_delay {*}$outside -min [expr {-$latency_late}] $scan_inputs
-set_output_delay {*}$outside -max [expr {$scan_out_budget + $scan_route + $latency_late}] $scan_outputs
+set_output_delay {*}$outside -max [expr {$scan_out_budget + $scan_out_route + $latency_late}] $scan_outputs
 set_output_delay {*}$outside -min $latency_early $scan_outputs
+
+# The layout leaves scan_en free, so that its fan-out gets a buffer tree and hold repair. It switches only
+# while the clock runs at the 10 ns shift period, and both sign-off modes hold it by case analysis, so in the
+# layout its paths get ten cycles, with hold kept at the edge, as at the top.
+if {$mode eq "flow"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
+}

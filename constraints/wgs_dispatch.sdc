@@ -37,13 +37,15 @@ set outside [at_mean_arrival clk]
 # the top's wire and repeaters between dispatch and the top's pin, and the lateness of the dispatch registers
 # against the top's own, from which the top's budget counts (top_latency, early and late: the top's clock
 # latency to the dispatch clock pin plus dispatch's insertion delay, less what the top's tree balances). All
-# three are assumed until the top's tree and repeaters are built, and must be checked against its layout. The
-# launch and completion pins lie on the south edge right below dispatch (south_route, about 20 um and one
-# buffer), the scan pins on the north edge (north_route, about 360 um of repeated M4 and M5). For hold the
-# route is taken as nothing, since the top may add it later than it adds its clock.
-set south_route [dict get {slow 30 typical 22 fast 15} $role]
-set north_route [dict get {slow 120 typical 85 fast 60} $role]
-set top_latency [dict get {slow {0 40} typical {0 30} fast {0 25}} $role]
+# three are the top's routed figures with a margin. The launch and completion pins lie on the south edge 12 um
+# below dispatch, each behind one port buffer of the top (south_route: 56, 37 and 27 ps at SS, TT and FF). The
+# scan pins are on the north edge, about 360 um of repeated M4 and M5 away (north_route: 157, 120 and 98 ps),
+# and that route moved by up to 40 ps from one build of the top to the next. Dispatch's registers lay 14 ps
+# before to 9 ps after the top's at SS and 8 ps either way at FF. For hold the route is taken as nothing, since
+# the top may add it later than it adds its clock.
+set south_route [dict get {slow 62 typical 44 fast 32} $role]
+set north_route [dict get {slow 190 typical 145 fast 115} $role]
+set top_latency [dict get {slow {-20 15} typical {-18 15} fast {-15 15}} $role]
 lassign $top_latency latency_early latency_late
 
 proc pass_through_inputs {ports budget route} {
@@ -83,3 +85,11 @@ if {$mode eq "shift"} { set budget [expr {0.4 * $period}] } else { set budget 43
 pass_through_inputs [get_ports {scan_en scan_in*}] $budget $north_route
 if {$mode eq "shift"} { set budget [expr {0.4 * $period}] } else { set budget 475 }
 pass_through_outputs [get_ports scan_out*] $budget $north_route
+
+# The layout leaves scan_en free, so that its fan-out gets a buffer tree and hold repair. It switches only
+# while the clock runs at the 10 ns shift period, and both sign-off modes hold it by case analysis, so in the
+# layout its paths get ten cycles, with hold kept at the edge, as at the top.
+if {$mode eq "flow"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
+}
