@@ -73,18 +73,24 @@ final-wgs_top: route-wgs_top
 	@cat $(TOP_BUILD)/reports/final.checks.json
 	@head -3 $(TOP_BUILD)/reports/final_timing.txt
 
-# flat timing of the routed levels, one session a mode and corner; all four
-# run, and the target fails if any does
+# flat timing of the routed levels, one session a mode and corner; all five
+# run, and the target fails if any does or ends without its count of failures
 FLAT_ROOT ?= build
+FLAT_CONSTRAINTS ?= constraints
+FLAT_RUNS ?= func:ss func:tt func:ff shift:ss shift:ff
 FLAT_MACRO_LIBS = $(foreach m,$(wgs_bank_MACROS) $(wgs_dispatch_MACROS),$(LIB_DIR)/$(m).lib)
 flat-timing:
 	@mkdir -p $(TOP_BUILD)/logs
-	@status=0; for run in func:ss func:ff shift:ss shift:ff; do \
-		mode=$${run%:*}; corner=$${run#*:}; libs="$(SS_LIBS)"; [ $$corner = ff ] && libs="$(FF_LIBS)"; \
-		env THREADS=$(TOP_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROOT=$(FLAT_ROOT) \
+	@rm -rf $(TOP_BUILD)/flat
+	@status=0; for run in $(FLAT_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; *) echo "flat-timing: no corner $$corner"; exit 1;; esac; \
+		log=$(TOP_BUILD)/logs/flat_$${mode}_$$corner.log; \
+		env THREADS=$(TOP_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROOT=$(FLAT_ROOT) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
 			FLAT_OUT=$(TOP_BUILD)/flat FLAT_LIBS="$$libs $(FLAT_MACRO_LIBS)" \
-			$(PNR_RUN) flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-		grep '^flat ' $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log || tail -5 $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log; \
+			$(PNR_RUN) flow/top/flat_timing.tcl > $$log 2>&1 || status=1; \
+		grep -q "^flat $$mode $$corner: 0 failed$$" $$log || status=1; \
+		grep '^flat ' $$log || tail -5 $$log; \
 	done; exit $$status
 
 clean-wgs_top:

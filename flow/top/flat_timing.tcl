@@ -1,13 +1,16 @@
 # Flat timing of the whole block: the routed netlists of the top and of every
 # partition copy, each level's extracted parasitics, and the top's constraints.
-# One session a mode and corner: setup at the slow corner, hold at the fast one.
-# Exits 1 on a negative slack, a missing input or a parasitics file that
-# annotates too few nets.
+# One session a mode and corner: setup and hold at the slow corner, setup at the
+# typical one and hold at the fast one. Each session also measures the links
+# that pass the top without a register against the partitions' budgets.
+# Exits 1 on a negative slack, a route or lateness over budget, a missing input,
+# a report that it cannot read or a parasitics file that annotates too few nets.
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set root $::env(FLAT_ROOT)
+set constraints $::env(FLAT_CONSTRAINTS)
 set_thread_count $::env(THREADS)
 file mkdir $out
 set report [open $out/${mode}_$corner.txt w]
@@ -53,7 +56,7 @@ foreach level {wgs_bank wgs_dispatch wgs_top} { read_verilog [need $root/$level/
 link_design wgs_top
 
 set clock_tree_built 1
-read_sdc [need constraints/wgs_top_$mode.sdc]
+read_sdc [need $constraints/wgs_top_$mode.sdc]
 # the SRAMs have a typical view only, which the partitions derate by 10%
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
@@ -78,6 +81,10 @@ proc top_reference {} {
         set arrival [clock_arrival $name]
         if {$arrival ne ""} { dict set times $name $arrival }
     }
+    if {![dict size $times]} {
+        fail "no clock arrival at any register of the top"
+        finish
+    }
     set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
     set best ""
     dict for {name arrival} $times {
@@ -87,6 +94,7 @@ proc top_reference {} {
         }
     }
     note [format "port delays against %s, %.1f ps, the top's registers averaging %.1f ps" $best [dict get $times $best] $mean]
+    set ::top_mean $mean
     return $best
 }
 # Parasitics, one file a level copy. Each must annotate nearly every net of its
@@ -158,37 +166,8 @@ proc level_of {pin} {
     return top
 }
 
-# slack of the check that this corner is for
-set check [dict get {ss setup ff hold} $corner]
-set delay [dict get {ss max ff min} $corner]
-set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-with_output_to_variable tns { report_tns -$delay -digits 2 }
-note [format "%s: worst slack %s ps, %s" $check $slack [string trim $tns]]
-if {$slack eq "none"} { fail "no $check path" } elseif {$slack < 0} { fail "$check misses by $slack ps" }
-report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded > $out/${mode}_${corner}_paths.rpt
-
-# worst paths that cross a partition boundary, through any partition pin but
-# the clock
 set port_pins [get_pins -filter "direction != internal" {u_bank*/* u_dispatch/*}]
 set port_pins [lmap pin $port_pins { expr {[get_property $pin is_clock] ? [continue] : $pin} }]
-set crossing_count 10
-set paths [find_timing_paths -through $port_pins -path_delay $delay -group_path_count $crossing_count \
-    -endpoint_path_count 1 -sort_by_slack]
-note "$check, worst paths across a partition boundary (slack ps, start, end):"
-foreach path $paths {
-    note [format "  %8.1f  %s -> %s" [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-}
-if {![llength $paths]} { fail "no $check path across a partition boundary" }
-
-# the worst slack inside each level, by the level of the endpoint
-set paths [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
-set level_worst {}
-foreach path $paths {
-    set to [level_of [get_full_name [get_property $path endpoint]]]
-    if {![dict exists $level_worst $to]} { dict set level_worst $to [get_property $path slack] }
-}
 
 # each level's own worst slack, from the checks of its final stage
 proc own_figure {level key} {
@@ -202,11 +181,83 @@ proc own_figure {level key} {
     }
     return $value
 }
-note "$check, flat worst slack by the level of the endpoint, against each level's own layout (ps):"
-set key [dict get {setup setup_wns_ps hold hold_wns_ps} $check]
-foreach {name level} {top wgs_top u_bank0 wgs_bank u_bank1 wgs_bank u_bank2 wgs_bank u_bank3 wgs_bank u_dispatch wgs_dispatch} {
-    set flat [expr {[dict exists $level_worst $name] ? [format %.1f [dict get $level_worst $name]] : "none"}]
-    note [format "  %-10s flat %8s  own %8s" $name $flat [own_figure $level $key]]
+
+proc check_slack {check} {
+    set delay [dict get {setup max hold min} $check]
+    set name "${::mode}_${::corner}_$check"
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    with_output_to_variable tns [list report_tns -$delay -digits 2]
+    if {![regexp {tns \S+ (-?[0-9.]+)} $tns -> total]} {
+        fail "no total negative slack in: [string trim $tns]"
+        set total none
+    }
+    note [format "%s: worst slack %s ps, total negative slack %s ps" $check $slack $total]
+    if {$slack eq "none"} { fail "no $check path" } elseif {$slack < 0} { fail "$check misses by $slack ps" }
+    report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded > $::out/${name}_paths.rpt
+
+    # worst paths that cross a partition boundary, through any partition pin but the clock
+    set paths [find_timing_paths -through $::port_pins -path_delay $delay -group_path_count 10 \
+        -endpoint_path_count 1 -sort_by_slack]
+    note "$check, worst paths across a partition boundary (slack ps, start, end):"
+    foreach path $paths {
+        note [format "  %8.1f  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    if {![llength $paths]} { fail "no $check path across a partition boundary" }
+
+    # the worst slack inside each level, by the level of the endpoint
+    set paths [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
+    set level_worst {}
+    foreach path $paths {
+        set to [level_of [get_full_name [get_property $path endpoint]]]
+        if {![dict exists $level_worst $to]} { dict set level_worst $to [get_property $path slack] }
+    }
+    note "$check, flat worst slack by the level of the endpoint, against each level's own final stage (ps):"
+    set key [dict get {setup setup_wns_ps hold hold_wns_ps} $check]
+    foreach {instance level} {top wgs_top u_bank0 wgs_bank u_bank1 wgs_bank u_bank2 wgs_bank u_bank3 wgs_bank u_dispatch wgs_dispatch} {
+        if {![dict exists $level_worst $instance]} {
+            fail "no $check path ends in $instance"
+            continue
+        }
+        note [format "  %-10s flat %8.1f  own %8s" $instance [dict get $level_worst $instance] [own_figure $level $key]]
+    }
+}
+
+foreach check [dict get {ss {setup hold} tt setup ff hold} $corner] { check_slack $check }
+
+# worst slack through each group of partition ports
+set groups {
+    wgs_bank {links_in {rst_n event_* pressure*} links_out {winner_* release_* descriptor_* refresh_request ready}
+        scan_in {scan_in*} scan_out {scan_out*}}
+    wgs_dispatch {links_in {rst_n descriptor_* update_credit* config_*} links_out {pick_credit update_*}
+        launch_credit {launch*_credit} launch_out {launch*_valid launch*_data*}
+        completion_in {completion*_valid completion*_data*} completion_credit {completion*_credit}
+        scan_in {scan_in*} scan_out {scan_out*}}
+}
+# In shift the scan enable turns the functional inputs of the port registers
+# off, so the groups are read in func alone.
+if {$mode eq "func"} {
+    note "worst slack through each group of partition ports (ps):"
+    foreach check [dict get {ss {setup hold} tt setup ff hold} $corner] {
+        set delay [dict get {setup max hold min} $check]
+        dict for {level members} $groups {
+            set copies [expr {$level eq "wgs_bank" ? {u_bank0 u_bank1 u_bank2 u_bank3} : {u_dispatch}}]
+            dict for {group patterns} $members {
+                set pins {}
+                foreach copy $copies {
+                    foreach pattern $patterns { lappend pins {*}[get_pins -quiet $copy/$pattern] }
+                }
+                set paths [expr {[llength $pins] ? [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 \
+                    -endpoint_path_count 1] : {}}]
+                if {![llength $paths]} {
+                    fail "no $check path through the $group ports of $level"
+                    continue
+                }
+                note [format "  %-6s %-13s %-18s %8.1f" $check $level $group [get_property [lindex $paths 0] slack]]
+            }
+        }
+    }
 }
 
 # clock arrival at the registers on each side of the partition ports, which
@@ -222,7 +273,11 @@ foreach path $paths {
 set arrivals {}
 foreach pin [dict keys $registers] {
     set arrival [clock_arrival $pin]
-    if {$arrival ne ""} { dict lappend arrivals [level_of $pin] $arrival }
+    if {$arrival eq ""} {
+        fail "no clock arrival at port register $pin"
+        continue
+    }
+    dict lappend arrivals [level_of $pin] $arrival
 }
 set all [concat {*}[dict values $arrivals]]
 if {[llength $all]} {
@@ -239,10 +294,101 @@ if {[llength $all]} {
     fail "no port registers found"
 }
 
+# Links that pass the top without a register, against the budgets in the
+# partitions' constraints: the top's wire and buffers from pin to pin, latest at
+# this corner, and the lateness of the partition's register at the link's end
+# against the top's mean. The route is read from the top's pin to the first cell
+# inside the partition, or from the last, which the port buffers at the
+# partitions' pins keep within a few um of the pin.
+proc budget {level name} {
+    set role [dict get {ss slow tt typical ff fast} $::corner]
+    set file [need $::constraints/$level.sdc]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^set $name \\\[dict get \\{(.*)\\} \\\$role\\\]$" $text -> table] || ![dict exists $table $role]} {
+        fail "no $name for the $role corner in $file"
+        return ""
+    }
+    dict get $table $role
+}
+
+set links {}
+foreach part {u_bank0 u_bank1 u_bank2 u_bank3} {
+    lappend links $part wgs_bank scan_in in {scan_in[*]} "$part/scan_in\[*\]" scan_in_route
+    lappend links $part wgs_bank scan_out out "$part/scan_out\[*\]" {scan_out[*]} scan_out_route
+}
+lappend links u_dispatch wgs_dispatch scan_in in {scan_in[*]} {u_dispatch/scan_in[*]} north_route
+lappend links u_dispatch wgs_dispatch scan_out out {u_dispatch/scan_out[*]} {scan_out[*]} north_route
+lappend links u_dispatch wgs_dispatch cluster_in in {completion*_valid completion*_data[*] launch*_credit} \
+    {u_dispatch/completion*_valid u_dispatch/completion*_data[*] u_dispatch/launch*_credit} south_route
+lappend links u_dispatch wgs_dispatch cluster_out out \
+    {u_dispatch/launch*_valid u_dispatch/launch*_data[*] u_dispatch/completion*_credit} \
+    {launch*_valid launch*_data[*] completion*_credit} south_route
+
+note "links through the top (route ps, lateness of the partition's register against the top ps), measured and budget:"
+foreach {part level link direction from to route_name} $links {
+    set route_budget [budget $level $route_name]
+    set lateness_budget [budget $level top_latency]
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -from [get_ports $from] -through [get_pins $to] -path_delay max \
+            -group_path_count 5000 -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -through [get_pins $from] -to [get_ports $to] -path_delay max \
+            -group_path_count 5000 -endpoint_path_count 1]
+    }
+    if {![llength $paths]} {
+        fail "no path on the $link links of $part"
+        continue
+    }
+    set routes {}
+    set lateness {}
+    foreach path $paths {
+        set points [get_property $path points]
+        set inside [lsearch -all [lmap point $points { string match $part/* [get_full_name [get_property $point pin]] }] 1]
+        if {![llength $inside]} {
+            fail "a $link path of $part never enters it"
+            continue
+        }
+        if {$direction eq "in"} {
+            set at [lindex $inside 0]
+            lappend routes [expr {[get_property [lindex $points $at] arrival] - [get_property [lindex $points 0] arrival]}]
+            set register [get_property $path endpoint]
+        } else {
+            set at [lindex $inside end]
+            lappend routes [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points $at] arrival]}]
+            set register [get_property $path startpoint]
+        }
+        set clock [get_pins -quiet -of_objects [get_cells -of_objects $register] -filter "is_clock"]
+        set arrival [expr {[llength $clock] ? [clock_arrival [get_full_name [lindex $clock 0]]] : ""}]
+        if {$arrival eq ""} {
+            fail "no clock arrival at the register behind [get_full_name $register]"
+            continue
+        }
+        lappend lateness [expr {$arrival - $::top_mean}]
+    }
+    if {![llength $routes] || ![llength $lateness]} continue
+    set route [tcl::mathfunc::max {*}$routes]
+    lassign [list [tcl::mathfunc::min {*}$lateness] [tcl::mathfunc::max {*}$lateness]] early late
+    note [format "  %-10s %-11s %4d links, route %6.1f (budget %s), lateness %+6.1f to %+6.1f (budget %s)" \
+        $part $link [llength $routes] $route $route_budget $early $late $lateness_budget]
+    if {$route_budget ne "" && $route > $route_budget} {
+        fail [format "%s %s: route %.1f ps over its budget of %s" $part $link $route $route_budget]
+    }
+    if {[llength $lateness_budget] == 2} {
+        lassign $lateness_budget budget_early budget_late
+        if {$early < $budget_early || $late > $budget_late} {
+            fail [format "%s %s: registers %+.1f to %+.1f ps against the top, outside %s" $part $link $early $late $lateness_budget]
+        }
+    }
+}
+
 # registers that the mode leaves without a clock
 with_output_to_variable unclocked { check_setup -no_clock }
 if {[regexp {There (?:are|is) (\d+) unclocked} $unclocked -> count]} {
     note "$count register clock pins have no clock in $mode"
+} elseif {[string trim $unclocked] ne ""} {
+    fail "check_setup printed what this script cannot read: [string trim $unclocked]"
 }
 
 finish
