@@ -151,7 +151,11 @@ Inside a bank (R0 view) the eight record SRAMs stand along the outer north edge 
 Clocking
 --------
 
-``clk`` is the only clock, 952 ps in ``func`` and 10 ns in ``shift``. The top's tree runs from the north ``clk`` pin down the middle column to the partitions' clock pins and the top's own registers. Each partition builds its own tree, and the top balances each partition's clock pin by the internal latency that its timing view gives. Skew at port registers must stay within 30 ps at each level and across levels.
+``clk`` is the only clock, 952 ps in ``func`` and 10 ns in ``shift``. The top's tree runs from the north ``clk`` pin down the middle column to the partitions' clock pins and the top's own registers, with its buffers up to 150 um apart. Each partition builds its own tree, and the top balances each partition's clock pin by the latency of that partition's port registers behind the pin, which the partition's own timing report gives. The port registers then meet the top's registers, while the rest of a partition's registers may come earlier or later. Skew at port registers must stay within 30 ps at each level and across levels.
+
+Inside a partition every SRAM clock pin is driven by a buffer of its own beside the pins. Where that buffer stands far from the registers, its long input wire has a driver of its own at the same depth of the tree, so that no branch of registers carries the SRAM's wire. Every port buffer stands at its pin and is fixed there once the tree is built, so that a pin is never driven over a long wire.
+
+The top's clock latency adds on-chip variation to every path between levels. With the partitions balanced by their port registers it is about 410 ps at SS (the mean arrival at the top's registers), against 392 ps when the partitions were balanced by their earliest register.
 
 Every register is on the rising edge. The group winners have one clock gate for each group, enabled only in the cycle in which the group's winner is written and in every cycle of reset.
 
