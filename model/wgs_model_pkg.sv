@@ -36,7 +36,8 @@ package wgs_model_pkg;
   localparam int PRESSURE_LEVEL1 = 4;
   localparam int PRESSURE_LEVEL2 = 5;
   localparam int PRESSURE_LEVEL3 = 6;
-  localparam int BANK_REGISTER_COUNT = 7;
+  localparam int PRESSURE_THRESHOLD = 7;
+  localparam int BANK_REGISTER_COUNT = 8;
 
   // dispatch registers
   localparam int CLUSTER_ENABLE = 0;
@@ -72,10 +73,13 @@ package wgs_model_pkg;
   endfunction
 
   function automatic int build_key(int fill, int producers, int depth, int depth_shift,
-                                   int fill_cap, int producer_limit, int level);
+                                   int fill_cap, int producer_limit, int level, bit fill_first = 0);
+    longint counted;
     longint sum;
     if (fill <= 0 || producers >= producer_limit) return 0;
-    sum = 1 + (longint'(depth) << (depth_shift + level)) + ((fill < fill_cap) ? fill : fill_cap);
+    counted = (fill < fill_cap) ? fill : fill_cap;
+    if (fill_first) sum = 1 + (counted << (depth_shift + level)) + depth;
+    else sum = 1 + (longint'(depth) << (depth_shift + level)) + counted;
     return (sum > 65535) ? 65535 : int'(sum);
   endfunction
 
@@ -234,7 +238,8 @@ package wgs_model_pkg;
     model_write node_writes[int][$];
     model_update updates[$];
 
-    // registers
+    // registers, of which the pressure threshold exists only with the threshold key
+    bit threshold_key = 0;
     int bank_register[BANK_COUNT][BANK_REGISTER_COUNT];
     model_write register_writes[BANK_COUNT][$];
     int bank_enable;
@@ -402,7 +407,7 @@ package wgs_model_pkg;
           int data = int'(word[15:0]);
           longint value;
           model_write write;
-          if (target <= TARGET_ALL_BANKS && address < BANK_REGISTER_COUNT) begin
+          if (target <= TARGET_ALL_BANKS && address < register_count()) begin
             // the masked value goes through a variable, because Verilator 5.046 reads an
             // expression with a call as 0 when it is a constructor argument
             value = longint'(data & bank_register_mask(address));
@@ -607,14 +612,23 @@ package wgs_model_pkg;
                             registers[PRESSURE_LEVEL3]);
     endfunction
 
+    // Without the threshold key the threshold stays at its reset value 0, so depth always dominates.
+    function bit fill_first(int registers[BANK_REGISTER_COUNT]);
+      return pressure < registers[PRESSURE_THRESHOLD];
+    endfunction
+
+    function int register_count();
+      return threshold_key ? PRESSURE_THRESHOLD + 1 : PRESSURE_THRESHOLD;
+    endfunction
+
     function int key_high(node_view view, int registers[BANK_REGISTER_COUNT]);
       return build_key(view.fill, view.producers_low, view.depth, registers[DEPTH_SHIFT],
-                       registers[FILL_CAP], registers[PRODUCER_LIMIT], level_of(registers));
+                       registers[FILL_CAP], registers[PRODUCER_LIMIT], level_of(registers), fill_first(registers));
     endfunction
 
     function int key_low(node_view view, int registers[BANK_REGISTER_COUNT]);
       return build_key(view.fill_low, view.producers_high, view.depth, registers[DEPTH_SHIFT],
-                       registers[FILL_CAP], registers[PRODUCER_LIMIT], level_of(registers));
+                       registers[FILL_CAP], registers[PRODUCER_LIMIT], level_of(registers), fill_first(registers));
     endfunction
 
     function int key_now(int node);
