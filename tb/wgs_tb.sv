@@ -77,6 +77,7 @@ module wgs_tb;
   int errors = 0;
   int seed = 1;
   string test_name = "workload";
+  string key_name = "depth";
   bit verbose = 1'b0;
 
   bit in_reset = 1'b0;
@@ -537,7 +538,7 @@ module wgs_tb;
       end
       2: begin
         target = random.range(0, 4);
-        address = unused_address(BANK_REGISTER_COUNT);
+        address = unused_address(model.register_count());
         word = register_write_word(target, address, random.range(0, 65535));
       end
       3: begin
@@ -1624,6 +1625,394 @@ module wgs_tb;
     drain(6000);
   endtask
 
+  // pressure threshold key
+  int key_probe_index[5] = '{12'h0a1, 12'h2b6, 12'h45c, 12'h5e3, 12'h7f8};
+  int key_probe_depth[5] = '{200, 1, 0, 100, 255};
+  int key_probe_fill[5] = '{500, 900, 1200, 300, 60};
+
+  task automatic require_threshold_key();
+    if (!model.threshold_key) give_up($sformatf("run %s needs +key=threshold", test_name));
+  endtask
+
+  // Node writes rebuild the keys after the pressure moves, so a probe does not depend on where a
+  // refresh sweep stands. Probe node 0 is a leaf and node 1 a producer, and leaf_first 1 or 0 names
+  // the one that must launch first.
+  task automatic threshold_probe(int value, int leaf_first);
+    int first;
+    hold_dones(0);
+    cycles(10);
+    pressure = 16'(value);
+    cycles(10);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (key_probe_index[i]) send(node_write_word(node_id(b, key_probe_index[i]), FIELD_DEPTH, key_probe_depth[i]));
+    end
+    wait_settled(2000);
+    hold_dones(1);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b1;
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launches(first + 20, 400);
+    send(register_write_word(TARGET_TOP, 0, 0));
+    wait_writes(400);
+    cycles(20);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b0;
+    if (launch_log.size() != first + 20) error($sformatf("%0d launches at pressure 0x%04h, 20 expected",
+                                                         launch_log.size() - first, value));
+    if (leaf_first < 0) return;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      int leaf = find_launch(node_id(b, key_probe_index[0]), first);
+      int producer = find_launch(node_id(b, key_probe_index[1]), first);
+      if ((leaf < producer) != leaf_first) begin
+        string first_node = leaf_first ? "producer" : "leaf";
+        error($sformatf("bank %0d: the %s launched first at pressure 0x%04h with threshold 0x%04h", b,
+                        first_node, value, model.bank_register[b][PRESSURE_THRESHOLD]));
+      end
+    end
+  endtask
+
+  // The racing node has depth 40 and fill 3, key 164 with depth first and 53 with fill first.
+  // Its references keep keys 101 and 31 either way, because their depth equals their fill.
+  task automatic threshold_race(int iteration, ref int seen_old, ref int seen_new);
+    int racer[4];
+    int second[4];
+    int reference[4];
+    int low[4];
+    int offset[4];
+    bit old_fill_first = iteration % 2;
+    int new_value = old_fill_first ? 16'h2000 : 16'h2001;
+    int first;
+
+    foreach (racer[b]) begin
+      reference[b] = node_id(b, 12'h013);
+      low[b] = node_id(b, 12'h027);
+      racer[b] = node_id(b, 12'h200 + 12'h010 * iteration + b);
+      second[b] = racer[b] + 1024;
+      configure_random(racer[b], 40, 0);
+      configure_random(second[b], 40, 0);
+      send(enqueue_word(reference[b], 20));
+      send(enqueue_word(low[b], 6));
+    end
+    wait_settled(2000);
+
+    // roles turn over the banks: write then enqueue, enqueue then write, and two completions
+    for (int role = 0; role < 4; role++) begin
+      int b = (iteration + role) % BANK_COUNT;
+      bit [63:0] write = register_write_word(b, PRESSURE_THRESHOLD, new_value);
+      offset[b] = 0;
+      case (role)
+        0: begin
+          send(write);
+          send(enqueue_word(racer[b], 3));
+          wait_commands(200);
+        end
+        1: begin
+          send(enqueue_word(racer[b], 3));
+          send(enqueue_word(second[b], 3));
+          send(write);
+          wait_commands(200);
+        end
+        default: begin
+          int shift = -36 + 9 * iteration + 4 * (role - 2);
+          longint written;
+          if (shift < 0) begin
+            clusters[b].inject_output(racer[b], 3, order, now);
+            cycles(-shift);
+            send(write);
+            wait_commands(200);
+            written = last_taken_time;
+          end else begin
+            send(write);
+            wait_commands(200);
+            written = last_taken_time;
+            cycles(shift);
+            clusters[b].inject_output(racer[b], 3, order, now);
+          end
+          cycles(4);
+          offset[b] = int'(completion_sent_time[b] - written);
+        end
+      endcase
+    end
+    wait_settled(2000);
+
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launches(first + 13, 600);
+    send(register_write_word(TARGET_TOP, 0, 0));
+    wait_writes(400);
+
+    // depth first shows as the racer ahead of its reference
+    for (int role = 0; role < 4; role++) begin
+      int b = (iteration + role) % BANK_COUNT;
+      int at_reference = find_launch(reference[b], first);
+      int at_low = find_launch(low[b], first);
+      int at_racer = find_launch(racer[b], first);
+      int at_second = (role == 1) ? find_launch(second[b], first) : -1;
+      bit racer_old = (at_racer < at_reference) != old_fill_first;
+      bit second_old = (at_second < at_reference) != old_fill_first;
+      if (at_reference < 0 || at_low < 0 || at_racer < 0 || (role == 1 && at_second < 0)) begin
+        error($sformatf("bank %0d: a racing node or a reference did not launch", b));
+      end else if (at_low < at_reference || at_low < at_racer || (role == 1 && at_low < at_second)) begin
+        error($sformatf("bank %0d: a node launched behind the reference with key 31", b));
+      end else begin
+        case (role)
+          0: if (racer_old) error($sformatf("bank %0d: an enqueue behind a threshold write was keyed with the old threshold", b));
+          1: if (!racer_old && !second_old) begin
+            error($sformatf("bank %0d: enqueues ahead of a threshold write were keyed with the new threshold", b));
+          end
+          default: begin
+            if (verbose) $display("bank %0d: completion %0d cycles after the write saw the %s threshold", b, offset[b],
+                                  racer_old ? "old" : "new");
+            if (offset[b] > int'(model.command_transit + model.queue_head_bound) && racer_old) begin
+              error($sformatf("bank %0d: a fill %0d cycles after a threshold write was keyed with the old threshold",
+                              b, offset[b]));
+            end
+            if (racer_old) seen_old++;
+            else seen_new++;
+          end
+        endcase
+      end
+    end
+    cycles(100);
+  endtask
+
+  task automatic test_threshold();
+    int edges[3] = '{16'h2c5a, 16'h9a3c, 16'hffff};
+    int seen_old = 0;
+    int seen_new = 0;
+    watchdog = 80000;
+    require_threshold_key();
+    set_clusters(8, 1, 1, 4, 8, 0, 1);
+    start_block();
+    send(register_write_word(TARGET_TOP, 0, 0));
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 65535));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 1));
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (key_probe_index[i]) begin
+        configure_random(node_id(b, key_probe_index[i]), key_probe_depth[i], 0);
+        send(enqueue_word(node_id(b, key_probe_index[i]), key_probe_fill[i]));
+      end
+    end
+    wait_settled(3000);
+
+    // threshold 0 after reset
+    threshold_probe(16'h0000, 1);
+    threshold_probe(16'hffff, 1);
+
+    // one below, at and one above the threshold
+    foreach (edges[i]) begin
+      send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, edges[i]));
+      wait_writes(600);
+      threshold_probe(edges[i] - 1, 0);
+      threshold_probe(edges[i], 1);
+      if (edges[i] < 16'hffff) threshold_probe(edges[i] + 1, 1);
+    end
+
+    // every threshold bit of every bank
+    for (int k = 0; k < 16; k++) begin
+      if (k % 2 == 0) send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 1 << k));
+      else for (int b = 0; b < BANK_COUNT; b++) send(register_write_word(b, PRESSURE_THRESHOLD, 1 << k));
+      wait_writes(600);
+      threshold_probe((1 << k) - 1, 0);
+      threshold_probe(1 << k, 1);
+    end
+
+    // words that only resemble a threshold write
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'h5a5a));
+    for (int j = 3; j < 8; j++) send(register_write_word(j % 5, PRESSURE_THRESHOLD | (1 << j), 0));
+    send(register_write_word(7, PRESSURE_THRESHOLD, 0));
+    send(register_write_word(TARGET_DISPATCH, PRESSURE_THRESHOLD, 16'h000f));
+    send(register_write_word(TARGET_TOP, PRESSURE_THRESHOLD, 0));
+    send(node_write_word(node_id(1, key_probe_index[2]), PRESSURE_THRESHOLD, 0));
+    wait_writes(1000);
+    threshold_probe(16'h5a59, 0);
+    threshold_probe(16'h5a5a, 1);
+
+    // the fill cap and the depth in the key with fill first
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 400));
+    wait_writes(600);
+    threshold_probe(16'h5a59, -1);
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 65535));
+
+    // the sum with fill first is formed in full and then saturates
+    send(register_write_word(TARGET_ALL_BANKS, DEPTH_SHIFT, 6));
+    wait_writes(600);
+    threshold_probe(16'h1234, -1);
+    send(register_write_word(TARGET_ALL_BANKS, DEPTH_SHIFT, 15));
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'hffff));
+    wait_writes(600);
+    threshold_probe(16'hfffe, -1);
+    threshold_probe(16'h0001, -1);
+
+    // a threshold write racing an event to one node, at pressure 0x2000 and threshold 0x2000 or 0x2001
+    hold_dones(0);
+    pressure = 16'h2000;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (key_probe_index[i]) send(node_write_word(node_id(b, key_probe_index[i]), FIELD_FILL, 0));
+      configure_random(node_id(b, 12'h013), 20, 0);
+      configure_random(node_id(b, 12'h027), 6, 0);
+    end
+    send(register_write_word(TARGET_ALL_BANKS, DEPTH_SHIFT, 2));
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 255));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 64));
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 4));
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'h2000));
+    wait_settled(3000);
+    for (int i = 0; i < 8; i++) threshold_race(i, seen_old, seen_new);
+    $display("fills racing a threshold write took the old threshold %0d times and the new one %0d times", seen_old,
+             seen_new);
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    drain(6000);
+  endtask
+
+  // chains that stay inside the given banks
+  task automatic build_chains(int banks[$], int chains, int top_depth, ref int roots[$], ref int nodes[$]);
+    roots.delete();
+    nodes.delete();
+    graph.clear();
+    graph_nodes.delete();
+    foreach (banks[i]) begin
+      for (int k = 0; k < chains; k++) begin
+        for (int d = 0; d <= top_depth; d++) begin
+          int node = node_id(banks[i], (k << 8) | 12'h080 | (d << 4) | random.range(0, 15));
+          graph_nodes[graph_key(banks[i], k, d)] = node;
+          nodes.push_back(node);
+          if (d == top_depth) roots.push_back(node);
+          configure_random(node, d, random.range(0, 65535));
+        end
+      end
+    end
+    foreach (banks[i]) begin
+      for (int k = 0; k < chains; k++) begin
+        for (int d = 1; d <= top_depth; d++) begin
+          graph.connect(graph_nodes[graph_key(banks[i], k, d)],
+                        graph_nodes[graph_key(banks[(i + 1) % banks.size()], k, d - 1)], 0);
+        end
+      end
+    end
+  endtask
+
+  task automatic traffic_until(ref int roots[$], ref int nodes[$], input longint end_time, input bit feeding);
+    while (now < end_time) begin
+      @(negedge clk);
+      if (feeding) feed(roots, nodes, 300, 0);
+    end
+  endtask
+
+  function automatic bit pairs_settled(int leaf[6], int producer[6]);
+    if (writes_pending()) return 0;
+    foreach (model.updates[i]) begin
+      foreach (leaf[p]) if (model.updates[i].node == leaf[p] || model.updates[i].node == producer[p]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Pairs of a leaf (depth 10, fill 1) and a producer (depth 0, fill 16) wait in disabled banks that
+  // take no other event, while the other banks carry traffic. The change either lets fill dominate
+  // (a threshold write) or depth (pressure crossing the threshold). Half-way through the sweep a
+  // second request comes that keeps the order, and the banks are enabled once the first request's
+  // sweep must be over.
+  task automatic sweep_change(int idle[2], int busy_mask, bit by_pressure, int pair_offset,
+                              ref int roots[$], ref int nodes[$]);
+    int pair_index[3] = '{12'h008, 12'h406, 12'h7fe};
+    int leaf[6];
+    int producer[6];
+    longint changed;
+    longint bound;
+    int first;
+
+    foreach (leaf[p]) begin
+      int b = idle[p / 3];
+      int index = pair_index[p % 3] + pair_offset;
+      leaf[p] = node_id(b, index + p % 2);
+      producer[p] = node_id(b, index + 1 - p % 2);
+      configure_random(leaf[p], 10, 0);
+      configure_random(producer[p], 0, 0);
+      send(enqueue_word(leaf[p], 1));
+      send(enqueue_word(producer[p], 16));
+    end
+    begin
+      longint start = now;
+      while (!pairs_settled(leaf, producer)) begin
+        traffic_until(roots, nodes, now + 10, 1);
+        if (now - start > 2000) give_up("the pairs in the idle banks did not settle");
+      end
+    end
+
+    // the command queue runs empty, so the change is not held behind traffic
+    traffic_until(roots, nodes, now + 60, 0);
+    if (by_pressure) begin
+      pressure = 16'h6800;
+      changed = now;
+    end else begin
+      foreach (idle[i]) send(register_write_word(idle[i], PRESSURE_THRESHOLD, 16'h6000));
+      wait_commands(200);
+      changed = 0;
+      foreach (idle[i]) begin
+        model_write write = model.register_writes[idle[i]][model.register_writes[idle[i]].size() - 1];
+        if (write.deadline - model.launch_latency > changed) changed = write.deadline - model.launch_latency;
+      end
+    end
+    bound = changed + 4200;
+
+    traffic_until(roots, nodes, changed + 2000, 1);
+    if (by_pressure) foreach (idle[i]) send(register_write_word(idle[i], PRESSURE_THRESHOLD, 16'h5000));
+    else pressure = 16'h4800;
+    traffic_until(roots, nodes, bound - 60, 1);
+    traffic_until(roots, nodes, bound - 2, 0);
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_commands(100);
+    if (last_taken_time > bound + 2) error($sformatf("the bank enable was taken %0d cycles after the bound",
+                                                     last_taken_time - bound));
+    begin
+      longint start = now;
+      bit all_seen = 0;
+      while (!all_seen) begin
+        traffic_until(roots, nodes, now + 1, 1);
+        all_seen = 1;
+        foreach (leaf[p]) if (find_launch(leaf[p], first) < 0 || find_launch(producer[p], first) < 0) all_seen = 0;
+        if (now - start > 1000) give_up("the pairs in the idle banks did not launch");
+      end
+    end
+    foreach (leaf[p]) begin
+      bit leaf_first = find_launch(leaf[p], first) < find_launch(producer[p], first);
+      if (leaf_first != by_pressure) begin
+        string cause = by_pressure ? "the pressure crossed the threshold" : "the threshold write reached the bank";
+        error($sformatf("node %0d launched before node %0d, %0d cycles after %s", leaf_first ? leaf[p] : producer[p],
+                        leaf_first ? producer[p] : leaf[p], launch_log[first].time_seen - changed, cause));
+      end
+    end
+    send(register_write_word(TARGET_TOP, 0, busy_mask));
+  endtask
+
+  task automatic test_sweep();
+    int roots[$];
+    int nodes[$];
+    watchdog = 80000;
+    require_threshold_key();
+    set_clusters(6, 1, 4, 30, 90, 1, 0);
+    start_block();
+    for (int phase = 0; phase < 2; phase++) begin
+      int idle[2];
+      int busy[$];
+      int busy_mask = phase ? 4'b0011 : 4'b1100;
+      idle[0] = 2 * phase;
+      idle[1] = idle[0] + 1;
+      busy = '{2 - 2 * phase, 3 - 2 * phase};
+      pressure = 16'h1000;
+      send(register_write_word(TARGET_TOP, 0, busy_mask));
+      build_chains(busy, 8, 3, roots, nodes);
+      wait_settled(5000);
+      traffic_until(roots, nodes, now + 500, 1);
+      sweep_change(idle, busy_mask, 0, 0, roots, nodes);
+      sweep_change(idle, busy_mask, 1, -2, roots, nodes);
+      drain(20000);
+    end
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    drain(4000);
+  endtask
+
   initial begin
     model = new();
     commands = new();
@@ -1633,8 +2022,11 @@ module wgs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("key=%s", key_name));
+    if (key_name == "threshold") model.threshold_key = 1'b1;
+    else if (key_name != "depth") error($sformatf("unknown key %s", key_name));
     random = new(longint'(seed));
-    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, key %s, period %0.3f ns", test_name, seed, key_name, period_ns);
     case (test_name)
       "workload": test_workload();
       "relaunch": test_relaunch();
@@ -1645,6 +2037,8 @@ module wgs_tb;
       "saturate": test_saturate();
       "burst": test_burst();
       "inflight": test_inflight();
+      "threshold": test_threshold();
+      "sweep": test_sweep();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
