@@ -1,30 +1,43 @@
 #!/usr/bin/env bash
-# usage: tb/run.sh [--simulator] [--seed N] [RUN ...]
+# usage: tb/run.sh [--simulator] [--seed N] [--rtl DIR] [--key depth|threshold] [RUN ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 simulator=verilator
 seed=1
+rtl=rtl
+key=depth
 runs=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --simulator) simulator=simulator ;;
         --seed) seed="$2"; shift ;;
+        --rtl) rtl="${2%/}"; shift ;;
+        --key) key="$2"; shift ;;
         -h|--help) sed -n 2p "$0"; exit 0 ;;
         *) runs+=("$1") ;;
     esac
     shift
 done
+case "$key" in
+    depth) list=tb/runs.json ;;
+    threshold) list=tb/runs_eco.json ;;
+    *) echo "unknown key $key"; exit 1 ;;
+esac
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload relaunch reset completion race pressure saturate burst inflight)
+    mapfile -t runs < <(python3 -c 'import json, sys
+for entry in json.load(open(sys.argv[1])):
+    print(next(word[6:] for word in entry.split() if word.startswith("+test=")))' "$list")
 fi
 
-work=build/tb/$simulator
+# one build folder for each RTL tree
+tree=$(printf '%s' "$rtl" | tr -c 'A-Za-z0-9' '_')
+work=build/tb/$simulator-$tree
 mkdir -p "$work"
 
 # RTL lists without comments or repeats, the macro models, then the bench
 files="$work/files.f"
-for list in rtl/bank/files.f rtl/dispatch/files.f rtl/top/files.f; do
+for list in "$rtl/bank/files.f" "$rtl/dispatch/files.f" "$rtl/top/files.f"; do
     [ -f "$list" ] || { echo "missing $list"; exit 1; }
     sed -e 's/#.*//' -e 's/[[:space:]]*$//' "$list"
 done | awk 'NF && !seen[$0]++' > "$files"
@@ -43,17 +56,18 @@ else
         || { tail -20 "$work/build.log"; echo "build failed, see $work/build.log"; exit 1; }
 fi
 
+echo "rtl $rtl, key $key"
 failed=0
 total_start=$(date +%s%N)
 for run in "${runs[@]}"; do
-    log="$work/$run.log"
+    log="$work/$run-$key.log"
     start=$(date +%s%N)
     if [ "$simulator" = verilator ]; then
         status=0
-        timeout 300 "$work/obj/Vwgs_tb" "+test=$run" "+seed=$seed" +period_ns=0.952 > "$log" 2>&1 || status=$?
+        timeout 300 "$work/obj/Vwgs_tb" "+test=$run" "+seed=$seed" "+key=$key" +period_ns=0.952 > "$log" 2>&1 || status=$?
     else
         status=0
-        $sim_run -f "$files" --top wgs_tb "+test=$run" "+seed=$seed" +period_ns=0.952 > "$log" 2>&1 || status=$?
+        $sim_run -f "$files" --top wgs_tb "+test=$run" "+seed=$seed" "+key=$key" +period_ns=0.952 > "$log" 2>&1 || status=$?
     fi
     seconds=$(awk -v start="$start" -v end="$(date +%s%N)" 'BEGIN { printf "%.1f", (end - start) / 1e9 }')
     if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS$' "$log" || grep -Eq '^(BENCH FAIL|error)' "$log"; then
