@@ -19,15 +19,14 @@ while [ $# -gt 0 ]; do
     esac
     shift
 done
+# the changed design runs every run of the released one and its own
 case "$key" in
-    depth) list=tb/runs.json ;;
-    threshold) list=tb/runs_eco.json ;;
+    depth) lists=(tb/runs.json) ;;
+    threshold) lists=(tb/runs.json tb/runs_eco.json) ;;
     *) echo "unknown key $key"; exit 1 ;;
 esac
 if [ ${#runs[@]} -eq 0 ]; then
-    mapfile -t runs < <(python3 -c 'import json, sys
-for entry in json.load(open(sys.argv[1])):
-    print(next(word[6:] for word in entry.split() if word.startswith("+test=")))' "$list")
+    runs=($(sed -n 's/.*+test=\([a-z]*\).*/\1/p' "${lists[@]}"))
 fi
 
 # one build folder for each RTL tree

@@ -1775,14 +1775,9 @@ module wgs_tb;
     cycles(100);
   endtask
 
-  task automatic test_threshold();
+  task automatic threshold_keys();
     int edges[3] = '{16'h2c5a, 16'h9a3c, 16'hffff};
-    int seen_old = 0;
-    int seen_new = 0;
-    watchdog = 80000;
-    require_threshold_key();
     set_clusters(8, 1, 1, 4, 8, 0, 1);
-    start_block();
     send(register_write_word(TARGET_TOP, 0, 0));
     send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 65535));
     send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
@@ -1843,8 +1838,12 @@ module wgs_tb;
     wait_writes(600);
     threshold_probe(16'hfffe, -1);
     threshold_probe(16'h0001, -1);
+  endtask
 
-    // a threshold write racing an event to one node, at pressure 0x2000 and threshold 0x2000 or 0x2001
+  // a threshold write racing an event to one node, at pressure 0x2000 and threshold 0x2000 or 0x2001
+  task automatic threshold_races();
+    int seen_old = 0;
+    int seen_new = 0;
     hold_dones(0);
     pressure = 16'h2000;
     for (int b = 0; b < BANK_COUNT; b++) begin
@@ -1986,13 +1985,13 @@ module wgs_tb;
     send(register_write_word(TARGET_TOP, 0, busy_mask));
   endtask
 
-  task automatic test_sweep();
+  task automatic threshold_sweeps();
     int roots[$];
     int nodes[$];
-    watchdog = 80000;
-    require_threshold_key();
     set_clusters(6, 1, 4, 30, 90, 1, 0);
-    start_block();
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 0));
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 16));
+    wait_writes(1000);
     for (int phase = 0; phase < 2; phase++) begin
       int idle[2];
       int busy[$];
@@ -2009,6 +2008,15 @@ module wgs_tb;
       sweep_change(idle, busy_mask, 1, -2, roots, nodes);
       drain(20000);
     end
+  endtask
+
+  task automatic test_threshold();
+    watchdog = 100000;
+    require_threshold_key();
+    start_block();
+    threshold_keys();
+    threshold_races();
+    threshold_sweeps();
     send(register_write_word(TARGET_TOP, 0, 4'hf));
     drain(4000);
   endtask
@@ -2038,7 +2046,6 @@ module wgs_tb;
       "burst": test_burst();
       "inflight": test_inflight();
       "threshold": test_threshold();
-      "sweep": test_sweep();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
