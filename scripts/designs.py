@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes designs/wgs_top.json, wgs_bank.json and wgs_dispatch.json from the file lists."""
+"""Writes designs/wgs_top.json, wgs_bank.json and wgs_dispatch.json from the file lists, and
+wgs_bank_eco.json and wgs_top_eco.json for the changed bank that make eco-rtl writes to build/eco/rtl."""
 import json
 import pathlib
 import sys
@@ -25,9 +26,17 @@ clocks = [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}]
 reset = {"port": "rst_n", "active": "low", "sync": True}
 plusargs = json.loads((root / "tb/runs.json").read_text())
 
+# the changed design runs every released run and its own, all with the threshold key
+eco_tree = "build/eco/rtl/"
+eco_plusargs = [run + " +key=threshold" for run in plusargs + json.loads((root / "tb/runs_eco.json").read_text())]
 
-def bench_entry(rest, instance):
-    entry = {"top": "wgs_tb", "files": rest + bench, "inc": [], "data": [], "seconds": 40, "plusargs": plusargs}
+
+def eco_files(names):
+    return [eco_tree + name[len("rtl/"):] if name.startswith("rtl/") else name for name in names]
+
+
+def bench_entry(rest, instance, runs=plusargs):
+    entry = {"top": "wgs_tb", "files": rest + bench, "inc": [], "data": [], "seconds": 40, "plusargs": runs}
     if instance:
         entry["instance"] = instance
     return entry
@@ -62,6 +71,13 @@ outputs = {
     "wgs_dispatch": design("wgs_dispatch", dispatch,
                            bench_entry([name for name in every if name not in dispatch], "dut.u_dispatch"),
                            ["fakeram_256x64"], ["constraints/wgs_dispatch.sdc"]),
+    "wgs_top_eco": design("wgs_top", eco_files(every), bench_entry([], None, eco_plusargs),
+                          ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "wgs_bank", "wgs_dispatch"],
+                          ["constraints/wgs_top_func.sdc", "constraints/wgs_top_shift.sdc"]),
+    "wgs_bank_eco": design("wgs_bank", eco_files(bank),
+                           bench_entry(eco_files([name for name in every if name not in bank]), "dut.u_bank0",
+                                       eco_plusargs),
+                           ["fakeram_256x128", "fakeregfile_128x64"], ["constraints/wgs_bank.sdc"]),
 }
 
 check = "--check" in sys.argv
