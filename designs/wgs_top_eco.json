@@ -60,13 +60,12 @@
       "+test=workload +seed=1 +key=threshold",
       "+test=relaunch +seed=1 +key=threshold",
       "+test=reset +seed=1 +key=threshold",
-      "+test=completion +seed=1 +key=threshold",
+      "+test=completion +seed=1 +then=threshold +key=threshold",
       "+test=race +seed=1 +key=threshold",
       "+test=pressure +seed=1 +key=threshold",
       "+test=saturate +seed=1 +key=threshold",
       "+test=burst +seed=1 +key=threshold",
-      "+test=inflight +seed=1 +key=threshold",
-      "+test=threshold +seed=1 +key=threshold"
+      "+test=inflight +seed=1 +key=threshold"
     ]
   },
   "spec": "doc/interface.rst",

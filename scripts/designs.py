@@ -26,9 +26,17 @@ clocks = [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}]
 reset = {"port": "rst_n", "active": "low", "sync": True}
 plusargs = json.loads((root / "tb/runs.json").read_text())
 
-# the changed design runs every released run and its own, all with the threshold key
+# The changed design runs every released run with the threshold key, and some go on with a second test
+# (tb/runs_eco.json), which keeps its bench within the twelve runs that sign-off allows.
 eco_tree = "build/eco/rtl/"
-eco_plusargs = [run + " +key=threshold" for run in plusargs + json.loads((root / "tb/runs_eco.json").read_text())]
+eco_then = json.loads((root / "tb/runs_eco.json").read_text())
+eco_plusargs = []
+for run in plusargs:
+    test = next(word[len("+test="):] for word in run.split() if word.startswith("+test="))
+    eco_plusargs.append(" ".join([run] + ([eco_then[test]] if test in eco_then else []) + ["+key=threshold"]))
+unknown = set(eco_then) - {run.split()[0][len("+test="):] for run in plusargs}
+if unknown:
+    sys.exit("tb/runs_eco.json names runs that tb/runs.json does not list: " + ", ".join(sorted(unknown)))
 
 
 def eco_files(names):

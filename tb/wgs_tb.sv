@@ -78,6 +78,7 @@ module wgs_tb;
   int seed = 1;
   string test_name = "workload";
   string key_name = "depth";
+  string then_name = "";
   bit verbose = 1'b0;
 
   bit in_reset = 1'b0;
@@ -2011,7 +2012,7 @@ module wgs_tb;
   endtask
 
   task automatic test_threshold();
-    watchdog = 100000;
+    watchdog = now + 100000;
     require_threshold_key();
     start_block();
     threshold_keys();
@@ -2048,6 +2049,14 @@ module wgs_tb;
       "threshold": test_threshold();
       default: error($sformatf("unknown test %s", test_name));
     endcase
+    // a run of the changed design can take the threshold test after its own, after a reset
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("then test %s", then_name);
+      case (then_name)
+        "threshold": test_threshold();
+        default: error($sformatf("unknown test %s", then_name));
+      endcase
+    end
     finish_run();
   end
 
