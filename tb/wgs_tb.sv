@@ -1776,8 +1776,7 @@ module wgs_tb;
     cycles(100);
   endtask
 
-  task automatic threshold_keys();
-    int edges[3] = '{16'h2c5a, 16'h9a3c, 16'hffff};
+  task automatic threshold_setup();
     set_clusters(8, 1, 1, 4, 8, 0, 1);
     send(register_write_word(TARGET_TOP, 0, 0));
     send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 65535));
@@ -1790,6 +1789,12 @@ module wgs_tb;
       end
     end
     wait_settled(3000);
+  endtask
+
+  task automatic threshold_keys();
+    int edges[3] = '{16'h2c5a, 16'h9a3c, 16'hffff};
+    int large_fill[5] = '{16'h8028, 16'h401e, 16'h2014, 16'h100a, 16'h0805};
+    threshold_setup();
 
     // threshold 0 after reset
     threshold_probe(16'h0000, 1);
@@ -1839,6 +1844,23 @@ module wgs_tb;
     wait_writes(600);
     threshold_probe(16'hfffe, -1);
     threshold_probe(16'h0001, -1);
+
+    // fills with their high bits set, unsaturated with fill first and with depth first
+    send(register_write_word(TARGET_ALL_BANKS, DEPTH_SHIFT, 0));
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'h8000));
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (key_probe_index[i]) send(node_write_word(node_id(b, key_probe_index[i]), FIELD_FILL, large_fill[i]));
+    end
+    wait_writes(600);
+    threshold_probe(16'h0123, -1);
+    threshold_probe(16'h8000, -1);
+
+    // a reset clears the threshold
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'hffff));
+    wait_writes(600);
+    start_block();
+    threshold_setup();
+    threshold_probe(16'h1234, 1);
   endtask
 
   // a threshold write racing an event to one node, at pressure 0x2000 and threshold 0x2000 or 0x2001
