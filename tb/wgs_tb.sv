@@ -1931,12 +1931,13 @@ module wgs_tb;
 
   // Pairs of a leaf (depth 10, fill 1) and a producer (depth 0, fill 16) wait in disabled banks that
   // take no other event, while the other banks carry traffic. The change either lets fill dominate
-  // (a threshold write) or depth (pressure crossing the threshold). Half-way through the sweep a
+  // (a threshold write) or depth (pressure crossing the threshold). 3,000 cycles into the sweep a
   // second request comes that keeps the order, and the banks are enabled once the first request's
-  // sweep must be over.
+  // sweep must be over. The pairs lie 640 nodes apart, so the second request's sweep alone can
+  // reach at most one of them in time.
   task automatic sweep_change(int idle[2], int busy_mask, bit by_pressure, int pair_offset,
                               ref int roots[$], ref int nodes[$]);
-    int pair_index[3] = '{12'h008, 12'h406, 12'h7fe};
+    int pair_index[3] = '{12'h0c0, 12'h340, 12'h5c0};
     int leaf[6];
     int producer[6];
     longint changed;
@@ -1977,7 +1978,7 @@ module wgs_tb;
     end
     bound = changed + 4200;
 
-    traffic_until(roots, nodes, changed + 2000, 1);
+    traffic_until(roots, nodes, changed + 3000, 1);
     if (by_pressure) foreach (idle[i]) send(register_write_word(idle[i], PRESSURE_THRESHOLD, 16'h5000));
     else pressure = 16'h4800;
     traffic_until(roots, nodes, bound - 60, 1);
