@@ -141,6 +141,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 
 # the top level's own rules
 -include flow/top.mk
+-include flow/eco.mk
 
 # the top joins the default build
 all: final-wgs_top views-wgs_top

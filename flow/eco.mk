@@ -1,0 +1,35 @@
+# the bank's key change as an ECO on the signed-off routed bank
+ECO_BUILD := build/wgs_bank_eco
+ECO_START := build/wgs_bank
+ECO_FILES ?= build/eco/rtl/bank/files.f
+eco_env = env $(call level_env,wgs_bank) BUILD_DIR=$(ECO_BUILD)
+eco_stage = $(STAGE) $(ECO_BUILD) $(2) $(if $(filter start,$(1)),cones,$(1)) "$(PNR_COMMON) flow/levels/wgs_bank.tcl constraints/wgs_bank.sdc $(3)" \
+	$(eco_env) CORNER_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" STAGE_IN=$(1) STAGE_OUT=$(2) \
+	PNR_HOOKS=$(PNR_HOOKS) $(TREE_ENV) $(4) $(PNR_RUN) $(or $(5),flow/$(2).tcl)
+
+.PHONY: eco eco-synth eco-route eco-final eco-views
+
+eco: eco-views
+
+# the changed RTL, synthesized as the released bank is
+eco-synth:
+	@test -f $(ECO_FILES) || { echo "eco: no $(ECO_FILES), run make eco-rtl first"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/reports
+	@$(STAGE) $(ECO_BUILD) synth - "tools/synth.tcl constraints/wgs_bank.sdc $(ECO_FILES) $(call rtl_sources,$(ECO_FILES))" \
+		$(eco_env) SYNTH_LIBS="$(SS_LIBS)" KEEP_MODULES="$(wgs_bank_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		$(SYNTH_RUN) wgs_bank $(ECO_FILES) constraints/wgs_bank.sdc $(ECO_BUILD) $(THREADS)
+	@grep -E '^(cells|registers|area) ' $(ECO_BUILD)/logs/synth.log | sed 's/^/wgs_bank ECO synthesized /'
+
+# the gates that carry the changed cones into the routed layout
+eco-cones: eco-synth
+	@test -f $(ECO_START)/final.odb || { echo "eco: no routed bank in $(ECO_START)"; exit 1; }
+	@$(STAGE) $(ECO_BUILD) start synth "$(ECO_START)/final.odb" cp $(ECO_START)/final.odb $(ECO_BUILD)/start.odb
+	@$(STAGE) $(ECO_BUILD) cones start "flow/eco/cones.py scripts/scan_chains.py $(ECO_START)/synth.v $(ECO_START)/final.v $(ECO_BUILD)/synth.v" \
+		python3 flow/eco/cones.py --top wgs_bank --old $(ECO_START)/synth.v --new $(ECO_BUILD)/synth.v \
+		--routed $(ECO_START)/final.v --lib $(SS_LIBS) --out $(ECO_BUILD)/patch.json --tcl $(ECO_BUILD)/patch.tcl
+	@head -1 $(ECO_BUILD)/logs/cones.log
+
+# patch, placement, scan and incremental routing in one session, as the global router's incremental mode needs
+eco-route: eco-cones
+	@$(call eco_stage,start,route,flow/eco/patch.tcl $(ECO_BUILD)/patch.tcl,,flow/eco/patch.tcl)
+	@cat $(ECO_BUILD)/reports/eco_patch.txt | grep -v ': clock from'
