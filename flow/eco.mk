@@ -12,7 +12,7 @@ eco_stage = $(STAGE) $(ECO_BUILD) $(2) $(if $(filter start,$(1)),cones,$(1)) "$(
 eco: eco-views
 
 # the changed RTL, synthesized as the released bank is
-eco-synth:
+eco-synth: eco-rtl
 	@test -f $(ECO_FILES) || { echo "eco: no $(ECO_FILES), run make eco-rtl first"; exit 1; }
 	@mkdir -p $(ECO_BUILD)/reports
 	@$(STAGE) $(ECO_BUILD) synth - "tools/synth.tcl constraints/wgs_bank.sdc $(ECO_FILES) $(call rtl_sources,$(ECO_FILES))" \
@@ -31,5 +31,5 @@ eco-cones: eco-synth
 
 # patch, placement, scan and incremental routing in one session, as the global router's incremental mode needs
 eco-route: eco-cones
-	@$(call eco_stage,start,route,flow/eco/patch.tcl $(ECO_BUILD)/patch.tcl,,flow/eco/patch.tcl)
+	@$(call eco_stage,start,route,flow/eco/patch.tcl $(ECO_BUILD)/patch.tcl $(ECO_HOOKS),ECO_HOOKS=$(ECO_HOOKS),flow/eco/patch.tcl)
 	@cat $(ECO_BUILD)/reports/eco_patch.txt | grep -v ': clock from'

@@ -1,5 +1,8 @@
 source flow/load.tcl
 source $build_dir/patch.tcl
+# options of the router's own that keep repair to the paths that the change made
+set eco_repair_options {}
+if {[info exists ::env(ECO_HOOKS)]} { source $::env(ECO_HOOKS) }
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,12 +16,18 @@ remove_fillers
 set_routing_layers -signal M2-$top_routing_layer
 global_route -start_incremental
 
+# where every cell stands before the change, to find the cells that the change adds, moves or resizes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 # nets
 set touched [dict create]
 set new_insts {}
 set lost_loads {}
 proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+    if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
 }
 proc tie_net {value} {
     set name [expr {$value ? "eco_tie_high" : "eco_tie_low"}]
@@ -270,14 +279,56 @@ foreach entry $added {
     touch [[$inst findITerm QN] getNet]
     note "[$inst getName]: clock from [$best getName], scan ahead of [$next getName]"
 }
+
+# timing
+# Repair may also resize cells on the new paths, and its buffers join the new cells. Cells that are neither new
+# nor resized stay locked while they are legalized.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$eco_repair_options
+repair_design
+repair_timing -hold -hold_margin $hold_margin {*}$eco_repair_options
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
 global_connect
+
+set added_count 0
+set changed_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        incr changed_count
+    } else {
+        incr added_count
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { touch $net }
+    }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 
 # rerouting
 # The wires of every net whose pins changed are taken away, and the router joins them again.
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-note "[llength $new_insts] cells added, $removed_cells removed, [dict size $touched] nets rerouted"
+note "$added_count cells added, $removed_cells removed, $changed_count moved or resized, [dict size $touched] nets rerouted"
 close $report
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_groute_congestion.rpt
