@@ -10,6 +10,5 @@ THREADS ?= 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
-ECO_HOOKS := tools/pnr_eco_hooks.tcl
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
