@@ -31,5 +31,21 @@ eco-cones: eco-synth
 
 # patch, placement, scan and incremental routing in one session, as the global router's incremental mode needs
 eco-route: eco-cones
-	@$(call eco_stage,start,route,flow/eco/patch.tcl $(ECO_BUILD)/patch.tcl $(ECO_HOOKS),ECO_HOOKS=$(ECO_HOOKS),flow/eco/patch.tcl)
+	@$(call eco_stage,start,route,flow/eco/patch.tcl $(ECO_BUILD)/patch.tcl,,flow/eco/patch.tcl)
 	@cat $(ECO_BUILD)/reports/eco_patch.txt | grep -v ': clock from'
+
+# fill, the final database, netlist and parasitics, GDS and views, as the released flow writes them
+eco-final: eco-route
+	@$(call eco_stage,route,fill)
+	@$(call eco_stage,fill,final)
+	@$(STAGE) $(ECO_BUILD) gds final "flow/gds.py" \
+		env LEVEL=wgs_bank BUILD_DIR=$(ECO_BUILD) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+		MACRO_LEFS="$(call macro_lefs,wgs_bank)" CELL_GDS="$(CELL_GDS)" \
+		LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt $(PYTHON_EXE) flow/gds.py
+	@cat $(ECO_BUILD)/reports/final.checks.json
+
+eco-views: eco-final
+	@$(STAGE) $(ECO_BUILD) views final "flow/views.sh flow/views.tcl $(PNR_COMMON) flow/levels/wgs_bank.tcl constraints/wgs_bank.sdc" \
+		$(eco_env) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final \
+		PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/views.sh
+	@ls $(ECO_BUILD)/views/*
