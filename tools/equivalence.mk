@@ -5,6 +5,9 @@
 EQUIV_WALL_S ?= 900
 equiv_dir = $(realpath build)/$(1)/equivalence
 
+# A level may be a variant of another, with its own folder and file list and the other's top (LEVEL_TOP).
+equiv_top = $(or $($(1)_TOP),$(1))
+
 # An x of the reference has to be matched whatever it holds (golden_x: free), unless the level lists the places
 # where its RTL leaves a value open (LEVEL_OPEN_VALUES, file:line). There any value of the netlist passes
 # (dont_care), and the reference's findings must then name those places and no other open value, so that
@@ -12,7 +15,7 @@ equiv_dir = $(realpath build)/$(1)/equivalence
 golden_x = $(if $(strip $($(1)_OPEN_VALUES)),dont_care,free)
 
 # The top is compared with the partitions as boxes at their pins, by the timing views of their routed layouts.
-EQUIV_LEVELS := $(LEVELS) wgs_top
+EQUIV_LEVELS := $(LEVELS) wgs_top wgs_bank_eco
 wgs_top_MACROS := wgs_bank wgs_dispatch
 equiv_lib = $(if $(filter $(1),wgs_bank wgs_dispatch),$(abspath build/wgs_top/views/$(1)_ss.lib),$(LIB_DIR)/$(1).lib)
 
@@ -24,9 +27,9 @@ $(addprefix equivalence-,$(EQUIV_LEVELS)): equivalence-%:
 	@if [ -f build/$*/final.v ]; then cp build/$*/final.v $(call equiv_dir,$*)/in/layout.v; \
 	else env $(call level_env,$*) CORNER_LIBS="$(SS_LIBS)" STAGE_IN=place OUT=$(call equiv_dir,$*)/in/layout.v \
 		$(PNR_RUN) flow/netlist.tcl > $(call equiv_dir,$*)/netlist.log 2>&1; fi
-	@python3 flow/remove_ports.py $* $(call equiv_dir,$*)/in/layout.v $(call equiv_dir,$*)/in/net.v scan_out
+	@python3 flow/remove_ports.py $(call equiv_top,$*) $(call equiv_dir,$*)/in/layout.v $(call equiv_dir,$*)/in/net.v scan_out
 	@cp -r build/$*/stages $(call equiv_dir,$*)/in/stages
-	@$(SYNTH) ref --top $* $(foreach lib,$(SS_LIBS),--lib $(lib)) \
+	@$(SYNTH) ref --top $(call equiv_top,$*) $(foreach lib,$(SS_LIBS),--lib $(lib)) \
 		$(foreach m,$($*_MACROS),--lib $(call equiv_lib,$(m)) --blackbox $(m)) \
 		--all-boxes --remove-port scan_out --findings $(call equiv_dir,$*)/findings.txt \
 		-o $(call equiv_dir,$*)/in/ref.v $(call rtl_sources,$($*_FILES)) > $(call equiv_dir,$*)/ref.log 2>&1 \
@@ -44,8 +47,8 @@ $(addprefix equivalence-,$(EQUIV_LEVELS)): equivalence-%:
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$*'"; \
-	  echo "verilog_design2_top: '$*'"; \
+	  echo "verilog_design1_top: '$(call equiv_top,$*)'"; \
+	  echo "verilog_design2_top: '$(call equiv_top,$*)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(foreach m,$($*_MACROS),$(call equiv_lib,$(m)))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $(call golden_x,$*)"; \
