@@ -49,3 +49,24 @@ eco-views: eco-final
 		$(eco_env) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final \
 		PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/views.sh
 	@ls $(ECO_BUILD)/views/*
+
+# equivalence of the ECO netlist with the changed RTL (make equivalence-wgs_bank_eco)
+wgs_bank_eco_TOP := wgs_bank
+wgs_bank_eco_FILES = $(ECO_FILES)
+wgs_bank_eco_MACROS := $(wgs_bank_MACROS)
+
+# scan shift on the ECO netlist, with the chain lengths traced from it
+ECO_SCAN := $(SCAN_BUILD)/wgs_bank_eco
+.PHONY: scan-shift-eco eco-chains-fails
+scan-shift-eco: $(SCAN_BUILD)/cells/cells.f
+	@test -s $(ECO_BUILD)/final.v || { echo "scan shift eco: no $(ECO_BUILD)/final.v, run make eco first"; exit 1; }
+	@mkdir -p $(ECO_SCAN)
+	@python3 scripts/scan_chains.py --top wgs_bank --json $(ECO_SCAN)/released.json $(ECO_START)/final.v > /dev/null
+	@$(SIM_MAKE) scan-run SCAN_TOP=wgs_bank SCAN_DIR=$(ECO_SCAN) SCAN_NETLISTS=$(ECO_BUILD)/final.v
+	@python3 flow/eco/chains.py $(ECO_SCAN)/released.json $(ECO_SCAN)/chains.json $(ECO_BUILD)/patch.json
+
+# bad input: the signed-off chains taken for the ECO's, which lack the added registers
+eco-chains-fails:
+	@test -s $(ECO_SCAN)/released.json || { echo "eco chains: run make scan-shift-eco first"; exit 1; }
+	@$(call expect_failure,chains without the added registers,$(ECO_SCAN)/bad.log,the chains grew by 0 flops,\
+		python3 flow/eco/chains.py $(ECO_SCAN)/released.json $(ECO_SCAN)/released.json $(ECO_BUILD)/patch.json)

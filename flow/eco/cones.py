@@ -198,6 +198,7 @@ class Patch:
         self.routed = routed
         self.old_values = Simulator(old, functions)
         self.new_values = Simulator(new, functions)
+        self.routed_values = Simulator(routed, functions)
         self.old_by_hash = {}
         for net in old.drivers:
             self.old_by_hash.setdefault(old.net_hash(net), []).append(net)
@@ -213,7 +214,7 @@ class Patch:
         if found is None or pin not in found[1]:
             return None
         net = found[1][pin]
-        return None if net.startswith("'") else db_name(net)
+        return None if net.startswith("'") else net
 
     def port_net(self, port):
         # an input port reaches the core through its port buffer
@@ -222,8 +223,8 @@ class Patch:
             name, _ = loads[0]
             master, connections = self.routed.instances[name]
             if master.startswith("BUF") and "Y" in connections:
-                return db_name(connections["Y"])
-        return db_name(port)
+                return connections["Y"]
+        return port
 
     def existing(self, netlist, net):
         driver = netlist.drivers.get(net)
@@ -240,16 +241,18 @@ class Patch:
         net = self.new.module.find(net)
         if net in self.refs:
             return self.refs[net]
+        # A net of the layout is taken for a net of the new cone where synthesis built both alike and the layout's
+        # net still carries the same values, since repair may have given a gate of the layout other inputs.
         for old_net in self.old_by_hash.get(self.new.net_hash(net), []):
             found = self.existing(self.old, old_net)
-            if found is not None:
+            if found is not None and self.routed_values.value(found) == self.new_values.value(net):
                 self.reused += 1
-                self.refs[net] = {"net": found}
+                self.refs[net] = {"net": db_name(found)}
                 return self.refs[net]
         driver = self.new.drivers.get(net)
         if driver is None:
             if net in self.new.inputs:
-                self.refs[net] = {"net": self.port_net(net)}
+                self.refs[net] = {"net": db_name(self.port_net(net))}
                 return self.refs[net]
             raise PatchError(f"net {net} of the new netlist has no driver")
         name, pin = driver
@@ -261,9 +264,9 @@ class Patch:
             found = self.routed_net(name, pin)
             if found is None:
                 raise PatchError(f"{name}/{pin} drives the new cone but is neither in the layout nor added")
-            self.refs[net] = {"net": found}
+            self.refs[net] = {"net": db_name(found)}
             return self.refs[net]
-        cell = {"name": f"eco_{len(self.cells)}", "master": master, "pins": {}, "module": module_of(name)}
+        cell = {"name": f"eco_{len(self.cells)}", "master": master, "pins": {}, "source": name}
         self.cells.append(cell)
         for bit, other in connections.items():
             if is_output(master, bit):
