@@ -70,3 +70,15 @@ eco-chains-fails:
 	@test -s $(ECO_SCAN)/released.json || { echo "eco chains: run make scan-shift-eco first"; exit 1; }
 	@$(call expect_failure,chains without the added registers,$(ECO_SCAN)/bad.log,the chains grew by 0 flops,\
 		python3 flow/eco/chains.py $(ECO_SCAN)/released.json $(ECO_SCAN)/released.json $(ECO_BUILD)/patch.json)
+
+# the top, flat, with the ECO bank in all four copies: the levels as the flat timing reads them, with the ECO
+# bank in place of the signed-off one
+ECO_FLAT := build/wgs_top_eco/flat_root
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	@test -s $(ECO_BUILD)/final.v || { echo "flat timing eco: no $(ECO_BUILD)/final.v, run make eco first"; exit 1; }
+	@mkdir -p $(ECO_FLAT)
+	@ln -sfn $(abspath build/wgs_top) $(ECO_FLAT)/wgs_top
+	@ln -sfn $(abspath build/wgs_dispatch) $(ECO_FLAT)/wgs_dispatch
+	@ln -sfn $(abspath $(ECO_BUILD)) $(ECO_FLAT)/wgs_bank
+	@$(MAKE) --no-print-directory flat-timing FLAT_ROOT=$(ECO_FLAT) TOP_BUILD=build/wgs_top_eco
