@@ -7,9 +7,9 @@ eco_stage = $(STAGE) $(ECO_BUILD) $(2) $(if $(filter start,$(1)),cones,$(1)) "$(
 	$(eco_env) CORNER_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" STAGE_IN=$(1) STAGE_OUT=$(2) \
 	PNR_HOOKS=$(PNR_HOOKS) $(TREE_ENV) $(4) $(PNR_RUN) $(or $(5),flow/$(2).tcl)
 
-.PHONY: eco eco-synth eco-route eco-final eco-views
+.PHONY: eco eco-synth eco-cones eco-route eco-final eco-views eco-top
 
-eco: eco-views
+eco: eco-views eco-top
 
 # the changed RTL, synthesized as the released bank is
 eco-synth: eco-rtl
@@ -71,9 +71,20 @@ eco-chains-fails:
 	@$(call expect_failure,chains without the added registers,$(ECO_SCAN)/bad.log,the chains grew by 0 flops,\
 		python3 flow/eco/chains.py $(ECO_SCAN)/released.json $(ECO_SCAN)/released.json $(ECO_BUILD)/patch.json)
 
+# the top's layout as it stands, with the ECO bank's views and layout in its four copies
+ECO_TOP := build/wgs_top_eco
+eco-top: eco-views
+	@mkdir -p $(ECO_TOP)/views
+	@cp $(ECO_BUILD)/views/wgs_bank.lef $(ECO_BUILD)/views/wgs_bank_*.lib $(ECO_TOP)/views/
+	@cp $(foreach suffix,.lef _ss.lib _tt.lib _ff.lib,$(call view_file,wgs_dispatch,$(suffix))) $(ECO_TOP)/views/
+	@$(STAGE) $(ECO_TOP) gds - "flow/top/gds.py $(TOP_BUILD)/final.def $(ECO_BUILD)/final.gds build/wgs_dispatch/final.gds" \
+		$(top_env) TOP_VIEWS=$(ECO_TOP)/views $(PYTHON_EXE) flow/top/gds.py $(TOP_BUILD)/final.def $(ECO_TOP)/final.gds \
+		$(ECO_BUILD)/final.gds build/wgs_dispatch/final.gds $(CELL_GDS)
+	@ls -l $(ECO_TOP)/final.gds
+
 # the top, flat, with the ECO bank in all four copies: the levels as the flat timing reads them, with the ECO
 # bank in place of the signed-off one
-ECO_FLAT := build/wgs_top_eco/flat_root
+ECO_FLAT := $(ECO_TOP)/flat_root
 .PHONY: flat-timing-eco
 flat-timing-eco:
 	@test -s $(ECO_BUILD)/final.v || { echo "flat timing eco: no $(ECO_BUILD)/final.v, run make eco first"; exit 1; }
@@ -81,4 +92,4 @@ flat-timing-eco:
 	@ln -sfn $(abspath build/wgs_top) $(ECO_FLAT)/wgs_top
 	@ln -sfn $(abspath build/wgs_dispatch) $(ECO_FLAT)/wgs_dispatch
 	@ln -sfn $(abspath $(ECO_BUILD)) $(ECO_FLAT)/wgs_bank
-	@$(MAKE) --no-print-directory flat-timing FLAT_ROOT=$(ECO_FLAT) TOP_BUILD=build/wgs_top_eco
+	@$(MAKE) --no-print-directory flat-timing FLAT_ROOT=$(ECO_FLAT) TOP_BUILD=$(ECO_TOP)
