@@ -144,6 +144,9 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 -include flow/top.mk
 -include flow/eco.mk
 
+# the bank's key ECO joins the default build
+all: eco
+
 # the top joins the default build
 all: final-wgs_top views-wgs_top
 

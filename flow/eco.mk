@@ -21,7 +21,9 @@ eco-synth: eco-rtl
 	@grep -E '^(cells|registers|area) ' $(ECO_BUILD)/logs/synth.log | sed 's/^/wgs_bank ECO synthesized /'
 
 # the gates that carry the changed cones into the routed layout
-eco-cones: eco-synth
+# The start database is made by its own rule, unless ECO_START_RULE is cleared to take it as it stands.
+ECO_START_RULE ?= final-wgs_bank
+eco-cones: eco-synth $(ECO_START_RULE)
 	@test -f $(ECO_START)/final.odb || { echo "eco: no routed bank in $(ECO_START)"; exit 1; }
 	@$(STAGE) $(ECO_BUILD) start synth "$(ECO_START)/final.odb" cp $(ECO_START)/final.odb $(ECO_BUILD)/start.odb
 	@$(STAGE) $(ECO_BUILD) cones start "flow/eco/cones.py scripts/scan_chains.py $(ECO_START)/synth.v $(ECO_START)/final.v $(ECO_BUILD)/synth.v" \
