@@ -75,7 +75,7 @@ eco-chains-fails:
 
 # the top's layout as it stands, with the ECO bank's views and layout in its four copies
 ECO_TOP := build/wgs_top_eco
-eco-top: eco-views
+eco-top: eco-views final-wgs_top
 	@mkdir -p $(ECO_TOP)/views
 	@cp $(ECO_BUILD)/views/wgs_bank.lef $(ECO_BUILD)/views/wgs_bank_*.lib $(ECO_TOP)/views/
 	@cp $(foreach suffix,.lef _ss.lib _tt.lib _ff.lib,$(call view_file,wgs_dispatch,$(suffix))) $(ECO_TOP)/views/

@@ -24,7 +24,10 @@ top_stage = $(STAGE) $(TOP_BUILD) $(2) $(1) \
 
 .PHONY: views-wgs_top synth-wgs_top place-wgs_top route-wgs_top final-wgs_top flat-timing clean-wgs_top
 
-views-wgs_top:
+# The partitions' own views and reports (whose port-register latency the top's tree is built against) come first, so that a parallel make never takes a placeholder for a routed
+# partition. TOP_PARTITION_RULES= builds the top on whatever views exist.
+TOP_PARTITION_RULES ?= $(foreach p,$(PARTITIONS),views-$(p) reports-$(p))
+views-wgs_top: $(TOP_PARTITION_RULES)
 	@mkdir -p $(TOP_VIEWS)
 	@tclsh flow/top/placeholder_views.tcl $(TOP_BUILD)/placeholder
 	@for file in $(TOP_VIEW_FILES); do cmp -s $$file $(TOP_VIEWS)/$$(basename $$file) || cp $$file $(TOP_VIEWS)/; done
@@ -49,7 +52,7 @@ place-wgs_top: synth-wgs_top
 	@cat $(TOP_BUILD)/reports/place_timing.txt
 
 route-wgs_top: place-wgs_top
-	@$(STAGE) $(TOP_BUILD) cts_views place "flow/top/cts_views.py" \
+	@$(STAGE) $(TOP_BUILD) cts_views place "flow/top/cts_views.py $(foreach p,$(PARTITIONS),$(foreach c,ss ff,build/$(p)/reports/port_skew_$(c).txt))" \
 		python3 flow/top/cts_views.py $(TOP_VIEWS) $(TOP_BUILD)/cts_views
 	@$(STAGE) $(TOP_BUILD) cts cts_views "flow/top/load.tcl flow/top/checks.tcl flow/top/cts.tcl constraints/wgs_top_func.sdc $(PNR_HOOKS) $(TOP_HOOKS)" \
 		$(top_env) TOP_VIEWS=$(TOP_BUILD)/cts_views $(PNR_RUN) flow/top/cts.tcl

@@ -29,8 +29,6 @@ def port_latency(cell, corner):
     for path in (report, view):
         if not os.path.exists(path):
             sys.exit(f"cts_views: missing {path}")
-    if os.path.getmtime(report) < os.path.getmtime(view):
-        sys.exit(f"cts_views: {report} is older than {view}; run the partition's reports")
     with open(report) as handle:
         found = PORTS.findall(handle.read())
     if len(found) != 1:
