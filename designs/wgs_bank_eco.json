@@ -65,7 +65,10 @@
       "+test=pressure +seed=1 +key=threshold",
       "+test=saturate +seed=1 +key=threshold",
       "+test=burst +seed=1 +key=threshold",
-      "+test=inflight +seed=1 +key=threshold"
+      "+test=inflight +seed=1 +key=threshold",
+      "+test=sweep +seed=1 +key=threshold",
+      "+test=return +seed=1 +key=threshold",
+      "+test=waiting +seed=1 +key=threshold"
     ],
     "instance": "dut.u_bank0"
   },

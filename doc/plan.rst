@@ -224,3 +224,5 @@ RTL freeze
 The RTL is frozen as of commit 76ccc93, together with the outlines above. The last change to the logic was 0a1076c, and 76ccc93 changed only when the assertions start. The specification, the testbench and the flow may still change. A change of the RTL after this point is an ECO, made as a patch on a copy, with its own sign-off configuration.
 
 Dispatch's RTL was changed after the freeze, in the RTL itself rather than as an ECO patch. Sign-off's rtl report showed that no output depended on the in-flight table's low SRAM, because only the node and cluster of a stored launch were ever read, by a done completion, so the check's synthesis dropped that macro. The change gives the stored launch a function: a returned launch is read back from the table and sent again unchanged (Interface, section Launches), so both SRAMs' read data now reach the launch ports.
+
+A second change to the same logic followed from the bench's waiting run. A return of the tag whose launch already waited to be sent again stood behind that launch at the head of its completion queue, so with no cluster enabled its credit never came back, against the rule in Interface, section Where requests meet. The completion engine now takes such a return while the launch waits, and drops it with its credit returned.

@@ -48,13 +48,18 @@ module wgs_completion_engine (
     wire return_busy = (read_valid & read_return) | returned | return_waiting;
     wire reads_held = returned | return_first | resend_stalled;
 
+    // A return of the tag that waits to be sent again is taken while it waits, and is dropped with
+    // its credit returned, so that it never stands behind the launch that it names.
+    wire return_idle = return_busy & ~(read_valid & read_return) & ~returned;
     reg [3:0] eligible;
+    reg [3:0] waiting_hit;
     integer queue;
 
     always @(*) begin
         for (queue = 0; queue < 4; queue = queue + 1) begin
+            waiting_hit[queue] = return_idle & (entry_node[queue*13 +: 8] == waiting_tag);
             if (entry_kind[queue*2 +: 2] == 2'd3) begin
-                eligible[queue] = available[queue] & ~return_busy;
+                eligible[queue] = available[queue] & (~return_busy | waiting_hit[queue]);
             end else begin
                 eligible[queue] = available[queue] & room & ~(entry_kind[queue*2 + 1] & reads_held);
             end
@@ -104,8 +109,12 @@ module wgs_completion_engine (
         end
     end
 
+    // a return taken as a waiting_hit is dropped even if the launch goes out before its table read
+    reg read_drop;
+
     always @(posedge clk) begin
         if (pick) begin
+            read_drop <= waiting_hit[chosen_queue];
             read_kind <= entry_kind[chosen_queue*2 +: 2];
             read_count <= entry_count[chosen_queue*16 +: 16];
             read_node <= entry_node[chosen_queue*13 +: 13];
@@ -121,7 +130,7 @@ module wgs_completion_engine (
 
     // a done or return for the launch that is being returned is dropped
     wire waiting_match = (return_waiting && waiting_tag == read_node[7:0]) || (returned && check_node[7:0] == read_node[7:0]);
-    wire tag_known = in_flight[read_node[7:0]] & ~waiting_match;
+    wire tag_known = in_flight[read_node[7:0]] & ~waiting_match & ~(read_return & read_drop);
     wire release_tag = read_valid & read_done & ~waiting_match;
 
     // clearing a tag that is already free is harmless, and no launch writes in a read cycle
@@ -271,7 +280,7 @@ module wgs_completion_engine (
     always @(posedge clk) begin
         if (rst_n && checks_armed) begin
             assert (!(check_valid && !send && buffered == BUFFER_DEPTH));
-            assert (!(pick && entry_kind[chosen_queue*2 +: 2] == 2'd3 && return_busy));
+            assert (!(pick && entry_kind[chosen_queue*2 +: 2] == 2'd3 && return_busy && !waiting_hit[chosen_queue]));
             assert (!(returned && return_waiting));
             assert (!(return_waiting && !in_flight[waiting_tag]));
         end
