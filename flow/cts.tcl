@@ -110,7 +110,7 @@ dict for {key members} $groups {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set feed [odb::dbInst_create $block $buffer_master sram_clock_feed_$count]
+        set feed [odb::dbInst_create $block $buffer_master sram_clock_feed_buffer_$count]
         set feed_net [odb::dbNet_create $block sram_clock_feed_$count]
         $feed_net setSigType CLOCK
         [$feed findITerm A] connect [[$driver findITerm A] getNet]
