@@ -48,3 +48,11 @@ set hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_drop 1.0
+
+# Hold repair pads the completion inputs, the scan hops and the SRAM inputs. With the kit's plain buffers
+# alone, that took 1,202 BUFx2 and BUFx4 (106 um2), chains of three or four on each completion input, enough
+# to lift utilization in the frozen outline past its target. The kit's hold buffers give more delay for their
+# area, so the stages that repair hold may use them.
+if {[info exists ::env(STAGE_OUT)] && $::env(STAGE_OUT) in {repair groute}} {
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+}
