@@ -96,5 +96,13 @@ flat-timing:
 		grep '^flat ' $$log || tail -5 $$log; \
 	done; exit $$status
 
+# bad input: the functional constraints with a setup uncertainty that no path can meet, at SS alone
+FLAT_BAD := build/flat_bad
+.PHONY: flat-timing-fails
+flat-timing-fails:
+	@mkdir -p $(FLAT_BAD)
+	@$(call expect_failure,flat timing with 330 ps of setup uncertainty,$(FLAT_BAD)/check.log,FAIL setup misses by,\
+		$(MAKE) --no-print-directory flat-timing FLAT_CONSTRAINTS=tests/cases/flat_bad FLAT_RUNS=func:ss TOP_BUILD=$(FLAT_BAD))
+
 clean-wgs_top:
 	rm -rf $(TOP_BUILD)
