@@ -58,4 +58,27 @@ C4        Launch and completion budgets into dispatch left out the   medium   Di
 C5        A one-cycle reset in mid-traffic let dispatch return an    medium   ``rst_n`` must be held low for at least 16 cycles,   bench run ``reset`` at exactly 16 cycles
           old completion credit after the cluster had left reset,             which covers the reset pipeline and the link
           and the launch link died.                                           registers.
+Q1        The in-flight table stored 128 bits a launch in two 256 x  medium   A cluster may return a launch that it cannot start   bench runs ``return`` and ``waiting``;
+          64 SRAMs, but only the node and cluster (high word) were            (completion kind 3). Dispatch reads the whole stored dispatch's rtl check in its whole sign-
+          ever read, so the low SRAM drove no output and sign-off's           packet and sends it again with the same tag, ahead   off run (run ``closure``)
+          rtl check found it only in the final netlist.                       of new launches, round-robin from the next cluster
+                                                                              with a credit; free tags and waiting launches are
+                                                                              defined (Interface, sections Launches and Where
+                                                                              requests meet).
+Q2        The top's static drop was 2.64% on VDD and 2.90% on VSS    high     The top's M8 and M9 straps are 2.0 um every 6.0 um a ir check of the top's sign-off (run
+          against its 2.0% share, at the node where each bank's 38.9          rail, sized from the current (Plan, section Power),  closure-ir and the whole top run in
+          mW enters the top's grid; with the bank's own 0.43% the 3%          and every M9 strap under a bump's 16 um pad is a     run ``closure``)
+          per rail was missed too.                                            feed point.
+Q3        Dispatch assumed 30 ps of top route to its launch outputs  medium   Each partition's clock pin is balanced at the top by flat timing script in both modes, setup
+          where the top measured up to 76 ps, and the banks' port             its port registers' arrival, and dispatch's          at SS, hold at SS and FF; port-register
+          registers came 65 ps later than the top's at SS, against            constraints carry the top's routed route and clock   skew reports (run ``closure``)
+          the plan's 30 ps.                                                   lateness at each corner with a margin.
+Q4        A refresh request during a sweep restarted it at node 0,   high     The sweep goes on from where it is and ends 2,048    bench run ``sweep`` (leaf launched 2,200
+          so a pressure crossing a level every 1,000 cycles                   refresh events after the latest request, so every    cycles after the write, within its
+          restarted it for ever and a producer launched ahead of an           key is rebuilt within 4,200 cycles of a change on an bound)
+          idle leaf at node 2047.                                             idle bank.
+Q5        The bank stores and updates each record's tail, but no     low      Kept as stored state that no output depends on,      none possible at the ports; the
+          packet, key or count depends on it, so mutants of it                since the requirements list both queue pointers in   surviving tail mutant is listed in
+          survive.                                                            the record; the specification says that no port      run ``bench``
+                                                                              shows it (Interface, section Node record).
 ========= ========================================================== ======== ==================================================== ========================================
