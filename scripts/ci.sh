@@ -78,8 +78,26 @@ done
 
 step scan_shift "scan shift through every chain" make scan-shift
 
+# flat timing across the levels, on the released banks and on the ECO bank
+step - "flat timing" make flat-timing
+step - "flat timing fails on a bad input" make flat-timing-fails
+step - "flat timing with the ECO bank" make flat-timing-eco
+
+# the bank key ECO, built by make all: its bench, mutants on the changed logic, equivalence and chains
+(signoff_step build/ci/wgs_bank_eco.mutants.log signoff/wgs_bank_eco_mutants.toml --only mutants -j 3 \
+    --out build/signoff/wgs_bank_eco.mutants
+ echo $? >build/ci/wgs_bank_eco.mutants.status) &
+step - "sign-off wgs_bank_eco: lock, design, bench, coverage" \
+    signoff_step build/ci/wgs_bank_eco.bench.log signoff/wgs_bank_eco.toml --only lock,design,bench,coverage \
+    --out build/signoff/wgs_bank_eco.bench
+step - "ECO patch fails on a damaged context line" make eco-rtl-fails
+step - "threshold test fails on the released bank and on broken copies" tb/threshold_fails.sh
+step wgs_bank_eco_equivalence "equivalence wgs_bank_eco" make equivalence-wgs_bank_eco
+step - "scan shift through every chain of the ECO bank" make scan-shift-eco
+step - "ECO chain check fails on the released chains" make eco-chains-fails
+
 wait
-for level in $levels; do
+for level in $levels wgs_bank_eco; do
     step - "sign-off $level: mutants" test "$(cat build/ci/$level.mutants.status 2>/dev/null)" = 0
     tail -n 30 build/ci/$level.mutants.log
 done
