@@ -95,3 +95,16 @@ flat-timing-eco:
 	@ln -sfn $(abspath build/wgs_dispatch) $(ECO_FLAT)/wgs_dispatch
 	@ln -sfn $(abspath $(ECO_BUILD)) $(ECO_FLAT)/wgs_bank
 	@$(MAKE) --no-print-directory flat-timing FLAT_ROOT=$(ECO_FLAT) TOP_BUILD=$(ECO_TOP)
+
+# hand-off views of the ECO bank and of the top with it: the top's abstract and timing views are written again
+# from the ECO bank's views, each corner in a session of its own
+.PHONY: handoff-wgs_bank_eco handoff-wgs_top_eco
+handoff: handoff-wgs_bank_eco handoff-wgs_top_eco
+handoff-wgs_bank_eco: eco-views
+	@$(eco_env) CORNER_LIBS="$(SS_LIBS)" PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_bank_eco
+
+handoff-wgs_top_eco: eco-top
+	@$(STAGE) $(ECO_TOP) handoff - "flow/top/handoff.sh flow/top/handoff.tcl constraints/wgs_top_func.sdc $(TOP_BUILD)/final.odb $(wildcard $(ECO_TOP)/views/*)" \
+		$(top_env) TOP_VIEWS=$(ECO_TOP)/views HANDOFF_OUT=$(ECO_TOP)/handoff TOP_TT_LIBS="$(call no_slvt,$(TT_LIBS))" \
+		PNR_RUN="$(PNR_RUN)" flow/top/handoff.sh
+	@$(top_env) TOP_VIEWS=$(ECO_TOP)/views PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_top_eco

@@ -1,40 +1,42 @@
 #!/usr/bin/env bash
 # Gathers one level's hand-off views: GDS, abstract, timing views, routed netlist, parasitics and the
 # constraints of each mode.
-#   flow/handoff.sh LEVEL
+#   flow/handoff.sh LEVEL, or wgs_bank_eco or wgs_top_eco
 set -euo pipefail
 
-level=$1
-out=build/handoff/$level
+name=$1
+out=build/handoff/$name
 rm -rf "$out"
 mkdir -p "$out"
 
-if [ "$level" = wgs_top ]; then
-    build=build/wgs_top
-    views=$build/handoff
-    for mode in func shift; do
-        env MODE=$mode HANDOFF_DIR=$out $PNR_RUN flow/top/handoff_sdc.tcl > $build/logs/handoff_$mode.log 2>&1 \
-            || { tail -20 $build/logs/handoff_$mode.log; exit 1; }
-    done
-else
-    build=build/$level
-    views=$build/views
-    for mode in func shift; do
-        env MODE=$mode SIGNOFF_ROLE=slow CLOCK_TREE_BUILT=1 STAGE_IN=final HANDOFF_DIR=$out \
-            $PNR_RUN flow/handoff_sdc.tcl > $build/logs/handoff_$mode.log 2>&1 \
-            || { tail -20 $build/logs/handoff_$mode.log; exit 1; }
-    done
-fi
+# the ECO levels keep their cell's name; the ECO top is the top's own layout with the ECO bank merged in
+case $name in
+    wgs_top) level=wgs_top build=build/wgs_top views=build/wgs_top/handoff gds=build/wgs_top/final.gds ;;
+    wgs_top_eco) level=wgs_top build=build/wgs_top views=build/wgs_top_eco/handoff gds=build/wgs_top_eco/final.gds ;;
+    wgs_bank_eco) level=wgs_bank build=build/wgs_bank_eco views=build/wgs_bank_eco/views gds=build/wgs_bank_eco/final.gds ;;
+    *) level=$name build=build/$name views=build/$name/views gds=build/$name/final.gds ;;
+esac
 
-files=("$build/final.gds" "$build/final.v" "$views/$level.lef")
+for mode in func shift; do
+    if [ "$level" = wgs_top ]; then
+        env MODE=$mode HANDOFF_DIR=$out $PNR_RUN flow/top/handoff_sdc.tcl > $build/logs/handoff_${name}_$mode.log 2>&1 \
+            || { tail -20 $build/logs/handoff_${name}_$mode.log; exit 1; }
+    else
+        env MODE=$mode SIGNOFF_ROLE=slow CLOCK_TREE_BUILT=1 STAGE_IN=final HANDOFF_DIR=$out \
+            $PNR_RUN flow/handoff_sdc.tcl > $build/logs/handoff_${name}_$mode.log 2>&1 \
+            || { tail -20 $build/logs/handoff_${name}_$mode.log; exit 1; }
+    fi
+done
+
+files=("$gds" "$build/final.v" "$views/$level.lef")
 for corner in ss tt ff; do
     files+=("$views/${level}_$corner.lib" "$build/final_$corner.spef")
 done
 for file in "${files[@]}"; do
-    [ -s "$file" ] || { echo "handoff $level: missing $file"; exit 1; }
+    [ -s "$file" ] || { echo "handoff $name: missing $file"; exit 1; }
 done
 
-cp "$build/final.gds" "$out/$level.gds"
+cp "$gds" "$out/$level.gds"
 cp "$build/final.v" "$out/$level.v"
 cp "$views/$level.lef" "$out/"
 for corner in ss tt ff; do
@@ -42,6 +44,6 @@ for corner in ss tt ff; do
     cp "$build/final_$corner.spef" "$out/${level}_$corner.spef"
 done
 for mode in func shift; do
-    [ -s "$out/${level}_$mode.sdc" ] || { echo "handoff $level: no $mode constraints written"; exit 1; }
+    [ -s "$out/${level}_$mode.sdc" ] || { echo "handoff $name: no $mode constraints written"; exit 1; }
 done
 ls "$out"

@@ -14,6 +14,7 @@ foreach cell {wgs_bank wgs_dispatch} { read_liberty $views/${cell}_$view_corner.
 read_db $build/final.odb
 
 set handoff $build/handoff
+if {[info exists ::env(HANDOFF_OUT)]} { set handoff $::env(HANDOFF_OUT) }
 file mkdir $handoff
 if {$corner eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $handoff/wgs_top.lef
