@@ -1,32 +1,36 @@
 name,figure,value
 wgs_bank,bench_launches_per_kcycle,377
 wgs_bank,bench_relaunch_cycles,13
-wgs_bank,cell_area_um2,3601.77
+wgs_bank,bench_return_resend_cycles,5
+wgs_bank,bench_sweep_leaf_cycles,2200
+wgs_bank,cell_area_um2,3518.23
 wgs_bank,core_area_um2,26859.9
 wgs_bank,die_area_um2,28294.6
 wgs_bank,excepted_endpoints,0
 wgs_bank,exceptions,1
-wgs_bank,hold_slack_ns,0.010485
+wgs_bank,hold_slack_ns,0.007649
 wgs_bank,period_ns,0.952
-wgs_bank,power_mw,38.8879
-wgs_bank,setup_slack_ns,0.026194
+wgs_bank,power_mw,38.8387
+wgs_bank,setup_slack_ns,0.04105
 wgs_bank,synth_cells,21014
 wgs_bank,timed_endpoints,23098
-wgs_bank,wire_length_um,244225
+wgs_bank,wire_length_um,237744
 wgs_dispatch,bench_launches_per_kcycle,377
 wgs_dispatch,bench_relaunch_cycles,13
-wgs_dispatch,cell_area_um2,3142.27
+wgs_dispatch,bench_return_resend_cycles,5
+wgs_dispatch,bench_sweep_leaf_cycles,2200
+wgs_dispatch,cell_area_um2,3234.05
 wgs_dispatch,core_area_um2,7141.94
 wgs_dispatch,die_area_um2,7890.77
 wgs_dispatch,excepted_endpoints,0
 wgs_dispatch,exceptions,1
-wgs_dispatch,hold_slack_ns,0.009096
+wgs_dispatch,hold_slack_ns,0.011303
 wgs_dispatch,period_ns,0.952
-wgs_dispatch,power_mw,13.7523
-wgs_dispatch,setup_slack_ns,0.035207
-wgs_dispatch,synth_cells,16094
-wgs_dispatch,timed_endpoints,18908
-wgs_dispatch,wire_length_um,118264
+wgs_dispatch,power_mw,13.8096
+wgs_dispatch,setup_slack_ns,0.030943
+wgs_dispatch,synth_cells,17723
+wgs_dispatch,timed_endpoints,19610
+wgs_dispatch,wire_length_um,124071
 wgs_top,bench_launches_per_kcycle,377
 wgs_top,bench_relaunch_cycles,13
 wgs_top,cell_area_um2,3335.15
