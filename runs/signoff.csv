@@ -33,15 +33,17 @@ wgs_dispatch,timed_endpoints,19610
 wgs_dispatch,wire_length_um,124071
 wgs_top,bench_launches_per_kcycle,377
 wgs_top,bench_relaunch_cycles,13
-wgs_top,cell_area_um2,3335.15
+wgs_top,bench_return_resend_cycles,5
+wgs_top,bench_sweep_leaf_cycles,2200
+wgs_top,cell_area_um2,3413.29
 wgs_top,core_area_um2,155495
 wgs_top,die_area_um2,156465
 wgs_top,excepted_endpoints,0
 wgs_top,exceptions,2
-wgs_top,hold_slack_ns,0.007085
+wgs_top,hold_slack_ns,0.005647
 wgs_top,period_ns,0.952
-wgs_top,power_mw,179.542
-wgs_top,setup_slack_ns,0.016383
-wgs_top,synth_cells,15711
-wgs_top,timed_endpoints,21454
-wgs_top,wire_length_um,197492
+wgs_top,power_mw,179.616
+wgs_top,setup_slack_ns,0.046867
+wgs_top,synth_cells,15907
+wgs_top,timed_endpoints,21630
+wgs_top,wire_length_um,204360
