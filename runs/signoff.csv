@@ -15,6 +15,22 @@ wgs_bank,setup_slack_ns,0.04105
 wgs_bank,synth_cells,21014
 wgs_bank,timed_endpoints,23098
 wgs_bank,wire_length_um,237744
+wgs_bank_eco,bench_launches_per_kcycle,377
+wgs_bank_eco,bench_relaunch_cycles,13
+wgs_bank_eco,bench_return_resend_cycles,5
+wgs_bank_eco,bench_sweep_leaf_cycles,2200
+wgs_bank_eco,cell_area_um2,3568.53
+wgs_bank_eco,core_area_um2,26859.9
+wgs_bank_eco,die_area_um2,28294.6
+wgs_bank_eco,excepted_endpoints,0
+wgs_bank_eco,exceptions,1
+wgs_bank_eco,hold_slack_ns,0.00837
+wgs_bank_eco,period_ns,0.952
+wgs_bank_eco,power_mw,38.8844
+wgs_bank_eco,setup_slack_ns,0.021286
+wgs_bank_eco,synth_cells,21228
+wgs_bank_eco,timed_endpoints,23166
+wgs_bank_eco,wire_length_um,245810
 wgs_dispatch,bench_launches_per_kcycle,377
 wgs_dispatch,bench_relaunch_cycles,13
 wgs_dispatch,bench_return_resend_cycles,5
