@@ -2488,6 +2488,10 @@ module wgs_tb;
     return 1;
   endfunction
 
+  // an idle bank's sweep of 2,048 refresh events, with the request's way to the top
+  int sweep_span = 4500;
+  longint sweeps_over = 0;
+
   // Pairs of a leaf (depth 10, fill 1) and a producer (depth 0, fill 16) wait in disabled banks that
   // take no other event, while the other banks carry traffic. The change either lets fill dominate
   // (a threshold write) or depth (pressure crossing the threshold). 3,000 cycles into the sweep a
@@ -2521,6 +2525,10 @@ module wgs_tb;
       end
     end
 
+    // An earlier sweep that is still running could reach the pairs without the change's own
+    // request, so the change waits until every earlier request's sweep must be over.
+    traffic_until(roots, nodes, sweeps_over, 1);
+
     // the command queue runs empty, so the change is not held behind traffic
     traffic_until(roots, nodes, now + 60, 0);
     if (by_pressure) begin
@@ -2540,6 +2548,7 @@ module wgs_tb;
     traffic_until(roots, nodes, changed + 3000, 1);
     if (by_pressure) foreach (idle[i]) send(register_write_word(idle[i], PRESSURE_THRESHOLD, 16'h5000));
     else pressure = 16'h4800;
+    sweeps_over = changed + 3000 + sweep_span;
     traffic_until(roots, nodes, bound - 60, 1);
     traffic_until(roots, nodes, bound - 2, 0);
     first = launch_log.size();
@@ -2575,6 +2584,7 @@ module wgs_tb;
     send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 0));
     send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 16));
     wait_writes(1000);
+    sweeps_over = now + sweep_span;
     for (int phase = 0; phase < 2; phase++) begin
       int idle[2];
       int busy[$];
@@ -2583,6 +2593,7 @@ module wgs_tb;
       idle[1] = idle[0] + 1;
       busy = '{2 - 2 * phase, 3 - 2 * phase};
       pressure = 16'h1000;
+      if (now + sweep_span > sweeps_over) sweeps_over = now + sweep_span;
       send(register_write_word(TARGET_TOP, 0, busy_mask));
       build_chains(busy, 8, 3, roots, nodes);
       wait_settled(5000);
