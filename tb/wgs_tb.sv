@@ -2353,6 +2353,7 @@ module wgs_tb;
   task automatic threshold_keys();
     int edges[3] = '{16'h2c5a, 16'h9a3c, 16'hffff};
     int large_fill[5] = '{16'h8028, 16'h401e, 16'h2014, 16'h100a, 16'h0805};
+    int tie_pressure[2] = '{16'h1fff, 16'h2000};
     threshold_setup();
 
     // threshold 0 after reset
@@ -2414,12 +2415,106 @@ module wgs_tb;
     threshold_probe(16'h0123, -1);
     threshold_probe(16'h8000, -1);
 
+    // bit 11 of the counted fill, from the fill cap and from the fill
+    // Probe node 4 keeps key 0x500 either way, below the other nodes only while their bit 11 counts.
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 16'h0a00));
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      send(node_write_word(node_id(b, key_probe_index[3]), FIELD_FILL, 16'h0900));
+      send(node_write_word(node_id(b, key_probe_index[4]), FIELD_FILL, 16'h0400));
+    end
+    wait_writes(600);
+    threshold_probe(16'h0123, -1);
+
+    // sums of exactly 65535 and of 65536 key alike, so the lower node id goes first
+    send(register_write_word(TARGET_ALL_BANKS, FILL_CAP, 65535));
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'h2000));
+    foreach (tie_pressure[i]) begin
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        send(node_write_word(node_id(b, key_probe_index[0]), FIELD_FILL, 65535 - 1 - key_probe_depth[0]));
+        send(node_write_word(node_id(b, key_probe_index[1]), FIELD_FILL, 65536 - 1 - key_probe_depth[1]));
+      end
+      wait_writes(600);
+      threshold_probe(tie_pressure[i], 1);
+    end
+
     // a reset clears the threshold
     send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'hffff));
     wait_writes(600);
     start_block();
     threshold_setup();
     threshold_probe(16'h1234, 1);
+
+    threshold_write_requests();
+  endtask
+
+  // Only a sweep shows a register write's refresh request, so the check is where the next sweep
+  // starts. After a reset a depth shift write starts a sweep at node 0. At pressure 0x1000 a
+  // threshold write of 0x0800, 600 cycles later, keeps the regime and must still move the sweep's
+  // end 2,048 refresh events past it, while a write to address 8 later on must not. An idle bank
+  // refreshes every second cycle, so the next sweep starts near node 300 and must reach a pair 40
+  // nodes on within 200 cycles.
+  task automatic threshold_write_requests();
+    int start_node = 300;
+    int unused_write_delay = 1400;
+    int leaf[BANK_COUNT];
+    int producer[BANK_COUNT];
+    longint first_write;
+    longint threshold_taken;
+    longint second_write;
+    int first;
+
+    pressure = 16'h1000;
+    cycles(10);
+    start_block();
+    send(register_write_word(TARGET_TOP, 0, 0));
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      leaf[b] = node_id(b, start_node + 40);
+      producer[b] = node_id(b, start_node + 41);
+      configure_random(leaf[b], 10, 0);
+      configure_random(producer[b], 0, 0);
+      send(enqueue_word(leaf[b], 1));
+      send(enqueue_word(producer[b], 16));
+    end
+    wait_settled(2000);
+
+    // depth shift 0 keys the leaf 12 and the producer 17
+    send(register_write_word(TARGET_ALL_BANKS, DEPTH_SHIFT, 0));
+    wait_commands(100);
+    first_write = last_taken_time;
+    cycles(int'(first_write + 2 * start_node - now));
+    send(register_write_word(TARGET_ALL_BANKS, PRESSURE_THRESHOLD, 16'h0800));
+    wait_commands(100);
+    threshold_taken = last_taken_time;
+    if (threshold_taken - first_write > 2 * start_node + 10) begin
+      give_up($sformatf("the threshold write was taken %0d cycles after the depth shift write, not %0d",
+                        threshold_taken - first_write, 2 * start_node));
+    end
+    cycles(int'(first_write + unused_write_delay - now));
+    send(register_write_word(TARGET_ALL_BANKS, 8, 16'h0007));
+    wait_commands(100);
+
+    // depth shift 2 keys the leaf 42, ahead of the producer once a refresh reaches it
+    cycles(int'(first_write + unused_write_delay + 2 * NODES_PER_BANK + 100 - now));
+    send(register_write_word(TARGET_ALL_BANKS, DEPTH_SHIFT, 2));
+    wait_commands(100);
+    second_write = last_taken_time;
+    cycles(int'(second_write + 200 - now));
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launches(first + 2 * BANK_COUNT, 400);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      int at_leaf = find_launch(leaf[b], first);
+      int at_producer = find_launch(producer[b], first);
+      if (at_leaf < 0 || at_producer < 0) begin
+        error($sformatf("bank %0d: node %0d or node %0d did not launch", b, leaf[b], producer[b]));
+      end else if (at_producer < at_leaf) begin
+        error($sformatf("bank %0d: node %0d launched before node %0d, so the sweep did not start near node %0d", b,
+                        producer[b], leaf[b], start_node));
+      end
+    end
+    drain(2000);
+    send(register_write_word(TARGET_TOP, 0, 0));
+    wait_writes(400);
   endtask
 
   // a threshold write racing an event to one node, at pressure 0x2000 and threshold 0x2000 or 0x2001
