@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # full sign-off: every level and the ECO rebuilt to GDS, the sign-off command on each, then the project's own
-# checks. SIGNOFF_ARGS is passed to each sign-off run (for example --release --record), and SIGNOFF_JOBS
-# sets the cores of each of the two runs that go side by side.
+# checks. SIGNOFF_ARGS is passed to each sign-off run (for example --release --record), and SIGNOFF_CORES
+# (all of the machine's by default) is shared out between the runs that go side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-7}
+cores=${SIGNOFF_CORES:-$(nproc)}
 arguments=${SIGNOFF_ARGS:-}
 levels="wgs_bank wgs_dispatch wgs_top"
 results=()
@@ -29,22 +29,28 @@ signoff_level() {
     return $status
 }
 
-# Two runs side by side. A top reads its partitions' verdicts, so it starts once they are written.
-signoff_pair() {
-    echo "=== sign-off $1 and $2"
-    signoff_level $1 &
-    local first=$!
-    signoff_level $2 &
-    local second=$!
-    if wait $first; then results+=("pass  sign-off $1"); else results+=("FAIL  sign-off $1"); fi
-    if wait $second; then results+=("pass  sign-off $2"); else results+=("FAIL  sign-off $2"); fi
+# Runs side by side, each with its share of the cores. A top reads its partitions' verdicts, so the tops start
+# once the partitions' runs are over.
+signoff_group() {
+    local jobs=$(( cores / $# ))
+    [ $jobs -ge 1 ] || jobs=1
+    local pids=()
+    echo "=== sign-off $*, $jobs cores each"
+    for name in "$@"; do
+        signoff_level $name &
+        pids+=($!)
+    done
+    local index=0
+    for name in "$@"; do
+        if wait ${pids[$index]}; then results+=("pass  sign-off $name"); else results+=("FAIL  sign-off $name"); fi
+        index=$((index + 1))
+    done
 }
 
 run "build every level and the ECO to GDS" make all
 
-signoff_pair wgs_bank wgs_dispatch
-signoff_pair wgs_top wgs_bank_eco
-run "sign-off wgs_top_eco" signoff_level wgs_top_eco
+signoff_group wgs_bank wgs_dispatch wgs_bank_eco
+signoff_group wgs_top wgs_top_eco
 
 run "flat timing across levels" make flat-timing
 run "flat timing with the ECO bank" make flat-timing-eco
