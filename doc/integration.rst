@@ -1,25 +1,25 @@
 Integration notes
 =================
 
-Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification.
+Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both.
 
 Views
 -----
 
-``make`` writes the views of every level under ``build/LEVEL/``.
+``make`` writes the hand-off views of every level under ``build/handoff/NAME/``, where NAME is ``wgs_top``, ``wgs_bank``, ``wgs_dispatch``, ``wgs_bank_eco`` or ``wgs_top_eco``. The ECO folders hold the views of the changed bank, and of the top with the changed bank merged in. Their file names keep the cell names ``wgs_bank`` and ``wgs_top``.
 
 ==================== ========================================== ==============================================
 view                 file                                       note
 ==================== ========================================== ==============================================
-layout               ``final.gds``                              kit cells and partitions merged, SRAMs as the kit's abstracts
-abstract             ``views/LEVEL.lef``                        pins and obstructions of the routed block
-timing               ``views/LEVEL_ss.lib``, ``_tt``, ``_ff``   one corner each, written with only that corner loaded
-netlist              ``final.v``                                routed netlist with scan inserted
-parasitics           ``final_ss.spef``, ``_tt``, ``_ff``         extracted from the routed layout
-constraints          ``constraints/LEVEL*.sdc``                 by mode, ``func`` and ``shift``
+layout               ``CELL.gds``                               kit cells and partitions merged, SRAMs as the kit's abstracts
+abstract             ``CELL.lef``                               pins and obstructions of the routed block
+timing               ``CELL_ss.lib``, ``_tt``, ``_ff``          one corner each, written with only that corner loaded
+netlist              ``CELL.v``                                 routed netlist with scan inserted
+parasitics           ``CELL_ss.spef``, ``_tt``, ``_ff``         extracted from the routed layout
+constraints          ``CELL_func.sdc``, ``CELL_shift.sdc``      each mode as sign-off reads it, with propagated clocks
 ==================== ========================================== ==============================================
 
-The kit has one set of extraction rules, so the three parasitics files are equal. The SRAM timing views of the kit are typical only, and every path that touches an SRAM is an estimate.
+The top's netlist and parasitics hold the partitions as instances. The partitions' own netlists and parasitics complete the hierarchy. The kit has one set of extraction rules, so the three parasitics files of a level are equal. The SRAM timing views of the kit are typical only, and every path that touches an SRAM is an estimate.
 
 Clock and reset
 ---------------
@@ -28,10 +28,30 @@ Clock and reset
 
 ``scan_en`` must be 0 in functional operation. It is a static mode pin and is not timed as a functional path.
 
+The top's clock tree reaches each partition's clock pin early enough that the partition's port registers meet the top's own registers. The table gives the clock arrival at each partition's ``clk`` pin and the partition's own insertion delay to its registers, both as the mean of early and late arrival. The pin figures come from flat timing of the routed levels at the commit of this document's figures (README, section Status), and the insertion delays from each partition's whole sign-off run.
+
+=========== ================= ================= =================
+corner      bank pins         dispatch pin      top registers
+=========== ================= ================= =================
+SS          174.6 to 178.0 ps 219.3 ps          418.7 ps
+TT          126.0 to 129.5 ps 158.8 ps          304.2 ps
+FF          98.1 to 102.0 ps  124.2 ps          238.5 ps
+=========== ================= ================= =================
+
+=========== ======================== ==========================
+corner      bank insertion delay     dispatch insertion delay
+=========== ======================== ==========================
+SS          241.1 ps                 200.0 ps
+TT          174.3 ps                 143.2 ps
+FF          136.4 ps                 111.6 ps
+=========== ======================== ==========================
+
+Flat timing places the port registers of all levels within 13.2 ps of each other at SS, 13.4 ps at TT and 13.9 ps at FF, against the plan's 30 ps.
+
 Port timing
 -----------
 
-The port budgets below count from the mean clock arrival at the block's registers.
+The top's port budgets below count from the mean clock arrival at the top's registers.
 
 =================== ============= ================================
 interface           edge          budget (func)
@@ -45,14 +65,76 @@ reset and scan      north         430 ps in, 475 ps out
 
 In ``shift`` every port is held to 40% of the 10 ns period.
 
+Partition budgets
+-----------------
+
+Each partition is closed against the budgets below. Ports registered on both sides of a boundary take half the period on each side. Ports that pass the top without a register take the top's port budget, plus the top's route between the partition's pin and the top's pin, plus a lateness window of the partition's registers against the top's. The measured figures are from flat timing at SS in ``func`` (``make flat-timing``), with the worst slack of any path through the group.
+
+============ ===================== =================================== =============================== ==============
+partition    port group            budget at SS                        measured route and lateness     worst slack
+============ ===================== =================================== =============================== ==============
+bank         links to the top      476 ps in and out                   registered at the top           +456.1 ps
+bank         ``scan_in``           430 ps + 170 ps route, -15 to 20 ps up to 148.4 ps, -3.5 to +2.8 ps  +86.0 ps
+bank         ``scan_out``          475 ps + 230 ps route, -15 to 20 ps up to 172.0 ps, -2.4 to +3.2 ps  +107.9 ps
+dispatch     links to the top      476 ps in and out                   registered at the top           +449.8 ps
+dispatch     launch outputs        475 ps + 62 ps route, -20 to 15 ps  up to 50.6 ps, -5.2 to +1.4 ps  +116.7 ps
+dispatch     launch credits        475 ps + 62 ps route, -20 to 15 ps  up to 34.7 ps, -5.3 to +0.9 ps  +144.9 ps
+dispatch     completion inputs     520 ps + 62 ps route, -20 to 15 ps  up to 34.7 ps, -5.3 to +0.9 ps  +62.3 ps
+dispatch     completion credits    520 ps + 62 ps route, -20 to 15 ps  up to 50.6 ps, -5.2 to +1.4 ps  +122.1 ps
+dispatch     ``scan_in``           430 ps + 190 ps route, -20 to 15 ps 121.0 ps, -1.4 to +0.7 ps       +111.9 ps
+dispatch     ``scan_out``          475 ps + 190 ps route, -20 to 15 ps 152.5 ps, -1.0 to +0.9 ps       +78.9 ps
+============ ===================== =================================== =============================== ==============
+
+The route budgets at TT and FF are 125 and 100 ps (bank ``scan_in``), 170 and 135 ps (bank ``scan_out``), 44 and 32 ps (dispatch's cluster links) and 145 and 115 ps (dispatch's scan ports). For hold the route is taken as nothing. Flat hold is +7.7 ps at FF and +25.3 ps at SS, and setup +1.9 ps at SS, in both modes. The worst setup path lies inside bank 2, in the winner tree.
+
+Scan
+----
+
+There are 20 chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains shift on the rising edge of ``clk`` with ``scan_en`` at 1, at the 10 ns shift period, and do not invert.
+
+=============== =================== ==================== ====================
+chains          level               length, released     length, after ECO
+=============== =================== ==================== ====================
+0 to 3          ``u_bank0``         1210, 1210, 1210,    1210, 1210, 1210,
+                                    1209                 1226
+4 to 7          ``u_bank1``         as bank 0            as bank 0
+8 to 11         ``u_bank2``         as bank 0            as bank 0
+12 to 15        ``u_bank3``         as bank 0            as bank 0
+16 and 17       ``u_dispatch``      2276, 2276           2276, 2276
+18 and 19       top logic           2417, 2418           2417, 2418
+=============== =================== ==================== ====================
+
+The longest chain takes 2,418 shift cycles. The scan shift simulation (``make scan-shift``, ``make scan-shift-eco``) flushes every chain on the routed netlists.
+
 Floorplan
 ---------
 
-The block is a rectangle with a 40 x 40 um keep-out at its northeast corner, which holds no cells and no routing on M1 to M7. The die's thermal monitor sits there. The chip's M8 and M9 straps may cross it. Signal routing inside the block stops at M7.
+The block is 449.2 x 348.3 um, with a 40 x 40 um keep-out at its northeast corner that holds no cells and no routing on M1 to M7. The die's thermal monitor sits there. The chip's M8 and M9 straps may cross it. Signal routing inside the block stops at M7.
 
 Command, clock, reset and scan pins are on the north edge above the middle of the block. The launch and completion pins of the four clusters are on the south edge, cluster 0 at the west, on M3 and M5. The pressure pins are on the west edge.
 
 Power
 -----
 
-The block's grid rises to an M8 and M9 mesh. The chip feeds it from bumps on the M9 straps. The static drop is budgeted at 2.0% for the top level and 1.0% within each partition, 3% in all. The SRAM power estimates are 3 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``.
+The block's grid rises to an M8 and M9 mesh of 2.0 um straps, every 6.0 um for each rail, with the two rails 3.0 um apart. The chip feeds it from bumps on the M9 straps. The block's sign-off assumes bumps of each rail 43.2 um apart in a checkerboard, 158 in all, each feeding every M9 strap of its rail under a 16 um pad. The abstract gives the supply pins as the grid's shapes on M1, M2, M6, M8 and M9, and the chip connects to the M9 straps.
+
+The static drop is budgeted at 2.0% for the top level and 1.0% within each partition, 3% in all. Total power at TT with the SRAM estimates is about 180 mW. The SRAM power estimates are 3 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``.
+
+Key ECO
+-------
+
+The ECO adds the pressure threshold to every bank as register 7 (Interface, section Key with a pressure threshold). It is written with a register write (opcode 3) with target 0 to 4 and address 7, resets to 0, and is 16 bits wide. At reset the key is the released one. The top forwards the write unchanged, and neither the top's RTL nor dispatch changed.
+
+The change was made on the routed bank. Outline, pins and macro placement are as released, and the top's own layout is unchanged. The new cells were placed in the key builder's region.
+
+========================================== ==========================
+change in each bank                        count
+========================================== ==========================
+cells added                                567
+cells removed                              102
+cells moved or resized                     0
+nets rerouted                              878
+registers added (threshold and regime)     17, on scan chain 3
+========================================== ==========================
+
+The ECO netlist is proved equal to the changed RTL (``make equivalence-wgs_bank_eco``), and flat timing with the ECO bank in all four copies gives setup +6.4 ps at SS and hold +7.7 ps at FF.
