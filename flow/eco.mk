@@ -108,3 +108,15 @@ handoff-wgs_top_eco: eco-top
 		$(top_env) TOP_VIEWS=$(ECO_TOP)/views HANDOFF_OUT=$(ECO_TOP)/handoff TOP_TT_LIBS="$(call no_slvt,$(TT_LIBS))" \
 		PNR_RUN="$(PNR_RUN)" flow/top/handoff.sh
 	@$(top_env) TOP_VIEWS=$(ECO_TOP)/views PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_top_eco
+
+# The top's layout is the signed-off one, so what the top keeps rests on the ECO bank's abstract matching the
+# released bank's: outline and every pin shape.
+.PHONY: eco-top-frozen eco-top-frozen-fails
+eco-top-frozen: eco-views views-wgs_bank
+	@python3 flow/eco/abstract_match.py build/wgs_bank/views/wgs_bank.lef $(ECO_BUILD)/views/wgs_bank.lef
+
+# bad input: dispatch's abstract taken for the bank's
+eco-top-frozen-fails:
+	@mkdir -p $(ECO_TOP)
+	@$(call expect_failure,another block's abstract,$(ECO_TOP)/frozen_bad.log,FAIL abstract match: outline,\
+		python3 flow/eco/abstract_match.py build/wgs_bank/views/wgs_bank.lef build/wgs_dispatch/views/wgs_dispatch.lef)
