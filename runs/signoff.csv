@@ -63,3 +63,19 @@ wgs_top,setup_slack_ns,0.046867
 wgs_top,synth_cells,15907
 wgs_top,timed_endpoints,21630
 wgs_top,wire_length_um,204360
+wgs_top_eco,bench_launches_per_kcycle,377
+wgs_top_eco,bench_relaunch_cycles,13
+wgs_top_eco,bench_return_resend_cycles,5
+wgs_top_eco,bench_sweep_leaf_cycles,2200
+wgs_top_eco,cell_area_um2,3413.29
+wgs_top_eco,core_area_um2,155495
+wgs_top_eco,die_area_um2,156465
+wgs_top_eco,excepted_endpoints,0
+wgs_top_eco,exceptions,2
+wgs_top_eco,hold_slack_ns,0.005647
+wgs_top_eco,period_ns,0.952
+wgs_top_eco,power_mw,179.799
+wgs_top_eco,setup_slack_ns,0.046867
+wgs_top_eco,synth_cells,15907
+wgs_top_eco,timed_endpoints,21630
+wgs_top_eco,wire_length_um,204360

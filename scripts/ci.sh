@@ -95,6 +95,8 @@ step - "threshold test fails on the released bank and on broken copies" tb/thres
 step wgs_bank_eco_equivalence "equivalence wgs_bank_eco" make equivalence-wgs_bank_eco
 step - "scan shift through every chain of the ECO bank" make scan-shift-eco
 step - "ECO chain check fails on the released chains" make eco-chains-fails
+step - "ECO bank abstract matches the released one" make eco-top-frozen
+step - "abstract match fails on another block" make eco-top-frozen-fails
 
 wait
 for level in $levels wgs_bank_eco; do
