@@ -50,5 +50,9 @@ threshold_without_reset picked with key|launched first
 fill_bit15_lost picked with key
 crossing_without_refresh after the pressure crossed the threshold
 threshold_two_cycles_late keyed with the old threshold
+fill_bit11_lost picked with key
+key_offset_zero picked with key 65535 while node [0-9]+ held key 65535
+threshold_write_no_request the sweep did not start near node
+unused_write_requests the sweep did not start near node
 CASES
 exit $failed
