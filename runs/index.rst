@@ -15,6 +15,11 @@ top-route              7ecadcd      wgs_top       GDS             +16.4      0  
 signoff                c514f99      wgs_bank      sign-off PASS   +26.2      0          +10.5      0        0     3,602
 signoff                c514f99      wgs_dispatch  sign-off OPEN   +35.2      0          +9.1       0        0     3,142
 signoff                c514f99      wgs_top       sign-off FAIL   +16.4      0          +7.1       0        0     3,335
+closure                06b4a78      wgs_bank      sign-off PASS   +41.1      0          +7.6       0        0     3,518
+closure                06b4a78      wgs_dispatch  sign-off PASS   +30.9      0          +11.3      0        0     3,234
+closure                06b4a78      wgs_top       sign-off PASS   +46.9      0          +5.6       0        0     3,413
+eco                    06b4a78      wgs_bank_eco  sign-off PASS   +21.3      0          +8.4       0        0     3,569
+eco                    06b4a78      wgs_top_eco   sign-off FAIL   +46.9      0          +5.6       0        0     3,413
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -27,3 +32,6 @@ Records:
 - ``top-route.rst``: the top routed against the partitions' views, and the flat timing across the levels.
 - ``bench.rst``: the testbench, coverage and mutants on the RTL.
 - ``signoff.rst``: the whole sign-off of every level on the layouts that ``make`` builds.
+- ``closure-ir.rst``: the top's static drop at the banks' entry, and the wider M8 and M9 straps.
+- ``closure.rst``: every level to SIGNOFF PASS, dispatch's utilization, the flat timing of the budgets.
+- ``eco.rst``: the bank key ECO, its sign-off and its checks.
