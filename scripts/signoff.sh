@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # full sign-off: every level and the ECO rebuilt to GDS, the sign-off command on each, then the project's own
-# checks. SIGNOFF_ARGS is passed to each sign-off run (for example --release --record), and SIGNOFF_CORES
+# checks. SIGNOFF_ARGS is passed to each sign-off run (--release, or --record, which a release refuses), and SIGNOFF_CORES
 # (all of the machine's by default) is shared out between the runs that go side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
