@@ -2488,12 +2488,15 @@ module wgs_tb;
     return 1;
   endfunction
 
+  // time by which the latest refresh request of the sweeps has reached its bank
+  longint last_sweep_request = 0;
+
   // Pairs of a leaf (depth 10, fill 1) and a producer (depth 0, fill 16) wait in disabled banks that
   // take no other event, while the other banks carry traffic. The change either lets fill dominate
-  // (a threshold write) or depth (pressure crossing the threshold). 3,000 cycles into the sweep a
-  // second request comes that keeps the order, and the banks are enabled once the first request's
-  // sweep must be over. The pairs lie 640 nodes apart, so the second request's sweep alone can
-  // reach at most one of them in time.
+  // (a threshold write) or depth (pressure crossing the threshold). It comes once every earlier
+  // request's sweep must be over. 3,000 cycles into the sweep a second request comes that keeps
+  // the order, and the banks are enabled once the first request's sweep must be over. The pairs lie
+  // 640 nodes apart, so the second request's sweep alone can reach at most one of them in time.
   task automatic sweep_change(int idle[2], int busy_mask, bit by_pressure, int pair_offset,
                               ref int roots[$], ref int nodes[$]);
     int pair_index[3] = '{12'h0c0, 12'h340, 12'h5c0};
@@ -2502,6 +2505,10 @@ module wgs_tb;
     longint changed;
     longint bound;
     int first;
+
+    // Wait out the sweeps of earlier requests first. One still running would rebuild the pairs'
+    // keys in the new order even where the change raises no request of its own.
+    traffic_until(roots, nodes, last_sweep_request + 4200, 1);
 
     foreach (leaf[p]) begin
       int b = idle[p / 3];
@@ -2513,6 +2520,10 @@ module wgs_tb;
       send(enqueue_word(leaf[p], 1));
       send(enqueue_word(producer[p], 16));
     end
+
+    // The model learns of a word only once it is taken, so the pairs' words must all be taken
+    // before the pairs can count as settled.
+    wait_commands(1000);
     begin
       longint start = now;
       while (!pairs_settled(leaf, producer)) begin
@@ -2538,8 +2549,12 @@ module wgs_tb;
     bound = changed + 4200;
 
     traffic_until(roots, nodes, changed + 3000, 1);
-    if (by_pressure) foreach (idle[i]) send(register_write_word(idle[i], PRESSURE_THRESHOLD, 16'h5000));
-    else pressure = 16'h4800;
+    if (by_pressure) begin
+      foreach (idle[i]) send(register_write_word(idle[i], PRESSURE_THRESHOLD, 16'h5000));
+    end else begin
+      pressure = 16'h4800;
+      last_sweep_request = now;
+    end
     traffic_until(roots, nodes, bound - 60, 1);
     traffic_until(roots, nodes, bound - 2, 0);
     first = launch_log.size();
@@ -2547,6 +2562,10 @@ module wgs_tb;
     wait_commands(100);
     if (last_taken_time > bound + 2) error($sformatf("the bank enable was taken %0d cycles after the bound",
                                                      last_taken_time - bound));
+
+    // the second threshold write went ahead of the enable, so it is sure to be in by then
+    if (by_pressure) last_sweep_request = model.last_command_sure;
+
     begin
       longint start = now;
       bit all_seen = 0;
@@ -2583,6 +2602,7 @@ module wgs_tb;
       idle[1] = idle[0] + 1;
       busy = '{2 - 2 * phase, 3 - 2 * phase};
       pressure = 16'h1000;
+      last_sweep_request = now;
       send(register_write_word(TARGET_TOP, 0, busy_mask));
       build_chains(busy, 8, 3, roots, nodes);
       wait_settled(5000);
