@@ -56,6 +56,6 @@ threshold test, broken copies               every broken copy fails with its nam
 mutants on the changed modules alone        30 of 30, and 20 of 20 in control logic
 =========================================== ===========================================================
 
-The first restricted mutant run left four survivors: bit 11 of the counted fill lost in the fill-first key, the key's constant 1 inverted (which moves the saturation point), and the address decode of the key registers at both ends. The threshold test now probes a fill and fill cap with bit 11 set, two sums of exactly 65,535 and 65,536 that must tie, and where the next sweep starts after a threshold write that keeps the regime and after a write to an unused address. Each of the four is also a broken copy that ``tb/threshold_fails.sh`` must see fail. The same review found that the crossing check had passed a copy whose crossing raised no request, because a sweep left running by the previous change reached the pairs anyway. Each change now waits until every earlier sweep must be over.
+The first restricted mutant run left four survivors: bit 11 of the counted fill lost in the fill-first key, the key's constant 1 inverted (which moves the saturation point), and the address decode of the key registers at both ends. The threshold test now probes a fill and fill cap with bit 11 set, two sums of exactly 65,535 and 65,536 that must tie, and where the next sweep starts after a threshold write that keeps the regime and after a write to an unused address. Each of the four is also a broken copy that ``tb/threshold_fails.sh`` must see fail. The same review found that the crossing check had passed a copy whose crossing raised no request, because a sweep left running by the previous change reached the pairs anyway, and that the pairs of the second idle bank counted as settled before their command words were taken, so their keys were first built after the crossing. Each change now waits until every earlier sweep must be over, and the pairs' words are taken first. The release run (commit 0ec0cea) has the first of these fixes, not the second, which came after it.
 
 The whole sign-off runs above started before these checks were added to the bench. The release run has them.
