@@ -20,6 +20,11 @@ closure                06b4a78      wgs_dispatch  sign-off PASS   +30.9      0  
 closure                06b4a78      wgs_top       sign-off PASS   +46.9      0          +5.6       0        0     3,413
 eco                    06b4a78      wgs_bank_eco  sign-off PASS   +21.3      0          +8.4       0        0     3,569
 eco                    06b4a78      wgs_top_eco   sign-off FAIL   +46.9      0          +5.6       0        0     3,413
+release                0ec0cea      wgs_bank      release PASS    +41.1      0          +7.6       0        0     3,518
+release                0ec0cea      wgs_dispatch  release PASS    +30.9      0          +11.3      0        0     3,234
+release                0ec0cea      wgs_top       release PASS    +46.9      0          +5.6       0        0     3,413
+release                0ec0cea      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
+release                0ec0cea      wgs_top_eco   release FAIL    +46.9      0          +5.6       0        0     3,413
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -35,3 +40,4 @@ Records:
 - ``closure-ir.rst``: the top's static drop at the banks' entry, and the wider M8 and M9 straps.
 - ``closure.rst``: every level to SIGNOFF PASS, dispatch's utilization, the flat timing of the budgets.
 - ``eco.rst``: the bank key ECO, its sign-off and its checks.
+- ``release.rst``: release 1.0, from a clean checkout with the release bars.
