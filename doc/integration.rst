@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both.
+Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. The hand-off is release 1.0, commit 0ec0cea, whose release run signed off wgs_bank, wgs_dispatch, wgs_top and the ECO bank. The ECO top passed every check but its frozen check, which the sign-off command cannot judge for a top layout that the ECO leaves unchanged (README, section Key ECO).
 
 Views
 -----
@@ -28,7 +28,7 @@ Clock and reset
 
 ``scan_en`` must be 0 in functional operation. It is a static mode pin and is not timed as a functional path.
 
-The top's clock tree reaches each partition's clock pin early enough that the partition's port registers meet the top's own registers. The table gives the clock arrival at each partition's ``clk`` pin and the partition's own insertion delay to its registers, both as the mean of early and late arrival. The pin figures come from flat timing of the routed levels at the commit of this document's figures (README, section Status), and the insertion delays from each partition's whole sign-off run.
+The top's clock tree reaches each partition's clock pin early enough that the partition's port registers meet the top's own registers. The table gives the clock arrival at each partition's ``clk`` pin and the partition's own insertion delay to its registers, both as the mean of early and late arrival. The pin figures come from flat timing of the routed levels built from commit 06b4a78, the same layouts as the release, and the insertion delays from each partition's whole sign-off run.
 
 =========== ================= ================= =================
 corner      bank pins         dispatch pin      top registers
