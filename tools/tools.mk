@@ -10,5 +10,6 @@ THREADS ?= 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
+FLAT_HOOKS := tools/flat_hooks.tcl
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
