@@ -77,20 +77,37 @@ final-wgs_top: route-wgs_top
 	@head -3 $(TOP_BUILD)/reports/final_timing.txt
 
 # flat timing of the routed levels, one session a mode and corner; all five
-# run, and the target fails if any does or ends without its count of failures
+# run, and the target fails if any does or ends without its count of failures.
+# Ahead of each, every partition is timed alone in the same mode and corner
+# (from FLAT_OWN_CONSTRAINTS), and each copy must time within FLAT_AGREEMENT_PS
+# of it on the paths between its own registers.
 FLAT_ROOT ?= build
 FLAT_CONSTRAINTS ?= constraints
+FLAT_OWN_CONSTRAINTS ?= $(FLAT_CONSTRAINTS)
 FLAT_RUNS ?= func:ss func:tt func:ff shift:ss shift:ff
+FLAT_DELAY_MODEL ?= signoff
+FLAT_AGREEMENT_PS ?= 5
 FLAT_MACRO_LIBS = $(foreach m,$(wgs_bank_MACROS) $(wgs_dispatch_MACROS),$(LIB_DIR)/$(m).lib)
+flat_env = env THREADS=$(TOP_THREADS) FLAT_CORNER=$$corner FLAT_ROOT=$(FLAT_ROOT) FLAT_HOOKS=$(FLAT_HOOKS) \
+	FLAT_DELAY_MODEL=$(FLAT_DELAY_MODEL) FLAT_LIBS="$$libs $(FLAT_MACRO_LIBS)"
 flat-timing:
 	@mkdir -p $(TOP_BUILD)/logs
 	@rm -rf $(TOP_BUILD)/flat
+	@mkdir -p $(TOP_BUILD)/flat
 	@status=0; for run in $(FLAT_RUNS); do \
 		mode=$${run%:*}; corner=$${run#*:}; \
-		case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; *) echo "flat-timing: no corner $$corner"; exit 1;; esac; \
+		case $$corner in ss) libs="$(SS_LIBS)"; role=slow;; tt) libs="$(TT_LIBS)"; role=typical;; \
+			ff) libs="$(FF_LIBS)"; role=fast;; *) echo "flat-timing: no corner $$corner"; exit 1;; esac; \
+		for level in $(PARTITIONS); do \
+			log=$(TOP_BUILD)/logs/own_$${level}_$${mode}_$$corner.log; \
+			$(flat_env) OWN_LEVEL=$$level MODE=$$mode SIGNOFF_ROLE=$$role FLAT_OWN_CONSTRAINTS=$(FLAT_OWN_CONSTRAINTS) \
+				OWN_OUT=$(TOP_BUILD)/flat/own_$${level}_$${mode}_$$corner.txt \
+				$(PNR_RUN) flow/top/own_timing.tcl > $$log 2>&1 || { status=1; tail -3 $$log; }; \
+			grep '^own ' $$log || true; \
+		done; \
 		log=$(TOP_BUILD)/logs/flat_$${mode}_$$corner.log; \
-		env THREADS=$(TOP_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROOT=$(FLAT_ROOT) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
-			FLAT_OUT=$(TOP_BUILD)/flat FLAT_LIBS="$$libs $(FLAT_MACRO_LIBS)" \
+		$(flat_env) FLAT_MODE=$$mode FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) FLAT_OUT=$(TOP_BUILD)/flat \
+			FLAT_OWN_DIR=$(TOP_BUILD)/flat FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) \
 			$(PNR_RUN) flow/top/flat_timing.tcl > $$log 2>&1 || status=1; \
 		grep -q "^flat $$mode $$corner: 0 failed$$" $$log || status=1; \
 		grep '^flat ' $$log || tail -5 $$log; \
@@ -102,7 +119,26 @@ FLAT_BAD := build/flat_bad
 flat-timing-fails:
 	@mkdir -p $(FLAT_BAD)
 	@$(call expect_failure,flat timing with 330 ps of setup uncertainty,$(FLAT_BAD)/check.log,FAIL setup misses by,\
-		$(MAKE) --no-print-directory flat-timing FLAT_CONSTRAINTS=tests/cases/flat_bad FLAT_RUNS=func:ss TOP_BUILD=$(FLAT_BAD))
+		$(MAKE) --no-print-directory flat-timing FLAT_CONSTRAINTS=tests/cases/flat_bad FLAT_OWN_CONSTRAINTS=constraints \
+		FLAT_RUNS=func:ss TOP_BUILD=$(FLAT_BAD))
+
+# bad inputs for the agreement of each copy with its partition alone, at SS in func: the bank's constraints with
+# less setup uncertainty than the top gives, and the timer's joint-input term in both, which it applies to the
+# bank's copies in the flat design and not to the bank alone
+FLAT_AGREEMENT_BAD := build/flat_agreement_bad
+.PHONY: flat-agreement-fails
+flat-agreement-fails:
+	@rm -rf $(FLAT_AGREEMENT_BAD)
+	@mkdir -p $(FLAT_AGREEMENT_BAD)/constraints
+	@cp constraints/wgs_bank.sdc constraints/wgs_dispatch.sdc $(FLAT_AGREEMENT_BAD)/constraints/
+	@cat tests/cases/flat_agreement_bad/wgs_bank_kind.sdc >> $(FLAT_AGREEMENT_BAD)/constraints/wgs_bank.sdc
+	@$(call expect_failure,flat timing against a bank alone with 10 ps of setup uncertainty,$(FLAT_AGREEMENT_BAD)/kind.log,\
+		FAIL u_bank0 setup: flat,\
+		$(MAKE) --no-print-directory flat-timing FLAT_OWN_CONSTRAINTS=$(FLAT_AGREEMENT_BAD)/constraints FLAT_RUNS=func:ss \
+		TOP_BUILD=$(FLAT_AGREEMENT_BAD)/kind)
+	@$(call expect_failure,flat timing with the joint-input term throughout,$(FLAT_AGREEMENT_BAD)/joint.log,\
+		FAIL u_bank2 setup: flat,\
+		$(MAKE) --no-print-directory flat-timing FLAT_DELAY_MODEL=joint FLAT_RUNS=func:ss TOP_BUILD=$(FLAT_AGREEMENT_BAD)/joint)
 
 clean-wgs_top:
 	rm -rf $(TOP_BUILD)

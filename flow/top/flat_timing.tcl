@@ -2,16 +2,24 @@
 # partition copy, each level's extracted parasitics, and the top's constraints.
 # One session a mode and corner: setup and hold at the slow corner, setup at the
 # typical one and hold at the fast one. Each session also measures the links
-# that pass the top without a register against the partitions' budgets.
-# Exits 1 on a negative slack, a route or lateness over budget, a missing input,
-# a report that it cannot read or a parasitics file that annotates too few nets.
+# that pass the top without a register against the partitions' budgets, and
+# holds each partition copy's paths between its own registers to the same
+# partition timed alone (flow/top/own_timing.tcl, run before this session).
+# Delays follow the sign-off timer's model; the timer's joint-input term is
+# then turned on and the whole block must meet timing with it too.
+# Exits 1 on a negative slack, a route or lateness over budget, a copy that
+# times more than FLAT_AGREEMENT_PS apart from its partition alone, a missing
+# input, a report that it cannot read or a parasitics file that annotates too
+# few nets.
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set root $::env(FLAT_ROOT)
 set constraints $::env(FLAT_CONSTRAINTS)
-set_thread_count $::env(THREADS)
+set own_dir $::env(FLAT_OWN_DIR)
+set agreement $::env(FLAT_AGREEMENT_PS)
+if {[info commands set_thread_count] ne ""} { set_thread_count $::env(THREADS) }
 file mkdir $out
 set report [open $out/${mode}_$corner.txt w]
 
@@ -51,6 +59,7 @@ set copies {
 }
 set levels {wgs_top wgs_bank wgs_dispatch}
 
+source [need $::env(FLAT_HOOKS)]
 foreach lib $::env(FLAT_LIBS) { read_liberty [need $lib] }
 foreach level {wgs_bank wgs_dispatch wgs_top} { read_verilog [need $root/$level/final.v] }
 link_design wgs_top
@@ -138,6 +147,9 @@ foreach {instance level cell} $copies {
     if {$share < 98.0} { fail "parasitics of $name annotate only $annotated of $nets inner nets" }
 }
 
+delay_model $::env(FLAT_DELAY_MODEL)
+note "delay model: $::env(FLAT_DELAY_MODEL)"
+
 set reference [string map {[ \\[ ] \\]} [top_reference]]
 write_sdc $out/${mode}_$corner.sdc
 set handle [open $out/${mode}_$corner.sdc]
@@ -169,7 +181,8 @@ proc level_of {pin} {
 set port_pins [get_pins -filter "direction != internal" {u_bank*/* u_dispatch/*}]
 set port_pins [lmap pin $port_pins { expr {[get_property $pin is_clock] ? [continue] : $pin} }]
 
-# each level's own worst slack, from the checks of its final stage
+# the top's own worst slack, from the checks of its final stage, where it sees
+# the partitions as macros
 proc own_figure {level key} {
     set file [need $::root/$level/reports/final.checks.json]
     set handle [open $file]
@@ -180,6 +193,29 @@ proc own_figure {level key} {
         return none
     }
     return $value
+}
+
+# the partition alone: worst slack between its own registers, from the session
+# that timed it with its own constraints, the same parasitics and delay model
+proc own_alone {level check} {
+    set file [need $::own_dir/own_${level}_${::mode}_$::corner.txt]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^$check (-?\[0-9.\]+) (\\S+) (\\S+)$" $text -> slack start end]} {
+        fail "no $check line in $file"
+        return ""
+    }
+    return [list $slack $start $end]
+}
+
+# registers of one partition copy: clock pins and data pins
+proc copy_registers {copy kind} {
+    set pins {}
+    foreach pin [all_registers -$kind] {
+        if {[string match $copy/* [get_full_name $pin]]} { lappend pins $pin }
+    }
+    return $pins
 }
 
 proc check_slack {check} {
@@ -213,14 +249,38 @@ proc check_slack {check} {
         set to [level_of [get_full_name [get_property $path endpoint]]]
         if {![dict exists $level_worst $to]} { dict set level_worst $to [get_property $path slack] }
     }
-    note "$check, flat worst slack by the level of the endpoint, against each level's own final stage (ps):"
-    set key [dict get {setup setup_wns_ps hold hold_wns_ps} $check]
-    foreach {instance level} {top wgs_top u_bank0 wgs_bank u_bank1 wgs_bank u_bank2 wgs_bank u_bank3 wgs_bank u_dispatch wgs_dispatch} {
+    note "$check, flat worst slack by the level of the endpoint (ps):"
+    foreach instance {top u_bank0 u_bank1 u_bank2 u_bank3 u_dispatch} {
         if {![dict exists $level_worst $instance]} {
             fail "no $check path ends in $instance"
             continue
         }
-        note [format "  %-10s flat %8.1f  own %8s" $instance [dict get $level_worst $instance] [own_figure $level $key]]
+        note [format "  %-10s flat %8.1f" $instance [dict get $level_worst $instance]]
+    }
+    set key [dict get {setup setup_wns_ps hold hold_wns_ps} $check]
+    note "$check, the top's own final stage, with the partitions as macros: [own_figure wgs_top $key] ps"
+
+    # each copy's paths between its own registers, against the partition alone
+    note "$check, paths between a copy's own registers, flat against the partition alone (ps, limit $::agreement):"
+    foreach {instance level} {u_bank0 wgs_bank u_bank1 wgs_bank u_bank2 wgs_bank u_bank3 wgs_bank u_dispatch wgs_dispatch} {
+        set own [own_alone $level $check]
+        if {$own eq ""} continue
+        lassign $own own_slack own_start own_end
+        set paths [find_timing_paths -from [copy_registers $instance clock_pins] -to [copy_registers $instance data_pins] \
+            -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            fail "no $check path between the registers of $instance"
+            continue
+        }
+        set path [lindex $paths 0]
+        set flat [get_property $path slack]
+        set end [string range [get_full_name [get_property $path endpoint]] [string length $instance/] end]
+        note [format "  %-10s flat %8.1f  alone %8.1f  difference %+6.1f  flat end %s, alone end %s" \
+            $instance $flat $own_slack [expr {$flat - $own_slack}] $end $own_end]
+        if {abs($flat - $own_slack) > $::agreement} {
+            fail [format "%s %s: flat %.1f ps and the partition alone %.1f ps differ by more than %s ps" \
+                $instance $check $flat $own_slack $::agreement]
+        }
     }
 }
 
@@ -382,6 +442,22 @@ foreach {part level link direction from to route_name} $links {
         }
     }
 }
+
+# the whole block again with the timer's joint-input term
+delay_model joint
+foreach check [dict get {ss {setup hold} tt setup ff hold} $corner] {
+    set delay [dict get {setup max hold min} $check]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        fail "no $check path with the joint-input term"
+        continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    note [format "%s with the joint-input term: worst slack %.1f ps at %s" $check $slack [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} { fail [format "%s with the joint-input term misses by %.1f ps" $check $slack] }
+}
+delay_model $::env(FLAT_DELAY_MODEL)
 
 # registers that the mode leaves without a clock
 with_output_to_variable unclocked { check_setup -no_clock }
