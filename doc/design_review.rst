@@ -81,4 +81,9 @@ Q5        The bank stores and updates each record's tail, but no     low      Ke
           packet, key or count depends on it, so mutants of it                since the requirements list both queue pointers in   surviving tail mutant is listed in
           survive.                                                            the record; the specification says that no port      run ``bench``
                                                                               shows it (Interface, section Node record).
+Q6        The ECO top's configuration held the top's layout to       low      The ECO top has no frozen section. The bank's pins,  the ECO top's whole sign-off run (run
+          itself with a frozen section. The key ECO changes the bank          pin order, outline, placement and clock tree are     ``release-1.1``); ``make
+          alone, so the top's layout is the signed-off file, and the          held by the ECO bank's frozen check, its abstract by eco-top-frozen``
+          sign-off command refuses a start equal to the final                 ``make eco-top-frozen``.
+          layout.
 ========= ========================================================== ======== ==================================================== ========================================

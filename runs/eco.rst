@@ -41,6 +41,8 @@ The ECO top's frozen check stopped without a verdict::
 
 The ECO leaves the top's own layout as signed off, so the ECO top's configuration points at the signed-off DEF, which the check refuses as a start equal to the final layout. A copy of the DEF gave the same error, so the check compares content. The item stands in the pending list as a ``tool:`` row. In its place, ``make eco-top-frozen`` compares the ECO bank's abstract with the released bank's (outline, 243 pins, 546 pin shapes, their layers and directions) and found no difference, and it was seen to fail on dispatch's abstract. The ECO bank's own frozen check holds its pins, outline, placement and clock tree against the signed-off bank. With that row the ECO top is open, not signed off.
 
+*Note added later:* calling this a fault of the sign-off command was wrong. The frozen check compares a changed layout with the one it started from, and the ECO top's own layout does not change, so the check had nothing to judge and the command refused the start on purpose. The ECO top's configuration no longer has a frozen section, the ``tool:`` row is removed, and the ECO top's whole sign-off run passes (run ``release-1.1``). The bank's pins, outline, placement and clock tree stay held by the ECO bank's own frozen check, and its abstract by ``make eco-top-frozen``.
+
 Flat timing and the other checks
 --------------------------------
 

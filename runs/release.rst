@@ -39,3 +39,5 @@ The ECO top passed 30 checks, its record included, and failed its frozen check a
     frozen     error run: frozen.start is the final layout itself
 
 The ECO leaves the top's own layout as signed off, and the check refuses a start equal to the final layout. The pending list holds it as a ``tool:`` row (run ``eco``), and a release fails on any open item. Release 1.0 therefore signs off the released design (wgs_bank, wgs_dispatch, wgs_top) and the ECO bank, and not the ECO top.
+
+*Note added later:* the frozen failure above is not a fault of the sign-off command. The configuration asked a frozen check of a top whose layout the ECO does not change; the command refuses a start equal to the final layout on purpose. Release 1.1 removes that section and the ``tool:`` row (run ``release-1.1``). What this run saw is left as it was.

@@ -54,9 +54,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 
-# The top's own layout is the one it had before the ECO. The bank keeps its pins and outline, so the top takes
-# the ECO bank's views and layout without a change of its own.
-[frozen]
-start = "build/wgs_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_tree", "base_layers"]
-reason = "the bank's key ECO keeps the bank's pins and outline, and the top is not touched"
+# No [frozen] section: the key ECO changes the bank, not the top, so the top's own layout is the signed-off file
+# itself, named under [files], and there is no changed layout of the top for a frozen check to hold against a
+# start. What the ECO must keep is held where it can change: the ECO bank's own frozen check holds the bank's
+# ports, pins, pin order, outline, placement and clock tree against the signed-off bank, and make eco-top-frozen
+# holds the ECO bank's abstract (outline, every pin shape, its layer and direction) to the released one.
