@@ -86,4 +86,8 @@ Q6        The ECO top's configuration held the top's layout to       low      Th
           alone, so the top's layout is the signed-off file, and the          held by the ECO bank's frozen check, its abstract by eco-top-frozen``
           sign-off command refuses a start equal to the final                 ``make eco-top-frozen``.
           layout.
+Q7        The same winner-tree path timed +1.9 to +29.8 ps flat in   medium   The flat timing uses the sign-off timer's delay      flat timing script and ``make
+          the four bank copies, against +33.5 ps in the bank alone.           model, must meet the joint-input delay as well, and  flat-agreement-fails`` (run
+          The flow's timer adds a joint-input delay to the tree's             holds each copy to its partition timed alone within  ``flat-copies``)
+          gates only when four copies are linked.                             5 ps.
 ========= ========================================================== ======== ==================================================== ========================================

@@ -85,7 +85,7 @@ dispatch     ``scan_in``           430 ps + 190 ps route, -20 to 15 ps 121.0 ps,
 dispatch     ``scan_out``          475 ps + 190 ps route, -20 to 15 ps 152.5 ps, -1.0 to +0.9 ps       +78.9 ps
 ============ ===================== =================================== =============================== ==============
 
-The route budgets at TT and FF are 125 and 100 ps (bank ``scan_in``), 170 and 135 ps (bank ``scan_out``), 44 and 32 ps (dispatch's cluster links) and 145 and 115 ps (dispatch's scan ports). For hold the route is taken as nothing. Flat hold is +7.7 ps at FF and +25.3 ps at SS, and setup +1.9 ps at SS, in both modes. The worst setup path lies inside bank 2, in the winner tree.
+The route budgets at TT and FF are 125 and 100 ps (bank ``scan_in``), 170 and 135 ps (bank ``scan_out``), 44 and 32 ps (dispatch's cluster links) and 145 and 115 ps (dispatch's scan ports). For hold the route is taken as nothing. Flat hold is +7.7 ps at FF and +25.3 ps at SS, and setup +24.2 ps at SS, in both modes, in the sign-off timer's delay model; each partition copy times within 0.05 ps of the partition alone (run ``flat-copies``). With the layout flow's joint-input delay, which that timer adds to the bank's gates when four copies are linked, setup is +1.9 ps, in bank 2's winner tree.
 
 Scan
 ----
@@ -137,4 +137,4 @@ nets rerouted                              878
 registers added (threshold and regime)     17, on scan chain 3
 ========================================== ==========================
 
-The ECO netlist is proved equal to the changed RTL (``make equivalence-wgs_bank_eco``), and flat timing with the ECO bank in all four copies gives setup +6.4 ps at SS and hold +7.7 ps at FF.
+The ECO netlist is proved equal to the changed RTL (``make equivalence-wgs_bank_eco``), and flat timing with the ECO bank in all four copies gives setup +6.7 ps at SS (+6.4 ps with the joint-input delay) and hold +7.7 ps at FF.

@@ -98,6 +98,8 @@ The top's tree balances each partition's clock pin by its port registers, and di
 
 The worst flat setup path lies inside ``u_bank2``, in the winner tree, at +1.9 ps against +33.5 ps for the bank alone. The same path in ``u_bank0`` has +11.1 ps. Both copies read the same netlist and parasitics, and the input slew and load of each cell on the path are equal, yet one OR3 on it takes 49.2 ps in ``u_bank2`` and 40.2 ps in ``u_bank0``. The cause was not found. The figure passes, but with little margin, and is the one weak point of the flat timing.
 
+*Note added later:* the cause was found in run ``flat-copies``: a joint-input delay that the layout flow's timer adds to the bank's gates when four bank copies are linked, and not in the bank alone. The flat check now times in the sign-off timer's model and holds every copy to its partition alone.
+
 Refresh sweep and the tail
 --------------------------
 

@@ -41,3 +41,4 @@ Records:
 - ``closure.rst``: every level to SIGNOFF PASS, dispatch's utilization, the flat timing of the budgets.
 - ``eco.rst``: the bank key ECO, its sign-off and its checks.
 - ``release.rst``: release 1.0, from a clean checkout with the release bars.
+- ``flat-copies.rst``: why the bank copies timed apart in the flat timing, and the flat check held to each partition alone.
