@@ -25,6 +25,11 @@ release                0ec0cea      wgs_dispatch  release PASS    +30.9      0  
 release                0ec0cea      wgs_top       release PASS    +46.9      0          +5.6       0        0     3,413
 release                0ec0cea      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
 release                0ec0cea      wgs_top_eco   release FAIL    +46.9      0          +5.6       0        0     3,413
+release-1.1            02917d3      wgs_bank      release PASS    +41.1      0          +7.6       0        0     3,518
+release-1.1            02917d3      wgs_dispatch  release PASS    +30.9      0          +11.3      0        0     3,234
+release-1.1            02917d3      wgs_top       release PASS    +46.9      0          +5.6       0        0     3,413
+release-1.1            02917d3      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
+release-1.1            02917d3      wgs_top_eco   release PASS    +46.9      0          +5.6       0        0     3,413
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -42,3 +47,4 @@ Records:
 - ``eco.rst``: the bank key ECO, its sign-off and its checks.
 - ``release.rst``: release 1.0, from a clean checkout with the release bars.
 - ``flat-copies.rst``: why the bank copies timed apart in the flat timing, and the flat check held to each partition alone.
+- ``release-1.1.rst``: release 1.1, the ECO top signed off, against release 1.0.
