@@ -48,18 +48,18 @@ The project's own checks
 
 All passed in the same run: flat timing across the levels and with the ECO bank, scan shift through every chain of both designs, the four-state simulation, the flow checks and the floorplan and scan targets of every level, and equivalence of every level and of the ECO bank. The flat timing now holds each copy to its partition alone (run ``flat-copies``):
 
-================================= ==================== ====================
-flat timing, func                 release 1.0          release 1.1
-================================= ==================== ====================
-setup at SS, whole block          +1.9 ps (u_bank2)    +24.2 ps (dispatch)
-setup at SS, with the joint-input not timed            +1.9 ps (u_bank2)
-delay
-bank copies against the bank      +1.9 to +29.8 ps,    +34.6 ps in each,
-alone, setup at SS                alone not timed      alone +34.6 ps
-hold at SS / FF                   +25.3 / +7.7 ps      +25.3 / +7.7 ps
-setup at SS with the ECO bank     +6.4 ps              +6.7 ps (+6.4 ps with
-                                                       the joint-input delay)
-================================= ==================== ====================
+========================================= ======================== ========================
+flat timing, func                         release 1.0              release 1.1
+========================================= ======================== ========================
+setup at SS, sign-off timer's delay model not timed                +24.2 ps (dispatch)
+setup at SS, with the joint-input delay   +1.9 ps (u_bank2)        +1.9 ps (u_bank2)
+bank copies, setup at SS                  +1.9 to +29.8 ps with    +34.6 ps in each, the
+                                          the joint-input delay,   bank alone +34.6 ps
+                                          the bank alone not timed
+hold at SS / FF                           +25.3 / +7.7 ps          +25.3 / +7.7 ps
+setup at SS with the ECO bank             +6.4 ps                  +6.7 ps (+6.4 ps with
+                                                                   the joint-input delay)
+========================================= ======================== ========================
 
 Release 1.0's flat timing ran with the joint-input delay throughout, so its +1.9 ps and release 1.1's +1.9 ps with that delay are the same path and figure.
 
