@@ -1,8 +1,15 @@
 #!/usr/bin/env python3
 """Holds a placed or routed DEF to the floorplan and scan targets of its level.
 
-Usage: floorplan_check.py LEVEL DEF [--stage place|route] [--lef FILE ...]
+Usage: floorplan_check.py LEVEL DEF [--stage place|route] [--lef FILE ...] [--pending FILE]
 Exit 0 when every check passes, 1 when one fails, 2 when the input can't be read.
+
+Utilization must lie from target/1.25 to target+1 at placement, and from target-2 to the target itself once
+routed. A routed miss stays open instead of failing when the pending list (signoff/pending under the project
+root, or --pending FILE) holds the row LEVEL_utilization whose reason states the measured figure as printed
+here, one decimal and a percent sign (65.5%). A row whose figure differs fails, and so does a row for a level
+whose routed figure is met. The pending list is read at the routed stage only; one that can't be read, or a
+row of this check's without a reason or listed twice, is an input failure.
 """
 import argparse
 import glob
@@ -45,6 +52,8 @@ TARGETS = {
     },
 }
 
+PENDING_LIST = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff", "pending")
+
 FILL_PREFIXES = ("FILLER", "DECAP")
 TAP_PREFIXES = ("TAPCELL",)
 
@@ -65,6 +74,23 @@ def read_lef_sizes(paths):
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_pending_row(path, key):
+    """The reason of the row KEY in the pending list, or None when the list has no such row."""
+    found = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#") or words[0] != key:
+                continue
+            reason = words[1].strip() if len(words) > 1 else ""
+            if not reason:
+                raise InputError(f"pending row {key} at {path}:{number} gives no reason")
+            found.append((number, reason))
+    if len(found) > 1:
+        raise InputError(f"pending row {key} is listed {len(found)} times in {path} (lines {', '.join(str(number) for number, _ in found)})")
+    return found[0][1] if found else None
 
 
 def sections(text):
@@ -189,8 +215,17 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=["place", "route"], default="place")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", default=PENDING_LIST, help="pending list read at the routed stage")
     arguments = parser.parse_args()
     target = TARGETS[arguments.level]
+    pending_key = f"{arguments.level}_utilization"
+    pending_reason = None
+    if arguments.stage == "route":
+        try:
+            pending_reason = read_pending_row(arguments.pending, pending_key)
+        except (OSError, UnicodeDecodeError, InputError) as error:
+            print(f"FAIL input: pending list: {error}")
+            return 2
 
     lef_files = sorted(glob.glob(os.path.join(KIT_LEF, "*.lef"))) + arguments.lef
     sizes = read_lef_sizes(lef_files)
@@ -201,6 +236,7 @@ def main():
         return 2
 
     failures = []
+    carried = []
 
     def report(name, good, figure):
         print(f"{'PASS' if good else 'FAIL'} {name}: {figure}")
@@ -225,8 +261,25 @@ def main():
             if not master.startswith(FILL_PREFIXES):
                 used += sizes[master][0] * sizes[master][1]
         utilization = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
-        low, high = (target["utilization_pct"] / 1.25, target["utilization_pct"] + 1.0) if arguments.stage == "place" else (target["utilization_pct"] - 2.0, target["utilization_pct"] + 2.0)
-        report("utilization", low <= utilization <= high, f"{utilization:.1f}% against {target['utilization_pct']:.0f}% (window {low:.1f} to {high:.1f} at {arguments.stage})")
+        low, high = (target["utilization_pct"] / 1.25, target["utilization_pct"] + 1.0) if arguments.stage == "place" else (target["utilization_pct"] - 2.0, target["utilization_pct"])
+        measured = f"{utilization:.1f}%"
+        figure = f"{measured} against {target['utilization_pct']:.0f}% (window {low:.1f} to {high:.1f} at {arguments.stage})"
+        met = low <= utilization <= high
+        if arguments.stage == "route" and pending_reason is not None:
+            stated = re.findall(r"(?<![\d.])\d+\.\d%", pending_reason)
+            if met:
+                report("utilization", False, f"{figure}, met, but a pending row lists no miss: remove row {pending_key}")
+            elif measured in stated:
+                print(f"PENDING utilization: {figure}, carried by pending row {pending_key}")
+                carried.append("utilization")
+            else:
+                report("utilization", False, f"{figure}; pending row {pending_key} states {', '.join(stated) if stated else 'no figure'}, not {measured}")
+        elif arguments.stage == "route" and not met:
+            report("utilization", False, f"{figure}; no pending row {pending_key}")
+        else:
+            report("utilization", met, figure)
+    elif arguments.stage == "route" and pending_reason is not None:
+        report("utilization", False, f"no target at {arguments.level}, but a pending row lists no miss: remove row {pending_key}")
 
     for master, orientations in target.get("macros", {}).items():
         placed = [orientation for name, (kind, _, _, orientation) in components.items() if kind == master]
@@ -320,7 +373,7 @@ def main():
     share = 100.0 * slvt / cells if cells else 0.0
     report("SLVT share", cells > 0 and share <= 28.0, f"{share:.1f}% of {cells} cells")
 
-    print(f"{arguments.level} {arguments.stage}: {len(failures)} failed")
+    print(f"{arguments.level} {arguments.stage}: {len(failures)} failed" + (f", {len(carried)} pending" if carried else ""))
     return 1 if failures else 0
 
 
