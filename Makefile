@@ -121,7 +121,7 @@ $(addprefix views-,$(LEVELS)): views-%: final-%
 	@ls build/$*/views/*
 
 $(addprefix reports-,$(LEVELS)): reports-%: final-%
-	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py" \
+	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py signoff/pending" \
 		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final PNR_HOOKS=$(PNR_HOOKS) \
 		PNR_RUN="$(PNR_RUN)" flow/reports.sh
 	@grep -h '^worst slack' build/$*/reports/timing_ss.txt | sed 's/^/$* routed /'

@@ -47,7 +47,7 @@ the whole top (four copies, dispatch, the top's logic)         yes              
 
 Those five rows were timed with the clock alone (no uncertainty, derates or port delays), so the slacks are larger than the others in this record. The gates, their nets and their arrival times are the same in every row: only how many copies are linked, and whether scan_en is held, turn the term on. It then falls on some copies' paths more than others, which is the 9 to 32 ps spread between copies. The sign-off command's timer, OpenSTA in an OpenROAD session, has no such term: timed there, the bank alone gives +58.8 ps on the OR3 path, where the flow's timer with the term off gives +58.8 ps and with it on +53.9 ps. With the term off, the flow's timer gives +58.8 ps on that path in every copy and in the bank alone, and +34.6 ps worst in each.
 
-This is the timer's own behaviour, not the design's or the flow's: a gate's delay inside one bank depends on how many other banks are linked beside it. It stands in ``signoff/pending`` as the project's own ``tool:`` row ``flat_timing:joint_inputs``.
+This is the timer's own behaviour, not the design's or the flow's: a gate's delay inside one bank depends on how many other banks are linked beside it. It stood in ``signoff/pending`` as the project's own ``tool:`` row ``flat_timing:joint_inputs`` until release 1.2, which removed the row: the flat check passes in both delay models, so the row listed no miss.
 
 The fix, in the flat check
 --------------------------

@@ -105,12 +105,10 @@ for level in $levels wgs_bank_eco; do
     tail -n 30 build/ci/$level.mutants.log
 done
 
-# both cases run, and the step fails when either of them passes
-step - "floorplan check fails on a bad layout" bash -c '
+step - "floorplan check fails on a bad layout" \
     scripts/expect_failure.sh "FAIL fakeram_256x128 orientation" python3 scripts/floorplan_check.py wgs_bank tests/cases/floorplan_bad_bank.def
-    bank=$?
-    scripts/expect_failure.sh "FAIL utilization" python3 scripts/floorplan_check.py wgs_dispatch tests/cases/floorplan_bad_dispatch.def --stage route &&
-        [ $bank -eq 0 ]'
+step - "floorplan check fails on a routed dispatch layout above 64%" \
+    scripts/expect_failure.sh "FAIL utilization" python3 scripts/floorplan_check.py wgs_dispatch tests/cases/floorplan_bad_dispatch.def --stage route
 step - "flow check fails on a bad summary" \
     scripts/expect_failure.sh "FAIL wgs_bank route: worst setup slack at SS (ps): -4.5" python3 scripts/flow_check.py wgs_bank --build tests/cases/flow_bad
 step - "scan shift fails on a broken chain" make scan-shift-fails
