@@ -8,6 +8,7 @@ EQUIV := eqcheck
 THREADS ?= 8
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_UNITS_RUN = $(SYNTH) tools/synth_units.tcl
 PNR_RUN = $(PNR) -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
 FLAT_HOOKS := tools/flat_hooks.tcl
