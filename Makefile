@@ -66,7 +66,7 @@ pnr_stage = $(STAGE) build/$(1) $(3) $(2) "$(call pnr_inputs,$(1),$(3),$(5))" \
 	PNR_HOOKS=$(PNR_HOOKS) $(4) $(PNR_RUN) flow/$(3).tcl
 
 .PHONY: all synth place route final views reports sram-libs \
-	$(foreach l,$(LEVELS),synth-$(l) place-$(l) route-$(l) final-$(l) views-$(l) reports-$(l) clean-$(l))
+	$(foreach l,$(LEVELS),synth-$(l) synth-units-$(l) place-$(l) route-$(l) final-$(l) views-$(l) reports-$(l) clean-$(l))
 
 all: final views reports sram-libs
 synth: $(foreach l,$(LEVELS),synth-$(l))
@@ -82,6 +82,19 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 		env $(call level_env,$*) SYNTH_LIBS="$(SS_LIBS)" KEEP_MODULES="$($*_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 		$(SYNTH_RUN) $* $($*_FILES) constraints/$*.sdc build/$* $(THREADS)
 	@grep -E '^(cells|registers|area) ' build/$*/logs/synth.log | sed 's/^/$* synthesized /'
+
+# area by unit: the level synthesized again with every module kept, beside the flat synthesis that the layout reads.
+# The clock gate wrapper is one module for all its instances, which reports/area_synth.txt counts instead.
+$(addprefix synth-units-,$(LEVELS)): synth-units-%:
+	@mkdir -p build/$*/units/reports
+	@env $(call level_env,$*) SYNTH_LIBS="$(SS_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		KEEP_MODULES="$(filter-out $*,$(basename $(notdir $(call rtl_sources,$($*_FILES)))))" \
+		$(SYNTH_UNITS_RUN) $* $($*_FILES) constraints/$*.sdc build/$*/units $(THREADS) > build/$*/units/synth.log 2>&1 \
+		|| { tail -5 build/$*/units/synth.log; exit 1; }
+	@awk '/^=== / { unit = $$2; sub(/\$$[0-9]+$$/, "", unit); if (unit == "wgs_clock_gate") unit = "" } \
+		/^=== design hierarchy/ { unit = "whole level" } unit != "" && $$3 == "cells" { cells[unit] += $$1; \
+		area[unit] += $$2; unit = "" } END { for (unit in cells) printf "$* synthesized by unit: %-24s %6d cells %9.1f um2\n", \
+		unit, cells[unit], area[unit] }' build/$*/units/reports/synth_units.txt | sort
 
 build/macro_views/%.lef: $(LEF_DIR)/%.lef flow/sram_lef.py
 	@mkdir -p $(@D)
@@ -121,7 +134,7 @@ $(addprefix views-,$(LEVELS)): views-%: final-%
 	@ls build/$*/views/*
 
 $(addprefix reports-,$(LEVELS)): reports-%: final-%
-	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py signoff/pending" \
+	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/area.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py signoff/pending" \
 		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final PNR_HOOKS=$(PNR_HOOKS) \
 		PNR_RUN="$(PNR_RUN)" flow/reports.sh
 	@grep -h '^worst slack' build/$*/reports/timing_ss.txt | sed 's/^/$* routed /'

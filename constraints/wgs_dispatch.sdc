@@ -41,17 +41,22 @@ set outside [at_mean_arrival clk]
 # below dispatch, each behind one port buffer of the top (south_route: 56, 37 and 27 ps at SS, TT and FF). The
 # scan pins are on the north edge, about 360 um of repeated M4 and M5 away (north_route: 157, 120 and 98 ps),
 # and that route moved by up to 40 ps from one build of the top to the next. Dispatch's registers lay 14 ps
-# before to 9 ps after the top's at SS and 8 ps either way at FF. For hold the route is taken as nothing, since
-# the top may add it later than it adds its clock.
+# before to 9 ps after the top's at SS and 8 ps either way at FF.
+# For hold, the launch credit and completion inputs take the shortest of those routes (south_hold_route): 20.1,
+# 15.0 and 11.2 ps at SS, TT and FF in the flat timing of release 1.1 (run dispatch-area), taken at 70% and
+# rounded down, so that dispatch does not pad each of these bits for delay that the top's route already gives.
+# The flat timing holds every such route of the top to at least this figure. The scan inputs keep no route for
+# hold, since their route moved by 40 ps from one build of the top to the next.
 set south_route [dict get {slow 62 typical 44 fast 32} $role]
+set south_hold_route [dict get {slow 14 typical 10 fast 7} $role]
 set north_route [dict get {slow 190 typical 145 fast 115} $role]
 set top_latency [dict get {slow {-20 15} typical {-18 15} fast {-15 15}} $role]
 lassign $top_latency latency_early latency_late
 
-proc pass_through_inputs {ports budget route} {
+proc pass_through_inputs {ports budget route {hold_route 0}} {
     upvar outside outside latency_early early latency_late late
     set_input_delay {*}$outside -max [expr {$budget + $route - $early}] $ports
-    set_input_delay {*}$outside -min [expr {-$late}] $ports
+    set_input_delay {*}$outside -min [expr {$hold_route - $late}] $ports
 }
 
 proc pass_through_outputs {ports budget route} {
@@ -72,12 +77,12 @@ set_output_delay {*}$outside -min 0 $link_outputs
 
 # launch links
 if {$mode eq "shift"} { set budget [expr {0.4 * $period}] } else { set budget 475 }
-pass_through_inputs [get_ports launch*_credit] $budget $south_route
+pass_through_inputs [get_ports launch*_credit] $budget $south_route $south_hold_route
 pass_through_outputs [get_ports {launch*_valid launch*_data*}] $budget $south_route
 
 # completion links
 if {$mode eq "shift"} { set budget [expr {0.4 * $period}] } else { set budget 520 }
-pass_through_inputs [get_ports {completion*_valid completion*_data*}] $budget $south_route
+pass_through_inputs [get_ports {completion*_valid completion*_data*}] $budget $south_route $south_hold_route
 pass_through_outputs [get_ports completion*_credit] $budget $south_route
 
 # scan ports

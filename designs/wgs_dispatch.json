@@ -2,6 +2,7 @@
   "top": "wgs_dispatch",
   "files": [
     "rtl/common/wgs_sram_256x64.v",
+    "rtl/common/wgs_clock_gate.v",
     "rtl/dispatch/wgs_descriptor_queue.v",
     "rtl/dispatch/wgs_packet_builder.v",
     "rtl/dispatch/wgs_inflight_table.v",
@@ -29,7 +30,6 @@
     "files": [
       "rtl/common/wgs_sram_256x128.v",
       "rtl/common/wgs_sram_128x64.v",
-      "rtl/common/wgs_clock_gate.v",
       "rtl/bank/wgs_bank_event.v",
       "rtl/bank/wgs_bank_registers.v",
       "rtl/bank/wgs_record_store.v",

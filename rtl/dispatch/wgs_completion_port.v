@@ -1,6 +1,7 @@
 module wgs_completion_port (
     input clk,
     input rst_n,
+    input scan_en,
     input completion_valid,
     // verilator lint_off UNUSEDSIGNAL
     // bits outside the completion format are ignored
@@ -72,11 +73,28 @@ module wgs_completion_port (
     assign entry_kind = queued ? head_kind : incoming_kind;
     assign {entry_count, entry_node} = queued ? entries[read_pointer][WIDTH-3:0] : incoming[WIDTH-3:0];
 
-    always @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= incoming;
+    // Each entry has a clock gate of its own, opened by a push to it, in place of a hold multiplexer on every
+    // bit. Scan opens every gate.
+    genvar slot;
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_entry
+            wire write;
+            wire gated_clk;
+
+            assign write = push & (write_pointer == slot);
+
+            wgs_clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(write),
+                .scan_en(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                entries[slot] <= incoming;
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

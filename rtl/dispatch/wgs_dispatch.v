@@ -1,9 +1,9 @@
 module wgs_dispatch (
     input clk,
     input rst_n,
+    input scan_en,
     // verilator lint_off UNUSEDSIGNAL
     // scan is stitched in layout
-    input scan_en,
     input [1:0] scan_in,
     // verilator lint_on UNUSEDSIGNAL
     output [1:0] scan_out,
@@ -264,6 +264,7 @@ module wgs_dispatch (
     wgs_completion_port u_completion_port0 (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .completion_valid(completion0_valid),
         .completion_data(completion0_data),
         .take(completion_take[0]),
@@ -277,6 +278,7 @@ module wgs_dispatch (
     wgs_completion_port u_completion_port1 (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .completion_valid(completion1_valid),
         .completion_data(completion1_data),
         .take(completion_take[1]),
@@ -290,6 +292,7 @@ module wgs_dispatch (
     wgs_completion_port u_completion_port2 (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .completion_valid(completion2_valid),
         .completion_data(completion2_data),
         .take(completion_take[2]),
@@ -303,6 +306,7 @@ module wgs_dispatch (
     wgs_completion_port u_completion_port3 (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .completion_valid(completion3_valid),
         .completion_data(completion3_data),
         .take(completion_take[3]),
