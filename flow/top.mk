@@ -140,5 +140,20 @@ flat-agreement-fails:
 		FAIL u_bank2 setup: flat,\
 		$(MAKE) --no-print-directory flat-timing FLAT_DELAY_MODEL=joint FLAT_RUNS=func:ss TOP_BUILD=$(FLAT_AGREEMENT_BAD)/joint)
 
+# bad input for dispatch's hold budget on the cluster inputs, at FF in func: a shortest route longer than the top gives
+FLAT_HOLD_ROUTE_BAD := build/flat_hold_route_bad
+.PHONY: flat-hold-route-fails
+flat-hold-route-fails:
+	@rm -rf $(FLAT_HOLD_ROUTE_BAD)
+	@mkdir -p $(FLAT_HOLD_ROUTE_BAD)/constraints
+	@cp constraints/*.sdc $(FLAT_HOLD_ROUTE_BAD)/constraints/
+	@sed -f tests/cases/flat_hold_route_bad/wgs_dispatch.sed constraints/wgs_dispatch.sdc > $(FLAT_HOLD_ROUTE_BAD)/constraints/wgs_dispatch.sdc
+	@! cmp -s constraints/wgs_dispatch.sdc $(FLAT_HOLD_ROUTE_BAD)/constraints/wgs_dispatch.sdc || \
+		{ echo "flat-hold-route-fails: the bad case changed nothing in dispatch's constraints"; exit 1; }
+	@$(call expect_failure,flat timing against a hold route of 30 ps at FF,$(FLAT_HOLD_ROUTE_BAD)/check.log,\
+		FAIL u_dispatch cluster_in: shortest route,\
+		$(MAKE) --no-print-directory flat-timing FLAT_CONSTRAINTS=$(FLAT_HOLD_ROUTE_BAD)/constraints \
+		FLAT_OWN_CONSTRAINTS=constraints FLAT_RUNS=func:ff TOP_BUILD=$(FLAT_HOLD_ROUTE_BAD))
+
 clean-wgs_top:
 	rm -rf $(TOP_BUILD)

@@ -82,6 +82,7 @@ step scan_shift "scan shift through every chain" make scan-shift
 step - "flat timing" make flat-timing
 step - "flat timing fails on a bad input" make flat-timing-fails
 step - "flat timing fails where a copy and its partition alone disagree" make flat-agreement-fails
+step - "flat timing fails where the top's route is shorter than dispatch's hold budget" make flat-hold-route-fails
 step - "flat timing with the ECO bank" make flat-timing-eco
 
 # the bank key ECO, built by make all: its bench, mutants on the changed logic, equivalence and chains

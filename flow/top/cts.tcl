@@ -17,10 +17,12 @@ if {![info exists cts_options]} { set cts_options {} }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -distance_between_buffers 150 {*}$cts_options
 set_propagated_clock [all_clocks]
 
-# Launch outputs keep the one port buffer that stands below dispatch's pin.
-# Hold repair with its 25 ps margin put a second buffer behind it on estimated
-# wires, where the routed layout shows 60 ps of hold slack at FF, and that
-# buffer is counted in dispatch's budget for these links.
+# The cluster links keep the one port buffer that stands next to dispatch's
+# pin. Hold repair with its 25 ps margin put more buffers behind it on
+# estimated wires: on the launch outputs, where the routed layout shows 60 ps
+# of hold slack at FF, and on the cluster inputs, whose hold dispatch closes
+# itself against the top's shortest route. Those buffers counted against
+# dispatch's budget for these links.
 set held 0
 foreach port [get_ports {launch*_valid launch*_data[*] completion*_credit}] {
     set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
@@ -33,7 +35,18 @@ foreach port [get_ports {launch*_valid launch*_data[*] completion*_credit}] {
         }
     }
 }
-puts "cts: $held nets of the cluster outputs held from repair"
+foreach port [get_ports {completion*_valid completion*_data[*] launch*_credit}] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$buffer getMaster] isBlock]} continue
+        foreach held_net [list $net [[$buffer findITerm Y] getNet]] {
+            $held_net setDoNotTouch 1
+            incr held
+        }
+    }
+}
+puts "cts: $held nets of the cluster links held from repair"
 
 estimate_parasitics -placement
 detailed_placement

@@ -443,6 +443,33 @@ foreach {part level link direction from to route_name} $links {
     }
 }
 
+# Dispatch's hold budget takes the top's shortest route from the cluster pins (south_hold_route), so every
+# such route must be at least that long. The route runs from the top's pin to the first cell inside dispatch.
+set hold_budget [budget wgs_dispatch south_hold_route]
+set paths [find_timing_paths -from [get_ports {completion*_valid completion*_data[*] launch*_credit}] \
+    -through [get_pins {u_dispatch/completion*_valid u_dispatch/completion*_data[*] u_dispatch/launch*_credit}] \
+    -path_delay min -group_path_count 5000 -endpoint_path_count 1]
+set routes {}
+foreach path $paths {
+    set points [get_property $path points]
+    set inside [lsearch -all [lmap point $points { string match u_dispatch/* [get_full_name [get_property $point pin]] }] 1]
+    if {![llength $inside]} {
+        fail "a cluster input path never enters u_dispatch"
+        continue
+    }
+    set at [lindex $inside 0]
+    lappend routes [expr {[get_property [lindex $points $at] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+if {![llength $routes] || $hold_budget eq ""} {
+    fail "no shortest route of the cluster inputs to hold to dispatch's hold budget"
+} else {
+    set route [tcl::mathfunc::min {*}$routes]
+    note [format "  u_dispatch cluster_in   %4d links, shortest route %6.1f (hold budget %s)" [llength $routes] $route $hold_budget]
+    if {$route < $hold_budget} {
+        fail [format "u_dispatch cluster_in: shortest route %.1f ps under the hold budget of %s" $route $hold_budget]
+    }
+}
+
 # the whole block again with the timer's joint-input term
 delay_model joint
 foreach check [dict get {ss {setup hold} tt setup ff hold} $corner] {
