@@ -134,9 +134,9 @@ $(addprefix views-,$(LEVELS)): views-%: final-%
 	@ls build/$*/views/*
 
 $(addprefix reports-,$(LEVELS)): reports-%: final-%
-	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/area.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py signoff/pending" \
-		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final PNR_HOOKS=$(PNR_HOOKS) \
-		PNR_RUN="$(PNR_RUN)" flow/reports.sh
+	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/area.tcl flow/power.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py signoff/pending" \
+		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final \
+		PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/reports.sh
 	@grep -h '^worst slack' build/$*/reports/timing_ss.txt | sed 's/^/$* routed /'
 	@grep -h '^worst slack' build/$*/reports/hold_ff.txt | sed 's/^/$* routed, fast corner /'
 	@grep -h '^worst slack' build/$*/reports/timing_shift_ss.txt | sed 's/^/$* routed, shift, slow corner /'

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Timing at the slow and fast corners in both modes, the scan chains, the outline to freeze, the area by class
-# and a picture of the level, each in build/LEVEL/reports.
+# Timing at the slow and fast corners in both modes, the scan chains, the outline to freeze, the area by class,
+# the power at TT and a picture of the level, each in build/LEVEL/reports.
 set -euo pipefail
 
 export CLOCK_TREE_BUILT=1
@@ -11,6 +11,7 @@ env CORNER_LIBS="$FF_LIBS" SIGNOFF_ROLE=fast CORNER=ff MODE=shift REPORT=shift $
 for stage in synth place final; do
     env CORNER_LIBS="$SS_LIBS" STAGE_IN=$stage $PNR_RUN flow/area.tcl
 done
+env CORNER_LIBS="$TT_LIBS" SIGNOFF_ROLE=typical $PNR_RUN flow/power.tcl
 # the floorplan targets are recorded as found; only a check that cannot read its input stops the stage
 status=0
 python3 scripts/floorplan_check.py "$LEVEL" "$BUILD_DIR/$STAGE_IN.def" --stage route > "$BUILD_DIR/reports/floorplan_check.txt" || status=$?
