@@ -213,3 +213,35 @@ proc report_passthrough {file} {
     }
     close $channel
 }
+
+# latest rising and falling slew at a pin, in ps
+proc pin_slews {pin corner} {
+    with_output_to_variable text { report_slews -scenes $corner -digits 3 [get_pins $pin] }
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "no slew at $pin: $text"
+    }
+    list $rise $fall
+}
+
+# The edge at each partition's clock pin, with the buffer that drives it and
+# its distance from the pin. The partitions' constraints assume a BUFx2 at the
+# pin, and make clock-pin-slews holds these edges to that.
+proc report_partition_clock_slews {file} {
+    set block [ord::get_db_block]
+    set channel [open $file w]
+    foreach corner {ss ff} {
+        foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_dispatch} {
+            set pin [[$block findInst $inst] findITerm clk]
+            set drivers [lmap iterm [[$pin getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+            if {[llength $drivers] != 1} { error "$inst/clk has [llength $drivers] drivers" }
+            set driver [lindex $drivers 0]
+            lassign [$pin getAvgXY] found pin_x pin_y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+            lassign [pin_slews $inst/clk $corner] rise fall
+            puts $channel [format "%s: %-10s clk slew %.2f ps rise, %.2f ps fall, from %s (%s) %.1f um away" \
+                $corner $inst $rise $fall [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $distance]
+        }
+    }
+    close $channel
+}

@@ -7,10 +7,54 @@ layout_settings
 # for thin layers (51 ohm/um against 19 on M5).
 set_wire_rc -clock -layer M5
 
-# The partitions' clock pins are sinks whose insertion delay is the latency
-# that their timing views give, here that of each partition's port registers,
-# so that they meet the top's registers. The tree reaches the pins that much
-# earlier than the top's own registers.
+# Each partition's clk pin gets a buffer of its own, placed against the pin
+# before the tree is built, so that the tree builder counts its delay in the
+# balance. The partitions are closed with clk driven from a BUFx2 at the pin,
+# and leaves of the tree 16 to 62 um from the pins gave the banks a slower edge
+# than that at every corner. The tree reaches the pin buffers a stage ahead of
+# where it reached the pins, so the top's registers are clocked later too.
+set pin_buffer BUFx12f_ASAP7_75t_R
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_width [[[ord::get_db] findMaster $pin_buffer] getWidth]
+set partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_dispatch}
+foreach partition $partitions {
+    set inst [$block findInst $partition]
+    set outline [$inst getBBox]
+    set pin [[$inst findITerm clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $buffer_width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $row_height / 2}]
+    if {[$pin xMax] >= [$outline xMax]} {
+        set x [$outline xMax]
+    } elseif {[$pin xMin] <= [$outline xMin]} {
+        set x [expr {[$outline xMin] - $buffer_width}]
+    } elseif {[$pin yMax] >= [$outline yMax]} {
+        set y [$outline yMax]
+    } else {
+        set y [expr {[$outline yMin] - $row_height}]
+    }
+    insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $partition/clk] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_pin_$partition -net_name clknet_pin_$partition
+}
+detailed_placement
+foreach partition $partitions {
+    set net [[[$block findInst $partition] findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
+        lassign [$buffer getLocation] x y
+        puts [format "cts: %s drives %s/clk from %.2f %.2f um" [$buffer getName] $partition \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+}
+
+# The partitions' pin buffers are sinks whose insertion delay is their own
+# delay and the latency that the partition's timing view gives, here that of
+# its port registers, so that they meet the top's registers. The tree reaches
+# the pins that much earlier than the top's own registers.
 # Buffers stand up to 150 um apart: at the default spacing the tree reached
 # the top's registers 24 ps later, and every register of the die waits for that.
 if {![info exists cts_options]} { set cts_options {} }
@@ -46,6 +90,7 @@ report_clock_skew -setup > $reports/cts_skew.txt
 report_clock_skew -hold >> $reports/cts_skew.txt
 report_clock_latency -include_internal_latency >> $reports/cts_skew.txt
 report_partition_clocks $reports/cts_clock_pins.txt
+report_partition_clock_slews $reports/cts_clock_pin_slews.txt
 
 write_checks cts [common_figures]
 

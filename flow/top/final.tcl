@@ -36,6 +36,7 @@ report_design_area >> $reports/final_timing.txt
 report_clock_skew -setup > $reports/final_skew.txt
 report_clock_skew -hold >> $reports/final_skew.txt
 report_partition_clocks $reports/final_clock_pins.txt
+report_partition_clock_slews $reports/final_clock_pin_slews.txt
 report_passthrough $reports/final_passthrough.txt
 
 write_checks final [dict merge [common_figures] [list \
