@@ -140,5 +140,43 @@ flat-agreement-fails:
 		FAIL u_bank2 setup: flat,\
 		$(MAKE) --no-print-directory flat-timing FLAT_DELAY_MODEL=joint FLAT_RUNS=func:ss TOP_BUILD=$(FLAT_AGREEMENT_BAD)/joint)
 
+# the edge at each partition's clk pin, flat and in the top alone, against the edge that the partition's own
+# constraints assume at its clk port, at every corner; all sessions run, and the target fails if any does
+CLOCK_PIN_CONSTRAINTS ?= constraints
+CLOCK_PIN_OUT ?= $(TOP_BUILD)/clock_pins
+CLOCK_PIN_CORNERS ?= ss tt ff
+clock_pin_run = $(flat_env) CLOCK_PIN_CONSTRAINTS=$(CLOCK_PIN_CONSTRAINTS) CLOCK_PIN_OUT=$(CLOCK_PIN_OUT) \
+	$(PNR_RUN) flow/top/clock_pin_slews.tcl > $$log 2>&1 || status=1; grep '^clock pin' $$log || { status=1; tail -3 $$log; }
+.PHONY: clock-pin-slews clock-pin-slews-fails
+clock-pin-slews:
+	@rm -rf $(CLOCK_PIN_OUT)
+	@mkdir -p $(CLOCK_PIN_OUT) $(TOP_BUILD)/logs
+	@status=0; for corner in $(CLOCK_PIN_CORNERS); do \
+		case $$corner in ss) libs="$(SS_LIBS)"; role=slow;; tt) libs="$(TT_LIBS)"; role=typical;; \
+			ff) libs="$(FF_LIBS)"; role=fast;; *) echo "clock-pin-slews: no corner $$corner"; exit 1;; esac; \
+		for level in $(PARTITIONS); do \
+			log=$(TOP_BUILD)/logs/clock_pins_$${level}_$$corner.log; \
+			export CLOCK_PIN_STEP=partition OWN_LEVEL=$$level MODE=func SIGNOFF_ROLE=$$role; $(clock_pin_run); \
+		done; \
+		for step in top flat; do \
+			log=$(TOP_BUILD)/logs/clock_pins_$${step}_$$corner.log; \
+			export CLOCK_PIN_STEP=$$step; unset OWN_LEVEL MODE SIGNOFF_ROLE; $(clock_pin_run); \
+			grep -q "^clock pin $$corner $$step: 0 failed$$" $$log || status=1; \
+		done; \
+	done; exit $$status
+
+# bad input: the bank's constraints without their port drivers, as its timing views are written, so that they
+# assume an ideal edge at clk, at SS alone
+CLOCK_PIN_BAD := build/clock_pin_bad
+clock-pin-slews-fails:
+	@rm -rf $(CLOCK_PIN_BAD)
+	@mkdir -p $(CLOCK_PIN_BAD)/constraints
+	@cp constraints/wgs_dispatch.sdc constraints/wgs_top_func.sdc $(CLOCK_PIN_BAD)/constraints/
+	@cp tests/cases/clock_pin_bad/wgs_bank.sdc $(CLOCK_PIN_BAD)/constraints/
+	@$(call expect_failure,clock pin edges against a bank that assumes an ideal edge,$(CLOCK_PIN_BAD)/check.log,\
+		FAIL u_bank0/clk,\
+		$(MAKE) --no-print-directory clock-pin-slews CLOCK_PIN_CONSTRAINTS=$(CLOCK_PIN_BAD)/constraints CLOCK_PIN_CORNERS=ss \
+		CLOCK_PIN_OUT=$(CLOCK_PIN_BAD)/out TOP_BUILD=$(CLOCK_PIN_BAD))
+
 clean-wgs_top:
 	rm -rf $(TOP_BUILD)

@@ -83,6 +83,8 @@ step - "flat timing" make flat-timing
 step - "flat timing fails on a bad input" make flat-timing-fails
 step - "flat timing fails where a copy and its partition alone disagree" make flat-agreement-fails
 step - "flat timing with the ECO bank" make flat-timing-eco
+step - "edge at every partition clock pin" make clock-pin-slews
+step - "clock pin edges fail against a bank that assumes an ideal edge" make clock-pin-slews-fails
 
 # the bank key ECO, built by make all: its bench, mutants on the changed logic, equivalence and chains
 (signoff_step build/ci/wgs_bank_eco.mutants.log signoff/wgs_bank_eco_mutants.toml --only mutants -j 3 \
