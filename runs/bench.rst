@@ -58,4 +58,6 @@ The survivors left change nothing that the ports can show, by the reasoning belo
 - bank 0's ``ready`` rising early while its clear still runs (top 96): the only effect is a refresh sweep over cleared records
 - a stride bit written into the in-flight table (top 25): only the table's high word is read back, as the pending list records
 
+Since the ``waiting`` run and the drop of a returned waiting tag were added, the dispatch configuration's mutants leave one survivor that the ports can show: ``read_drop`` stuck at 0 in the completion engine (run ``release-1.1``, and the sign-off of run ``dispatch-area``), which keeps a return taken as a waiting tag's hit from being dropped when its launch goes out before the table read. No run of the bench catches it, and the testbench is locked for release 1.2, so it stays listed here as a miss.
+
 The bench's nine runs take 3.1 s of simulation together. Coverage after the new checks: 826 of 826 lines and 334 of 335 branches on the top's configuration, and 100% of both on each partition's.

@@ -35,18 +35,18 @@ wgs_dispatch,bench_launches_per_kcycle,377
 wgs_dispatch,bench_relaunch_cycles,13
 wgs_dispatch,bench_return_resend_cycles,5
 wgs_dispatch,bench_sweep_leaf_cycles,2200
-wgs_dispatch,cell_area_um2,3234.05
+wgs_dispatch,cell_area_um2,3094.3
 wgs_dispatch,core_area_um2,7141.94
 wgs_dispatch,die_area_um2,7890.77
 wgs_dispatch,excepted_endpoints,0
 wgs_dispatch,exceptions,1
-wgs_dispatch,hold_slack_ns,0.011303
+wgs_dispatch,hold_slack_ns,0.007956
 wgs_dispatch,period_ns,0.952
-wgs_dispatch,power_mw,13.8096
-wgs_dispatch,setup_slack_ns,0.030943
-wgs_dispatch,synth_cells,17723
-wgs_dispatch,timed_endpoints,19610
-wgs_dispatch,wire_length_um,124071
+wgs_dispatch,power_mw,12.4714
+wgs_dispatch,setup_slack_ns,0.039712
+wgs_dispatch,synth_cells,16418
+wgs_dispatch,timed_endpoints,19674
+wgs_dispatch,wire_length_um,122772
 wgs_top,bench_launches_per_kcycle,377
 wgs_top,bench_relaunch_cycles,13
 wgs_top,bench_return_resend_cycles,5
