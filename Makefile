@@ -144,6 +144,13 @@ $(addprefix reports-,$(LEVELS)): reports-%: final-%
 	@sed 's/^/$* /' build/$*/reports/scan_chains.txt
 	@cat build/$*/reports/outline.txt
 
+# the routed layouts' pictures that runs/ keeps, scaled down from each level's reports (ImageMagick's convert)
+.PHONY: pictures
+pictures:
+	@for level in wgs_bank wgs_dispatch; do convert build/$$level/reports/final.png -resize 600x600 runs/$${level}_final.png; done
+	@convert build/wgs_top/reports/final.png -resize 720x720 runs/wgs_top_final.png
+	@ls -l runs/*_final.png
+
 # SRAM views for power analysis, without the internal power that the estimates per SRAM already hold
 SRAM_MACROS := $(sort $(foreach l,$(LEVELS),$($(l)_MACROS)))
 sram-libs: $(foreach m,$(SRAM_MACROS),build/sram_libs/$(m).lib)

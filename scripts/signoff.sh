@@ -54,6 +54,7 @@ signoff_group wgs_top wgs_top_eco
 
 run "flat timing across levels" make flat-timing
 run "flat timing with the ECO bank" make flat-timing-eco
+run "edge at every partition clock pin" make clock-pin-slews
 run "scan shift through every chain" make scan-shift
 run "scan shift through every chain of the ECO bank" make scan-shift-eco
 run "four-state simulation" make xcheck
