@@ -45,7 +45,7 @@ module wgs_completion_port (
     wire [WIDTH-1:0] incoming = {incoming_kind, incoming_count, incoming_node};
 
     // queue
-    reg [WIDTH-1:0] entries [0:DEPTH-1];
+    wire [WIDTH-1:0] entries [0:DEPTH-1];
     reg [2:0] write_pointer;
     reg [2:0] read_pointer;
     reg [3:0] occupancy;
@@ -73,13 +73,14 @@ module wgs_completion_port (
     assign entry_kind = queued ? head_kind : incoming_kind;
     assign {entry_count, entry_node} = queued ? entries[read_pointer][WIDTH-3:0] : incoming[WIDTH-3:0];
 
-    // Each entry has a clock gate of its own, opened by a push to it, in place of a hold multiplexer on every
-    // bit. Scan opens every gate.
+    // Each entry is a register with a clock gate of its own, opened by a push to it, in place of a hold
+    // multiplexer on every bit. Scan opens every gate.
     genvar slot;
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_entry
             wire write;
             wire gated_clk;
+            reg [WIDTH-1:0] entry;
 
             assign write = push & (write_pointer == slot);
 
@@ -91,8 +92,10 @@ module wgs_completion_port (
             );
 
             always @(posedge gated_clk) begin
-                entries[slot] <= incoming;
+                entry <= incoming;
             end
+
+            assign entries[slot] = entry;
         end
     endgenerate
 
