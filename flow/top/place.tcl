@@ -10,10 +10,15 @@ global_placement -timing_driven -density 0.6
 stitch_scan_chains 18
 
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 repair_timing -setup
+
+# Timing-driven placement had already put a buffer on command_valid, so buffer_ports passed over it, and
+# repair_timing then removed that buffer, which left the port on logic. Inputs are buffered again here, and
+# buffer_ports passes over those that have a buffer; on outputs it would add a second one.
+buffer_ports -inputs
 detailed_placement
 check_placement
 global_connect
