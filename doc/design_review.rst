@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
 
 ========= ========================================================== ======== ==================================================== ========================================
 finding   failing case                                               severity fix                                                  cover
@@ -90,4 +90,25 @@ Q7        The same winner-tree path timed +1.9 to +29.8 ps flat in   medium   Th
           the four bank copies, against +33.5 ps in the bank alone.           model, must meet the joint-input delay as well, and  flat-agreement-fails`` (run
           The flow's timer adds a joint-input delay to the tree's             holds each copy to its partition timed alone within  ``flat-copies``)
           gates only when four copies are linked.                             5 ps.
+F1        Each partition was closed with its clk driven from a BUFx2 medium   The top puts a BUFx12f against every partition's clk ``make clock-pin-slews`` and ``make
+          (14.2 ps at SS at the bank), but the top's tree drove the           pin before the tree is built and holds it from       clock-pin-slews-fails`` (run
+          bank pins with 20.7 to 27.6 ps from leaves 16 to 62 um              repair. Each pin's edge is part of the partition's   ``partition-clock-pins``); flat timing
+          away, so the partitions' latency and timing views rested            budget and is stated in the integration notes; the
+          on an edge that the top did not give; dispatch's edge was           partitions are unchanged.
+          not measured and missed by 0.4 ps at FF.
+F2        ``signoff/pending`` held the row                           low      The row is gone. The timer's behaviour stays         ``signoff lock`` and the release run
+          ``flat_timing:joint_inputs`` although the flat check                described in the tools notes and run flat-copies,    (run ``release-1.2``)
+          passed in both delay models, so the row listed no miss,             and the README's open list names only what misses.
+          and its key carried a colon, which the list keeps for a
+          configuration's items.
+F3        The floorplan check's routed window for dispatch was 62 to medium   At the routed stage the check holds utilization to   CI step on a hand-written dispatch
+          66%, so it passed 65.5% against the 64% of the                      at most the target and at least 2 points below it. A layout at 70.8% (``tests/cases``)
+          requirements, and no pending row listed the miss.                   miss stands only while ``signoff/pending`` has the
+                                                                              row ``LEVEL_utilization`` with its figure, and a row
+                                                                              for a met figure fails.
+F4        Dispatch's utilization was 65.5% in its frozen outline     medium   The 32 completion-queue entries have clock gates,    floorplan check at the routed stage,
+          against 64%. Every completion-queue bit had a hold                  and the cluster inputs take 70% of the top's         dispatch's whole sign-off, ``make
+          multiplexer, and the cluster inputs were padded inside              shortest route for hold (14, 10 and 7 ps), which     flat-hold-route-fails`` (run
+          dispatch for delay that the top's route already gives.              flat timing holds the top to; the top keeps one port ``dispatch-area``)
+                                                                              buffer on those links. Dispatch is at 63.5%.
 ========= ========================================================== ======== ==================================================== ========================================

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. The hand-off is release 1.1, commit 02917d3, whose release run signed off all five configurations: wgs_bank, wgs_dispatch, wgs_top, the ECO bank and the ECO top (README, section Release 1.1).
+Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. The hand-off is release 1.2, whose sign-off passes on all five configurations: wgs_bank, wgs_dispatch, wgs_top, the ECO bank and the ECO top (README, section Release 1.2).
 
 Views
 -----
@@ -28,25 +28,34 @@ Clock and reset
 
 ``scan_en`` must be 0 in functional operation. It is a static mode pin and is not timed as a functional path.
 
-The top's clock tree reaches each partition's clock pin early enough that the partition's port registers meet the top's own registers. The table gives the clock arrival at each partition's ``clk`` pin and the partition's own insertion delay to its registers, both as the mean of early and late arrival. The pin figures come from flat timing of the routed levels built from commit 06b4a78, the same layouts as the release, and the insertion delays from each partition's whole sign-off run.
+The top's clock tree reaches each partition's clock pin early enough that the partition's port registers meet the top's own registers. The first table gives the clock arrival at each partition's ``clk`` pin, from the top's final stage with the partitions' timing views, and the second the partition's own insertion delay to its port registers, from each partition's whole sign-off run. Both are the mean of early and late arrival, on the layouts of release 1.2.
 
 =========== ================= ================= =================
 corner      bank pins         dispatch pin      top registers
 =========== ================= ================= =================
-SS          174.6 to 178.0 ps 219.3 ps          418.7 ps
-TT          126.0 to 129.5 ps 158.8 ps          304.2 ps
-FF          98.1 to 102.0 ps  124.2 ps          238.5 ps
+SS          203.9 to 208.2 ps 204.3 ps          439.6 ps
+FF          110.6 to 121.3 ps 117.6 ps          248.0 ps
 =========== ================= ================= =================
 
 =========== ======================== ==========================
 corner      bank insertion delay     dispatch insertion delay
 =========== ======================== ==========================
-SS          241.1 ps                 200.0 ps
-TT          174.3 ps                 143.2 ps
-FF          136.4 ps                 111.6 ps
+SS          241.1 ps                 204.4 ps
+TT          174.3 ps                 147.5 ps
+FF          136.4 ps                 115.5 ps
 =========== ======================== ==========================
 
-Flat timing places the port registers of all levels within 13.2 ps of each other at SS, 13.4 ps at TT and 13.9 ps at FF, against the plan's 30 ps.
+Flat timing places the port registers of all levels within 18.1 ps of each other at SS, 15.8 ps at TT and 18.3 ps at FF, against the plan's 30 ps.
+
+The edge at each partition's ``clk`` pin is part of that partition's clock budget. Each partition is closed with ``clk`` driven from a BUFx2, and the top drives each pin from a BUFx12f placed against it, so that at every corner the edge at the pin is no slower than the one that the partition assumes. ``make clock-pin-slews`` times each partition alone and the whole block flat and fails on a slower edge (run ``partition-clock-pins``). The figures below are the slower of the two edges, flat, on the layouts of release 1.2.
+
+=========== ============== ================== ================== ==================
+corner      bank assumes   bank pins          dispatch assumes   dispatch pin
+=========== ============== ================== ================== ==================
+SS          14.17 ps       9.56 to 9.99 ps    18.53 ps           10.30 ps
+TT          9.38 ps        6.65 to 6.74 ps    12.12 ps           7.12 ps
+FF          6.93 ps        5.09 to 5.32 ps    8.78 ps            5.63 ps
+=========== ============== ================== ================== ==================
 
 Port timing
 -----------
@@ -73,19 +82,19 @@ Each partition is closed against the budgets below. Ports registered on both sid
 ============ ===================== =================================== =============================== ==============
 partition    port group            budget at SS                        measured route and lateness     worst slack
 ============ ===================== =================================== =============================== ==============
-bank         links to the top      476 ps in and out                   registered at the top           +456.1 ps
-bank         ``scan_in``           430 ps + 170 ps route, -15 to 20 ps up to 148.4 ps, -3.5 to +2.8 ps  +86.0 ps
-bank         ``scan_out``          475 ps + 230 ps route, -15 to 20 ps up to 172.0 ps, -2.4 to +3.2 ps  +107.9 ps
-dispatch     links to the top      476 ps in and out                   registered at the top           +449.8 ps
-dispatch     launch outputs        475 ps + 62 ps route, -20 to 15 ps  up to 50.6 ps, -5.2 to +1.4 ps  +116.7 ps
-dispatch     launch credits        475 ps + 62 ps route, -20 to 15 ps  up to 34.7 ps, -5.3 to +0.9 ps  +144.9 ps
-dispatch     completion inputs     520 ps + 62 ps route, -20 to 15 ps  up to 34.7 ps, -5.3 to +0.9 ps  +62.3 ps
-dispatch     completion credits    520 ps + 62 ps route, -20 to 15 ps  up to 50.6 ps, -5.2 to +1.4 ps  +122.1 ps
-dispatch     ``scan_in``           430 ps + 190 ps route, -20 to 15 ps 121.0 ps, -1.4 to +0.7 ps       +111.9 ps
-dispatch     ``scan_out``          475 ps + 190 ps route, -20 to 15 ps 152.5 ps, -1.0 to +0.9 ps       +78.9 ps
+bank         links to the top      476 ps in and out                   registered at the top           +443.6 ps
+bank         ``scan_in``           430 ps + 170 ps route, -15 to 20 ps up to 148.4 ps, -3.1 to +3.5 ps  +75.3 ps
+bank         ``scan_out``          475 ps + 230 ps route, -15 to 20 ps up to 161.4 ps, -2.0 to +3.9 ps  +113.9 ps
+dispatch     links to the top      476 ps in and out                   registered at the top           +460.0 ps
+dispatch     launch outputs        475 ps + 62 ps route, -20 to 15 ps  up to 50.4 ps, +2.4 to +8.1 ps   +91.9 ps
+dispatch     launch credits        475 ps + 62 ps route, -20 to 15 ps  up to 44.5 ps, +1.5 to +8.3 ps   +159.6 ps
+dispatch     completion inputs     520 ps + 62 ps route, -20 to 15 ps  up to 44.5 ps, +1.5 to +8.3 ps   +115.4 ps
+dispatch     completion credits    520 ps + 62 ps route, -20 to 15 ps  up to 50.4 ps, +2.4 to +8.1 ps   +112.8 ps
+dispatch     ``scan_in``           430 ps + 190 ps route, -20 to 15 ps 116.7 ps, +4.3 to +5.3 ps       +117.7 ps
+dispatch     ``scan_out``          475 ps + 190 ps route, -20 to 15 ps 153.2 ps, +3.0 to +5.6 ps       +109.8 ps
 ============ ===================== =================================== =============================== ==============
 
-The route budgets at TT and FF are 125 and 100 ps (bank ``scan_in``), 170 and 135 ps (bank ``scan_out``), 44 and 32 ps (dispatch's cluster links) and 145 and 115 ps (dispatch's scan ports). For hold the route is taken as nothing. Flat hold is +7.7 ps at FF and +25.3 ps at SS, and setup +24.2 ps at SS, in both modes, in the sign-off timer's delay model; each partition copy times within 0.05 ps of the partition alone (run ``flat-copies``). With the layout flow's joint-input delay, which that timer adds to the bank's gates when four copies are linked, setup is +1.9 ps, in bank 2's winner tree.
+The route budgets at TT and FF are 125 and 100 ps (bank ``scan_in``), 170 and 135 ps (bank ``scan_out``), 44 and 32 ps (dispatch's cluster links) and 145 and 115 ps (dispatch's scan ports). For hold, the launch credits and completion inputs take the top's shortest route to dispatch as at least 14, 10 and 7 ps at SS, TT and FF, 70% of the shortest in release 1.1, and the top's port buffer on each of those links, and on the launch outputs, is held from the top's hold repair. Flat timing fails where such a route is shorter (24.8 ps at SS and 12.7 ps at FF in release 1.2). The other links take no route for hold. Flat hold is +6.4 ps at FF and +23.8 ps at SS, and setup +27.1 ps at SS, in both modes, in the sign-off timer's delay model, and each partition copy times within 0.05 ps of the partition alone. With the layout flow's joint-input delay, which that timer adds to the bank's gates when four copies are linked, setup is +1.9 ps, in bank 2's winner tree (run ``flat-copies``).
 
 Scan
 ----
@@ -137,4 +146,4 @@ nets rerouted                              878
 registers added (threshold and regime)     17, on scan chain 3
 ========================================== ==========================
 
-The ECO netlist is proved equal to the changed RTL (``make equivalence-wgs_bank_eco``), and flat timing with the ECO bank in all four copies gives setup +6.7 ps at SS (+6.4 ps with the joint-input delay) and hold +7.7 ps at FF.
+The ECO netlist is proved equal to the changed RTL (``make equivalence-wgs_bank_eco``), and flat timing with the ECO bank in all four copies gives setup +6.7 ps at SS (+6.4 ps with the joint-input delay) and hold +6.4 ps at FF (release 1.2).

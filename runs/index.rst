@@ -30,10 +30,13 @@ release-1.1            02917d3      wgs_dispatch  release PASS    +30.9      0  
 release-1.1            02917d3      wgs_top       release PASS    +46.9      0          +5.6       0        0     3,413
 release-1.1            02917d3      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
 release-1.1            02917d3      wgs_top_eco   release PASS    +46.9      0          +5.6       0        0     3,413
+dispatch-area          0cb0730      wgs_dispatch  sign-off PASS   +36.5      0          +3.3       0        0     3,118
+partition-clock-pins   e038158      wgs_top       sign-off (c)    +36.4      0          +8.2       0        0     n/a
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
 (b) Synthesized area less the macros' Liberty area (bank 15,066 um2 less 12,108 um2 of SRAM, dispatch 3,833 um2 less 1,376 um2).
+(c) The slack, clocks and electrical checks alone, which passed, on the top rebuilt on the release 1.1 partitions.
 
 Records:
 
@@ -48,3 +51,5 @@ Records:
 - ``release.rst``: release 1.0, from a clean checkout with the release bars.
 - ``flat-copies.rst``: why the bank copies timed apart in the flat timing, and the flat check held to each partition alone.
 - ``release-1.1.rst``: release 1.1, the ECO top signed off, against release 1.0.
+- ``dispatch-area.rst``: dispatch's area by class and unit, its completion-queue clock gates and the cluster inputs' hold budget.
+- ``partition-clock-pins.rst``: the edge at each partition's clock pin, and the top's pin buffers that meet it.

@@ -96,3 +96,5 @@ clock slew at registers, TT          25.8 ps        24.8 ps
     figures: period_ns=0.952 setup_slack_ns=0.036428 hold_slack_ns=0.008186
 
 Not run: the top's whole sign-off (only slack, clocks and electrical), the ECO top's sign-off, the hand-off views' own checks, equivalence and scan shift of the rebuilt top, and ``make ci``. The partitions were not rebuilt, since neither changed. The balance of the tree builder against the pin buffers is about 7 ps earlier for the partitions than it was against the pins, already at the clock tree stage, and that was not corrected. The integration notes' table of clock arrival (Integration notes, section Clock and reset) still gives the release 1.1 figures.
+
+On the layouts of release 1.2, with dispatch's completion-queue clock gates and the top rebuilt on it (commit 1b4abc9), ``make clock-pin-slews`` passes at every corner. Dispatch's own clock port now sees a slower edge from its BUFx2, since its clock tree changed (18.53, 12.12 and 8.78 ps at SS, TT and FF), and its pin gets 10.30, 7.12 and 5.63 ps. The bank pins get 9.56 to 9.99, 6.65 to 6.74 and 5.09 to 5.32 ps, and the smallest margin is 1.62 ps, at ``u_bank2`` at FF.

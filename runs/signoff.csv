@@ -35,47 +35,47 @@ wgs_dispatch,bench_launches_per_kcycle,377
 wgs_dispatch,bench_relaunch_cycles,13
 wgs_dispatch,bench_return_resend_cycles,5
 wgs_dispatch,bench_sweep_leaf_cycles,2200
-wgs_dispatch,cell_area_um2,3094.3
+wgs_dispatch,cell_area_um2,3118.37
 wgs_dispatch,core_area_um2,7141.94
 wgs_dispatch,die_area_um2,7890.77
 wgs_dispatch,excepted_endpoints,0
 wgs_dispatch,exceptions,1
-wgs_dispatch,hold_slack_ns,0.007956
+wgs_dispatch,hold_slack_ns,0.003303
 wgs_dispatch,period_ns,0.952
-wgs_dispatch,power_mw,12.4714
-wgs_dispatch,setup_slack_ns,0.039712
+wgs_dispatch,power_mw,12.6834
+wgs_dispatch,setup_slack_ns,0.036534
 wgs_dispatch,synth_cells,16418
 wgs_dispatch,timed_endpoints,19674
-wgs_dispatch,wire_length_um,122772
+wgs_dispatch,wire_length_um,122432
 wgs_top,bench_launches_per_kcycle,377
 wgs_top,bench_relaunch_cycles,13
 wgs_top,bench_return_resend_cycles,5
 wgs_top,bench_sweep_leaf_cycles,2200
-wgs_top,cell_area_um2,3413.29
+wgs_top,cell_area_um2,3421.28
 wgs_top,core_area_um2,155495
 wgs_top,die_area_um2,156465
 wgs_top,excepted_endpoints,0
 wgs_top,exceptions,2
-wgs_top,hold_slack_ns,0.005647
+wgs_top,hold_slack_ns,0.005017
 wgs_top,period_ns,0.952
-wgs_top,power_mw,179.616
-wgs_top,setup_slack_ns,0.046867
-wgs_top,synth_cells,15907
+wgs_top,power_mw,178.464
+wgs_top,setup_slack_ns,0.060538
+wgs_top,synth_cells,15948
 wgs_top,timed_endpoints,21630
-wgs_top,wire_length_um,204360
+wgs_top,wire_length_um,201471
 wgs_top_eco,bench_launches_per_kcycle,377
 wgs_top_eco,bench_relaunch_cycles,13
 wgs_top_eco,bench_return_resend_cycles,5
 wgs_top_eco,bench_sweep_leaf_cycles,2200
-wgs_top_eco,cell_area_um2,3413.29
+wgs_top_eco,cell_area_um2,3421.28
 wgs_top_eco,core_area_um2,155495
 wgs_top_eco,die_area_um2,156465
 wgs_top_eco,excepted_endpoints,0
 wgs_top_eco,exceptions,2
-wgs_top_eco,hold_slack_ns,0.005647
+wgs_top_eco,hold_slack_ns,0.005017
 wgs_top_eco,period_ns,0.952
-wgs_top_eco,power_mw,179.799
-wgs_top_eco,setup_slack_ns,0.046867
-wgs_top_eco,synth_cells,15907
+wgs_top_eco,power_mw,178.647
+wgs_top_eco,setup_slack_ns,0.060538
+wgs_top_eco,synth_cells,15948
 wgs_top_eco,timed_endpoints,21630
-wgs_top_eco,wire_length_um,204360
+wgs_top_eco,wire_length_um,201471
