@@ -90,10 +90,10 @@ Q7        The same winner-tree path timed +1.9 to +29.8 ps flat in   medium   Th
           the four bank copies, against +33.5 ps in the bank alone.           model, must meet the joint-input delay as well, and  flat-agreement-fails`` (run
           The flow's timer adds a joint-input delay to the tree's             holds each copy to its partition timed alone within  ``flat-copies``)
           gates only when four copies are linked.                             5 ps.
-F1        Each partition was closed with its clk driven from a BUFx2 medium   The top puts a BUFx12f against every partition's clk ``make clock-pin-slews`` and ``make
-          (14.2 ps at SS at the bank), but the top's tree drove the           pin before the tree is built and holds it from       clock-pin-slews-fails`` (run
-          bank pins with 20.7 to 27.6 ps from leaves 16 to 62 um              repair. Each pin's edge is part of the partition's   ``partition-clock-pins``); flat timing
-          away, so the partitions' latency and timing views rested            budget and is stated in the integration notes; the
+F1        Each partition was closed with its clk driven from a BUFx2 medium   The top puts a BUFx12f against every partition's clk ``make clock-pin-slews``, ``make
+          (14.2 ps at SS at the bank), but the top's tree drove the           pin before the tree is built and holds it from       clock-pin-slews-fails`` and ``make
+          bank pins with 20.7 to 27.6 ps from leaves 16 to 62 um              repair. Each pin's edge is part of the partition's   clock-pin-slews-missing-fails`` (run
+          away, so the partitions' latency and timing views rested            budget and is stated in the integration notes; the   ``partition-clock-pins``); flat timing
           on an edge that the top did not give; dispatch's edge was           partitions are unchanged.
           not measured and missed by 0.4 ps at FF.
 F2        ``signoff/pending`` held the row                           low      The row is gone. The timer's behaviour stays         ``signoff lock`` and the release run

@@ -193,5 +193,24 @@ clock-pin-slews-fails:
 		$(MAKE) --no-print-directory clock-pin-slews CLOCK_PIN_CONSTRAINTS=$(CLOCK_PIN_BAD)/constraints CLOCK_PIN_CORNERS=ss \
 		CLOCK_PIN_OUT=$(CLOCK_PIN_BAD)/out TOP_BUILD=$(CLOCK_PIN_BAD))
 
+# bad input: the routed top with bank 0's clk pin unconnected, in a copy of the build root whose other levels are
+# links to the real ones, at SS alone
+CLOCK_PIN_MISSING := build/clock_pin_missing
+.PHONY: clock-pin-slews-missing-fails
+clock-pin-slews-missing-fails:
+	@test -s build/wgs_top/final.v || { echo "clock-pin-slews-missing-fails: no build/wgs_top/final.v"; exit 1; }
+	@rm -rf $(CLOCK_PIN_MISSING)
+	@mkdir -p $(CLOCK_PIN_MISSING)/root/wgs_top
+	@ln -sfn $(abspath build/wgs_bank) $(CLOCK_PIN_MISSING)/root/wgs_bank
+	@ln -sfn $(abspath build/wgs_dispatch) $(CLOCK_PIN_MISSING)/root/wgs_dispatch
+	@for file in build/wgs_top/final_*.spef; do ln -sfn $(abspath .)/$$file $(CLOCK_PIN_MISSING)/root/wgs_top/; done
+	@sed -f tests/cases/clock_pin_missing/wgs_top.sed build/wgs_top/final.v > $(CLOCK_PIN_MISSING)/root/wgs_top/final.v
+	@! cmp -s build/wgs_top/final.v $(CLOCK_PIN_MISSING)/root/wgs_top/final.v || \
+		{ echo "clock-pin-slews-missing-fails: the bad case changed nothing in the top's netlist"; exit 1; }
+	@$(call expect_failure,clock pin edges with bank 0's clk pin unconnected,$(CLOCK_PIN_MISSING)/check.log,\
+		FAIL no edge at u_bank0/clk,\
+		$(MAKE) --no-print-directory clock-pin-slews FLAT_ROOT=$(CLOCK_PIN_MISSING)/root CLOCK_PIN_CORNERS=ss \
+		CLOCK_PIN_OUT=$(CLOCK_PIN_MISSING)/out TOP_BUILD=$(CLOCK_PIN_MISSING))
+
 clean-wgs_top:
 	rm -rf $(TOP_BUILD)

@@ -98,3 +98,15 @@ clock slew at registers, TT          25.8 ps        24.8 ps
 Not run: the top's whole sign-off (only slack, clocks and electrical), the ECO top's sign-off, the hand-off views' own checks, equivalence and scan shift of the rebuilt top, and ``make ci``. The partitions were not rebuilt, since neither changed. The balance of the tree builder against the pin buffers is about 7 ps earlier for the partitions than it was against the pins, already at the clock tree stage, and that was not corrected. The integration notes' table of clock arrival (Integration notes, section Clock and reset) still gives the release 1.1 figures.
 
 On the layouts of release 1.2, with dispatch's completion-queue clock gates and the top rebuilt on it (commit 1b4abc9), ``make clock-pin-slews`` passes at every corner. Dispatch's own clock port now sees a slower edge from its BUFx2, since its clock tree changed (18.53, 12.12 and 8.78 ps at SS, TT and FF), and its pin gets 10.30, 7.12 and 5.63 ps. The bank pins get 9.56 to 9.99, 6.65 to 6.74 and 5.09 to 5.32 ps, and the smallest margin is 1.62 ps, at ``u_bank2`` at FF.
+
+The missing-pin path had no bad input until after release 1.2 was built. Run on the routed top of commit 1b4abc9 with bank 0's ``clk`` pin left unconnected (``tests/cases/clock_pin_missing``), the check passed: the open pin, and flat the loads behind it, read a slew of 0 ps, which is no slower than any assumed edge::
+
+    clock pin ss flat: u_bank0    0.00 ps rise, 0.00 ps fall, against 14.17 ps assumed by wgs_bank, margin 14.17 ps
+    clock pin ss flat: 0 failed
+
+The check now fails on a pin that carries no ``clk`` or reads no edge, and ``make clock-pin-slews-missing-fails`` (in CI) passes only on that failure::
+
+    clock pin edges with bank 0's clk pin unconnected: failed as expected: clock pin ss top: FAIL no edge at u_bank0/clk: u_bank0/clk carries no clk
+    clock pin ss flat: FAIL no edge at u_bank0/clk: u_bank0/clkbuf_0_clk/A carries no clk
+
+``make clock-pin-slews`` still passes at every corner on the same layouts, with the same figures.

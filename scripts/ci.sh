@@ -86,6 +86,7 @@ step - "flat timing fails where the top's route is shorter than dispatch's hold 
 step - "flat timing with the ECO bank" make flat-timing-eco
 step - "edge at every partition clock pin" make clock-pin-slews
 step - "clock pin edges fail against a bank that assumes an ideal edge" make clock-pin-slews-fails
+step - "clock pin edges fail where a bank's clk pin is unconnected" make clock-pin-slews-missing-fails
 
 # the bank key ECO, built by make all: its bench, mutants on the changed logic, equivalence and chains
 (signoff_step build/ci/wgs_bank_eco.mutants.log signoff/wgs_bank_eco_mutants.toml --only mutants -j 3 \

@@ -1,7 +1,8 @@
 # CLOCK_PIN_STEP is partition (one partition alone, with its own constraints in
 # func at the corner's role, which writes the edge at its clk port), top (the
 # routed top with the partitions' timing views) or flat. The last two fail on a
-# slower edge at a partition's clk pin, and on a missing pin, input or figure.
+# slower edge at a partition's clk pin, on a pin that carries no clk or reads no
+# edge, and on a missing pin, input or figure.
 
 set step $::env(CLOCK_PIN_STEP)
 set corner $::env(FLAT_CORNER)
@@ -29,18 +30,22 @@ proc need {file} {
     return $file
 }
 
-# latest rising and falling slew over the given pins, in ps
+# latest rising and falling slew over the given pins, in ps; each pin must carry clk with an edge, since an
+# unconnected or unclocked pin reads a slew of 0
 proc latest_slews {pins} {
     if {![llength $pins]} { error "no pins" }
     set rise 0.0
     set fall 0.0
     foreach pin $pins {
+        set clocks [lmap clock [get_property $pin clocks] { get_property $clock name }]
+        if {"clk" ni $clocks} { error "[get_full_name $pin] carries no clk" }
         with_output_to_variable text { report_slews -digits 3 $pin }
         if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> pin_rise pin_fall]} {
             error "no slew in: [string trim $text]"
         }
         set rise [expr {max($rise, $pin_rise)}]
         set fall [expr {max($fall, $pin_fall)}]
+        if {$pin_rise <= 0 || $pin_fall <= 0} { error "[get_full_name $pin] has no edge: $pin_rise ps rise, $pin_fall ps fall" }
     }
     list $rise $fall
 }
