@@ -32,6 +32,11 @@ release-1.1            02917d3      wgs_bank_eco  release PASS    +21.3      0  
 release-1.1            02917d3      wgs_top_eco   release PASS    +46.9      0          +5.6       0        0     3,413
 dispatch-area          0cb0730      wgs_dispatch  sign-off PASS   +36.5      0          +3.3       0        0     3,118
 partition-clock-pins   e038158      wgs_top       sign-off (c)    +36.4      0          +8.2       0        0     n/a
+release-1.2            9e0ce72      wgs_bank      release PASS    +41.1      0          +7.6       0        0     3,518
+release-1.2            9e0ce72      wgs_dispatch  release PASS    +36.5      0          +3.3       0        0     3,118
+release-1.2            9e0ce72      wgs_top       release PASS    +60.5      0          +5.0       0        0     3,421
+release-1.2            9e0ce72      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
+release-1.2            9e0ce72      wgs_top_eco   release PASS    +60.5      0          +5.0       0        0     3,421
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -53,3 +58,4 @@ Records:
 - ``release-1.1.rst``: release 1.1, the ECO top signed off, against release 1.0.
 - ``dispatch-area.rst``: dispatch's area by class and unit, its completion-queue clock gates and the cluster inputs' hold budget.
 - ``partition-clock-pins.rst``: the edge at each partition's clock pin, and the top's pin buffers that meet it.
+- ``release-1.2.rst``: release 1.2, dispatch at 64% and the partition clock pins, against release 1.1.
