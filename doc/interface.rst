@@ -280,6 +280,12 @@ A done completion reads the tag's entry in the in-flight table, frees the tag an
 
 A return completion frees the returning cluster's in-flight count and sends the launch again (see Launches). A return whose tag is not in flight is dropped and its credit returned, and changes nothing else. A cluster that returns a launch sends no done for it. A done or a return for the tag of a returned launch that still waits in dispatch is dropped and its credit returned.
 
+Dispatch judges whether a done or a return meets a waiting returned launch in the cycle in which it takes the completion from its queue, not when it reads the in-flight table. The returned launch waits from the end of its own table read, 4 cycles after its return was on the completion port when the return met nothing queued ahead of it, up to and including the cycle in which it is sent again, which is the cycle before its packet is on a launch port. A done or a return of its tag that is taken in that time is dropped and its credit returned, even when the launch is sent before the completion's own table read. One that is taken later is a completion of the launch as sent again.
+
+A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with a cluster that qualifies and no other completion queued, a second return of the tag that is on a completion port 0 to 3 cycles after the first one is dropped, and one that is on a completion port 4 or more cycles after it, in or after the cycle before the re-sent packet is on a launch port, is a return of the launch as sent again.
+
+A done or a return of a tag in flight acts for the cluster that the in-flight table names for that tag, whichever completion port it came on: that cluster's in-flight count falls, and a returned launch is sent again starting after that cluster. A cluster completes or returns only launches that it holds, so the two differ only for a completion that repeats one already sent, such as the second return above.
+
 Completions are taken one a cycle, round-robin over the four queues.
 
 Where requests meet
@@ -298,7 +304,9 @@ completion with a free tag                    dropped, credit returned, nothing 
 return with a free tag                        dropped, credit returned, nothing else changes
 return while no cluster qualifies             the returned launch waits, new launches wait behind it, other completion queues are served
 return and a done for another tag together    the order is free. Both are carried out, each reading the in-flight table in a cycle of its own
-done or return for a waiting returned launch  dropped, credit returned, the waiting launch is sent as before
+done or return for a waiting returned launch  dropped, credit returned, the waiting launch is sent as before. Judged when the completion is taken, so one taken in the
+                                              cycle in which the launch is sent is dropped too
+return of a launch that has been sent again   a return of the launch as sent again, for the cluster that the in-flight table names
 full in-flight table                          launches wait for a tag, the descriptor queue fills and picks stop when pick credits run out
 no cluster with credit                        launches wait, nothing is dropped
 configuration behind a saturated bank         the configuration event reaches the bank within 20 cycles of reaching the head of the queue (see below)
