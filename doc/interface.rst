@@ -282,7 +282,7 @@ A return completion frees the returning cluster's in-flight count and sends the 
 
 Dispatch judges whether a done or a return meets a waiting returned launch in the cycle in which it takes the completion from its queue, not when it reads the in-flight table. The returned launch waits from the end of its own table read, 4 cycles after its return was on the completion port when the return met nothing queued ahead of it, up to and including the cycle in which it is sent again, which is the cycle before its packet is on a launch port. A done or a return of its tag that is taken in that time is dropped and its credit returned, even when the launch is sent before the completion's own table read. One that is taken later is a completion of the launch as sent again.
 
-A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with a cluster that qualifies and no other completion queued, a second return of the tag that is on a completion port 0 to 3 cycles after the first one is dropped, and one that is on a completion port 4 or more cycles after it, in or after the cycle before the re-sent packet is on a launch port, is a return of the launch as sent again.
+A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with no other completion queued, a second return of the tag that is on a completion port from the cycle of the first one up to 2 cycles before the re-sent packet is on a launch port is dropped, and one that is on a completion port later is a return of the launch as sent again. When the packet goes out 5 cycles after the first return, the second return is dropped if it comes 0 to 3 cycles after the first, and taken as a return of the launch as sent again if it comes 4 or more cycles after it.
 
 A done or a return of a tag in flight acts for the cluster that the in-flight table names for that tag, whichever completion port it came on: that cluster's in-flight count falls, and a returned launch is sent again starting after that cluster. A cluster completes or returns only launches that it holds, so the two differ only for a completion that repeats one already sent, such as the second return above.
 
