@@ -189,3 +189,22 @@ ci:
 
 signoff:
 	scripts/signoff.sh
+
+# mutant proofs: survivors of the mutant check proved against the unchanged RTL, as CASE:SCOPE[:INSTANCE] with
+# the case and its results in tests/cases/mutants. The open ones had no answer within the wall budget.
+MUTANT_PROOFS := tail_bit:wgs_bank
+MUTANT_PROOFS_OPEN := sram_enable:wgs_bank winner_gate_33:wgs_bank clear_stop:wgs_top:u_bank0
+MUTANT_PROOF_BAD := read_drop:wgs_completion_engine
+mutant_proof_each = set -o pipefail; test -n "$(strip $(1))" || { echo "$@: no proof listed"; exit 1; }; \
+	status=0; for proof in $(1); do set -- $$(echo $$proof | tr : ' '); \
+	tools/$(2) tests/cases/mutants/$$1.sed $$2 $${3:-} | tail -2 || status=1; done; exit $$status
+
+.PHONY: mutant-proofs mutant-proofs-open mutant-proof-fails
+mutant-proofs:
+	@$(call mutant_proof_each,$(MUTANT_PROOFS),mutant_proof.sh)
+
+mutant-proofs-open:
+	@$(call mutant_proof_each,$(MUTANT_PROOFS_OPEN),mutant_proof.sh)
+
+mutant-proof-fails:
+	@$(call mutant_proof_each,$(MUTANT_PROOF_BAD),mutant_proof_fails.sh)

@@ -1,0 +1,4 @@
+# rtl/bank/wgs_group_winners.v:27
+# Mutant 91 of the bank's sign-off run: the reset no longer opens group 54's clock gate, so its winner is not
+# cleared.
+27s/assign enable = ~rst_n |/assign enable = (group == 54 ? 1'b0 : ~rst_n) |/
