@@ -158,18 +158,43 @@ package wgs_model_pkg;
     endfunction
   endclass
 
+  typedef class model_completion;
+
   // A returned launch, from its completion until it is sent again. It frees an in-flight place of
   // the returning cluster as a done does, so it goes through the credit bookkeeping as one.
   class model_return extends model_update;
     int tag;
     bit [127:0] packet;
     longint taken_time;
+    model_completion completion;
 
     function new(int cluster, int tag, bit [127:0] packet);
       super.new(-1, 0, 1, cluster, NEVER);
       this.tag = tag;
       this.packet = packet;
       this.taken_time = -1;
+      this.completion = null;
+    endfunction
+  endclass
+
+  // a completion from its port to its credit
+  class model_completion;
+    int cluster;
+    int kind;
+    int tag;
+    longint sent;
+    longint credited;
+    model_update update;
+    model_return meets;
+
+    function new(int cluster, int kind, int tag, longint sent);
+      this.cluster = cluster;
+      this.kind = kind;
+      this.tag = tag;
+      this.sent = sent;
+      this.credited = -1;
+      this.update = null;
+      this.meets = null;
     endfunction
   endclass
 
@@ -291,7 +316,8 @@ package wgs_model_pkg;
     longint done_taken_times[CLUSTER_COUNT][$];
     longint completion_credits[CLUSTER_COUNT];
     longint completions_sent[CLUSTER_COUNT];
-    model_update completion_fifo[CLUSTER_COUNT][$];
+    model_completion completion_fifo[CLUSTER_COUNT][$];
+    model_completion recent[$];
     int last_cluster;
 
     // checks
@@ -363,6 +389,7 @@ package wgs_model_pkg;
         completion_fifo[c].delete();
       end
       last_cluster = -1;
+      recent.delete();
       returned.delete();
       last_launch_resent = 0;
       returns_seen = 0;
@@ -471,11 +498,18 @@ package wgs_model_pkg;
       command_progress(now);
     endfunction
 
-    // completions
-    function string completion_sent(int cluster, bit [63:0] word, longint now);
+    // Completions. A done or a return of a tag whose returned launch waits is held until the cycle
+    // in which dispatch took it is known. Any other is carried out when it is sent, because only a
+    // completion of the same tag could change its outcome before it is taken.
+    function string completion_sent(int cluster, bit [63:0] word, longint now, bit repeated = 0);
       int kind = int'(word[63:62]);
-      model_update update = null;
+      int tag = int'(word[7:0]);
+      int index;
+      model_update update;
+      model_completion entry = new(cluster, kind, tag, now);
       completions_sent[cluster]++;
+      completion_fifo[cluster].push_back(entry);
+      recent.push_back(entry);
       if (kind == KIND_OUTPUT) begin
         int node = int'(word[12:0]);
         int count = int'(word[31:16]);
@@ -487,27 +521,25 @@ package wgs_model_pkg;
         unsettled_fill[node] += count;
         update = new(node, count, 0, cluster, NEVER);
         updates.push_back(update);
-      end else if (kind == KIND_DONE) begin
-        int tag = int'(word[7:0]);
-        if (tag_busy[tag] && waiting_return(tag) < 0) begin
-          int node = tag_node[tag];
-          tag_busy[tag] = 0;
-          tags_in_flight--;
-          if (tag_cluster[tag] != cluster) begin
-            return $sformatf("cluster %0d sent the done of tag %0d, which went to cluster %0d",
-                             cluster, tag, tag_cluster[tag]);
-          end
-          producers[node] = maximum(0, producers[node] - 1);
-          unsettled_dones[node]++;
-          inflight_low[cluster]--;
-          update = new(node, 1, 1, cluster, NEVER);
-          updates.push_back(update);
-        end
-      end else if (kind == KIND_RETURN) begin
-        string problem = return_sent(cluster, int'(word[7:0]), update);
-        if (problem != "") return problem;
+        entry.update = update;
+        return "";
       end
-      completion_fifo[cluster].push_back(update);
+      if (kind != KIND_DONE && kind != KIND_RETURN) return "";
+      index = waiting_return(tag);
+      if (index >= 0) begin
+        entry.meets = returned[index];
+        return "";
+      end
+      if (!tag_busy[tag]) return "";
+      // only a completion that repeats one already sent may name another cluster's launch
+      if (!repeated && tag_cluster[tag] != cluster) begin
+        if (kind == KIND_DONE) begin
+          return $sformatf("cluster %0d sent the done of tag %0d, which went to cluster %0d", cluster, tag,
+                           tag_cluster[tag]);
+        end
+        return $sformatf("cluster %0d returned tag %0d, which went to cluster %0d", cluster, tag, tag_cluster[tag]);
+      end
+      complete(entry);
       return "";
     endfunction
 
@@ -516,21 +548,91 @@ package wgs_model_pkg;
       return -1;
     endfunction
 
-    // A return of a free tag, or of one that already waits, changes nothing. Any other frees the
-    // cluster's in-flight place at once, and the tag stays in flight.
-    function string return_sent(int cluster, int tag, output model_update marker);
-      model_return entry;
-      marker = null;
-      if (!tag_busy[tag] || waiting_return(tag) >= 0) return "";
-      if (tag_cluster[tag] != cluster) begin
-        return $sformatf("cluster %0d returned tag %0d, which went to cluster %0d", cluster, tag, tag_cluster[tag]);
+    // A done or a return of a tag in flight acts for the cluster that the in-flight table names. A
+    // return frees that cluster's in-flight place at once, and the tag stays in flight.
+    function void complete(model_completion entry);
+      int tag = entry.tag;
+      int owner = tag_cluster[tag];
+      if (!tag_busy[tag]) return;
+      if (entry.kind == KIND_DONE) begin
+        int node = tag_node[tag];
+        model_update update;
+        tag_busy[tag] = 0;
+        tags_in_flight--;
+        producers[node] = maximum(0, producers[node] - 1);
+        unsettled_dones[node]++;
+        inflight_low[owner]--;
+        update = new(node, 1, 1, owner, NEVER);
+        updates.push_back(update);
+        entry.update = update;
+      end else begin
+        model_return launch = new(owner, tag, tag_packet[tag]);
+        launch.completion = entry;
+        returned.push_back(launch);
+        inflight_low[owner]--;
+        returns_seen++;
+        entry.update = launch;
       end
-      entry = new(cluster, tag, tag_packet[tag]);
-      returned.push_back(entry);
-      inflight_low[cluster]--;
-      returns_seen++;
-      marker = entry;
-      return "";
+    endfunction
+
+    // Earliest cycle in which dispatch can take a completion: the cycle after it was on its port.
+    // A return of a waiting tag waits for the first cycle of the wait, 3 cycles after the first
+    // return was taken, since no return is taken during that return's table read or the cycle after.
+    function longint earliest_take(model_completion entry, bit exact_first, longint now);
+      longint earliest = entry.sent + 1;
+      if (entry.kind == KIND_RETURN && entry.meets != null && entry.meets.completion != null) begin
+        model_completion first = entry.meets.completion;
+        longint first_taken = exact_first ? exact_take(first, now) : -1;
+        if (first_taken < 0) first_taken = first.sent + 1;
+        if (first_taken + 3 > earliest) earliest = first_taken + 3;
+      end
+      return earliest;
+    endfunction
+
+    // The cycle in which dispatch took a completion, where the ports fix it, or -1. It is the
+    // earliest cycle when no other completion can be taken then, no other return is read then, no
+    // other returned launch waits and, for a done or an output, the update path surely has credit.
+    function longint exact_take(model_completion entry, longint now);
+      longint at = earliest_take(entry, 0, now);
+      int dispatch_updates = 0;
+      if (entry.credited == at) return at;
+      if (at < now - 150) return -1;
+      foreach (recent[i]) begin
+        model_completion other = recent[i];
+        longint low;
+        longint taken;
+        bit both_returns;
+        if (other == entry) continue;
+        low = earliest_take(other, 0, now);
+        if (low > at) continue;
+        both_returns = entry.kind == KIND_RETURN && other.kind == KIND_RETURN;
+        if (other.credited >= 0 && other.credited < at && !(both_returns && other.credited > at - 3)) continue;
+        if (low == at) return -1;
+        taken = exact_take(other, now);
+        if (taken < 0 || taken >= at || (both_returns && taken > at - 3)) return -1;
+      end
+      if (entry.kind != KIND_RETURN) begin
+        foreach (updates[i]) if (updates[i].cluster >= 0) dispatch_updates++;
+        if (dispatch_updates >= 8) return -1;
+      end
+      foreach (returned[i]) if (returned[i].tag != entry.tag) return -1;
+      return at;
+    endfunction
+
+    // A completion that meets a waiting returned launch is dropped when dispatch takes it at the
+    // latest in the cycle before the re-sent packet is on a launch port, and otherwise completes the
+    // launch as sent again.
+    function string judge(model_completion entry, longint sent_again, longint now);
+      longint earliest = earliest_take(entry, 1, now);
+      longint taken = exact_take(entry, now);
+      entry.meets = null;
+      if (earliest >= sent_again || (taken >= 0 && taken >= sent_again)) begin
+        complete(entry);
+        return "";
+      end
+      if (taken >= 0 || (entry.credited >= 0 && entry.credited < sent_again)) return "";
+      return $sformatf("the ports do not show whether the %s of tag %0d from cluster %0d, %0d cycles before the re-send, was taken before it",
+                       (entry.kind == KIND_DONE) ? "done" : "return", entry.tag, entry.cluster, sent_again - entry.sent);
     endfunction
 
     // the same packet again, to the next cluster in turn after the one that returned it
@@ -561,11 +663,25 @@ package wgs_model_pkg;
       inflight_high[cluster]++;
       last_cluster = cluster;
       resends++;
+
+      // completions that met the launch while it waited, of which one may return it again
+      foreach (recent[i]) begin
+        if (recent[i].meets == entry) begin
+          int waiting = waiting_return(entry.tag);
+          if (waiting >= 0) begin
+            recent[i].meets = returned[waiting];
+          end else begin
+            string verdict = judge(recent[i], now, now);
+            if (problem == "") problem = verdict;
+          end
+        end
+      end
       return problem;
     endfunction
 
     function string completion_credit(int cluster, longint now);
       model_update update;
+      model_completion entry;
       completion_credits[cluster]++;
       counting_credits[cluster] = 1;
       if (completion_credits[cluster] > completions_sent[cluster] + COMPLETION_QUEUE_DEPTH) begin
@@ -575,14 +691,18 @@ package wgs_model_pkg;
       end
       // credits beyond the first eight follow the completions in order
       if (completion_credits[cluster] > COMPLETION_QUEUE_DEPTH && completion_fifo[cluster].size() > 0) begin
-        update = completion_fifo[cluster].pop_front();
+        entry = completion_fifo[cluster].pop_front();
+        entry.credited = now;
+        // taken while its returned launch still waits, so dropped
+        entry.meets = null;
+        update = entry.update;
         begin
-          model_return entry;
-          if (update != null && $cast(entry, update)) entry.taken_time = now;
+          model_return launch;
+          if (update != null && $cast(launch, update)) launch.taken_time = now;
         end
         if (update != null) begin
           update.sure_time = now + update_settle + launch_latency;
-          if (update.is_done) done_taken_times[cluster].push_back(now + credit_settle);
+          if (update.is_done) done_taken_times[update.cluster].push_back(now + credit_settle);
         end
       end
       return "";
@@ -657,6 +777,7 @@ package wgs_model_pkg;
           updates.delete(i);
         end
       end
+      while (recent.size() > 0 && recent[0].credited >= 0 && recent[0].credited < now - 200) void'(recent.pop_front());
       for (int c = 0; c < CLUSTER_COUNT; c++) begin
         while (credit_times[c].size() > 0 && credit_times[c][0] + credit_settle <= now) void'(credit_times[c].pop_front());
         while (done_taken_times[c].size() > 0 && done_taken_times[c][0] <= now) begin
