@@ -20,6 +20,7 @@ module wgs_tb;
   logic [3:0] launch_credit = '0;
   logic [3:0] completion_valid = '0;
   logic [63:0] completion_data[4] = '{default: '0};
+  logic [3:0] completion_repeated = '0;
   wire [3:0] completion_credit;
   logic [15:0] pressure = '0;
 
@@ -92,7 +93,14 @@ module wgs_tb;
   int credit_run[4] = '{default: 0};
   bit credit_run_done[4] = '{default: 1'b0};
 
+  typedef struct {
+    longint time_seen;
+    int cluster;
+    bit [63:0] word;
+  } completion_record;
+
   launch_record launch_log[$];
+  completion_record completion_log[$];
   int resent_index[int];
   longint last_launch_time = 0;
   longint last_taken_time = -1;
@@ -106,6 +114,7 @@ module wgs_tb;
   bit [3:0] next_launch_credit;
   bit [3:0] next_completion_valid;
   bit [63:0] next_completion_data[4];
+  bit [3:0] next_completion_repeated;
 
   function automatic void error(string message);
     errors++;
@@ -137,6 +146,7 @@ module wgs_tb;
     next_command_data = '0;
     next_launch_credit = '0;
     next_completion_valid = '0;
+    next_completion_repeated = '0;
     foreach (next_completion_data[c]) next_completion_data[c] = '0;
 
     if (now >= watchdog) begin
@@ -197,7 +207,13 @@ module wgs_tb;
         problem = model.launch(c, launch_data[c], now);
         if (problem != "") error($sformatf("launch to cluster %0d: %s", c, problem));
         launch_log.push_back(model.last_launch);
-        if (model.last_launch_resent) resent_index[model.last_launch.tag] = launch_log.size() - 1;
+        if (model.last_launch_resent) begin
+          resent_index[model.last_launch.tag] = launch_log.size() - 1;
+          foreach (clusters[other]) begin
+            string held = (other == c) ? "" : clusters[other].hand_over(model.last_launch.tag);
+            if (held != "") error(held);
+          end
+        end
         if (verbose) begin
           $display("%0d: launch cluster %0d node %0d tag %0d depth %0d head %0d stride %0d count %0d address 0x%0h%s",
                    now, c, model.last_launch.node, model.last_launch.tag, model.last_launch.depth,
@@ -224,9 +240,14 @@ module wgs_tb;
     // completions and credits driven
     for (int c = 0; c < CLUSTER_COUNT; c++) begin
       if (completion_valid[c]) begin
-        string problem = model.completion_sent(c, completion_data[c], now);
+        completion_record record;
+        string problem = model.completion_sent(c, completion_data[c], now, completion_repeated[c]);
         if (problem != "") error(problem);
         completion_sent_time[c] = now;
+        record.time_seen = now;
+        record.cluster = c;
+        record.word = completion_data[c];
+        completion_log.push_back(record);
         if (verbose) $display("%0d: completion cluster %0d 0x%016h", now, c, completion_data[c]);
       end
       if (launch_credit[c]) model.launch_credit(c, now);
@@ -269,6 +290,7 @@ module wgs_tb;
       if (credit_noise && !ready && now - release_time < 200) next_launch_credit[c] = random.chance(30);
       else next_launch_credit[c] = clusters[c].credit_step(now);
       next_completion_valid[c] = clusters[c].completion_step(now, order, word);
+      next_completion_repeated[c] = clusters[c].last_repeated;
       next_completion_data[c] = word;
       // an idle link carries done and output words, which the block must ignore
       if (!next_completion_valid[c]) begin
@@ -285,6 +307,7 @@ module wgs_tb;
       command_data <= next_command_data;
       launch_credit <= next_launch_credit;
       completion_valid <= next_completion_valid;
+      completion_repeated <= next_completion_repeated;
       for (int c = 0; c < CLUSTER_COUNT; c++) completion_data[c] <= next_completion_data[c];
     end
   end
@@ -2146,6 +2169,157 @@ module wgs_tb;
     $display("FIGURE return_resend_cycles %0d", longest);
   endtask
 
+  // The outcome of a second return of the launch at index, as the ports show it. The launch waits
+  // through the cycle before its re-sent packet is on a port, and a second return taken by then is
+  // dropped. One taken later returns the launch from the cluster that it was sent to, which then
+  // neither holds nor completes it. Place tells where the second return was taken: -1 before the
+  // cycle in which the launch was sent, 0 in it and 1 after it.
+  task automatic check_second_return(string name, int index, int from, longint resends, longint first_sent,
+                                     longint second_sent, int mask, bit timed, int probes[4], ref int again_count,
+                                     output int place);
+    int tag = launch_log[index].tag;
+    int holder = launch_log[index].cluster;
+    int probe_from;
+    int launches[$];
+    longint sent_again;
+    bit again;
+
+    for (int i = from; i < launch_log.size(); i++) if (launch_log[i].tag == tag) launches.push_back(i);
+    if (launches.size() == 0) give_up($sformatf("%s: tag %0d was not sent again", name, tag));
+    sent_again = launch_log[launches[0]].time_seen;
+    place = (second_sent + 2 > sent_again) ? 1 : (second_sent + 2 == sent_again) ? 0 : -1;
+    again = second_sent >= first_sent + 4 && second_sent + 1 >= sent_again;
+    if (launches.size() != 1 + again) begin
+      error($sformatf("%s: tag %0d went out %0d times after the first return, %0d expected", name, tag,
+                      launches.size(), 1 + again));
+    end
+    if (model.resends - resends != 1 + again) begin
+      error($sformatf("%s: the model sent tag %0d again %0d times, %0d expected", name, tag, model.resends - resends,
+                      1 + again));
+    end
+
+    // The next cluster in turn, 5 cycles after the return, or 6 when it is the returning cluster,
+    // which qualifies only because its count fell.
+    foreach (launches[i]) begin
+      longint returned_at = (i == 0) ? first_sent : second_sent;
+      int expected = next_enabled(holder, mask);
+      int latency = (expected == holder) ? 6 : 5;
+      if (!same_launch(index, launches[i])) error($sformatf("%s: tag %0d went out again with other fields", name, tag));
+      if (launch_log[launches[i]].cluster != expected) begin
+        error($sformatf("%s: tag %0d went to cluster %0d, not %0d", name, tag, launch_log[launches[i]].cluster, expected));
+      end
+      if ((i > 0 || timed) && launch_log[launches[i]].time_seen - returned_at != latency) begin
+        error($sformatf("%s: tag %0d went out %0d cycles after its return, not %0d", name, tag,
+                        launch_log[launches[i]].time_seen - returned_at, latency));
+      end
+      holder = launch_log[launches[i]].cluster;
+    end
+    again_count += launches.size() - 1;
+
+    // every completion has its credit back
+    foreach (clusters[c]) begin
+      if (clusters[c].credits_received != COMPLETION_QUEUE_DEPTH + clusters[c].completions_sent) begin
+        error($sformatf("%s: cluster %0d sent %0d completions and received %0d credits", name, c,
+                        clusters[c].completions_sent, clusters[c].credits_received));
+      end
+    end
+
+    // At a limit of one launch in flight only the cluster that holds the tag is full, so three of
+    // four new launches go out, to the other three clusters.
+    if (mask != 4'hf) set_enable(4'hf);
+    probe_from = launch_log.size();
+    foreach (probes[i]) send(enqueue_word(probes[i], 1));
+    cycles(100);
+    if (launch_log.size() - probe_from != 3) begin
+      error($sformatf("%s: %0d of four launches went out at a limit of one in flight, 3 expected", name,
+                      launch_log.size() - probe_from));
+    end
+    for (int i = probe_from; i < launch_log.size(); i++) begin
+      if (launch_log[i].cluster == holder) error($sformatf("%s: a launch went to cluster %0d, which holds tag %0d", name,
+                                                           holder, tag));
+    end
+    hold_dones(0);
+    wait_quiet(100, 2000);
+    hold_dones(1);
+  endtask
+
+  // port cycle of a logged completion, after skip earlier ones alike
+  function automatic longint logged_completion(int from, int kind, int tag, int cluster, int skip);
+    for (int i = from; i < completion_log.size(); i++) begin
+      if (completion_log[i].word[63:62] == 2'(kind) && completion_log[i].word[7:0] == 8'(tag)
+          && completion_log[i].cluster == cluster) begin
+        if (skip == 0) return completion_log[i].time_seen;
+        skip--;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A second return offset cycles after the first on a completion port, with the clusters of mask
+  // enabled, so the launch is sent again as soon as its return has been read.
+  task automatic second_return(int node, int first, int source, int offset, int mask, int probes[4],
+                               ref int again_count);
+    int index;
+    int from;
+    int logged;
+    int place;
+    longint resends;
+    longint first_sent;
+    longint second_sent;
+    string name = $sformatf("a second return from cluster %0d, %0d cycles after the first from cluster %0d,",
+                            source, offset, first);
+
+    launch_on(first, node, index);
+    if (mask != 1 << first) set_enable(mask);
+    cycles(20);
+    from = launch_log.size();
+    logged = completion_log.size();
+    resends = model.resends;
+    give_back(index);
+    clusters[source].inject(return_completion_word(launch_log[index].tag), now + 1 + offset);
+    cycles(offset + 40);
+    first_sent = logged_completion(logged, KIND_RETURN, launch_log[index].tag, first, 0);
+    second_sent = logged_completion(logged, KIND_RETURN, launch_log[index].tag, source, source == first);
+    if (first_sent < 0 || second_sent - first_sent != offset) give_up($sformatf("%s was not placed", name));
+    check_second_return(name, index, from, resends, first_sent, second_sent, mask, 1, probes, again_count, place);
+  endtask
+
+  // The launch waits with no cluster that qualifies until the done of a launch on cluster next
+  // frees next's only place. The second return is on a completion port offset cycles after the done.
+  task automatic late_second_return(int node, int blocker, int first, int next, int source, int offset, int probes[4],
+                                    ref int again_count, ref int places[3]);
+    int index;
+    int blocked;
+    int from;
+    int logged;
+    int place;
+    longint resends;
+    longint first_sent;
+    longint done_sent;
+    longint second_sent;
+    string name = $sformatf("a second return from cluster %0d, %0d cycles after a done that lets cluster %0d qualify,",
+                            source, offset, next);
+
+    launch_on(first, node, index);
+    launch_on(next, blocker, blocked);
+    cycles(20);
+    from = launch_log.size();
+    logged = completion_log.size();
+    resends = model.resends;
+    give_back(index);
+    cycles(30);
+    if (launch_log.size() != from) error($sformatf("%s: a launch went out with no cluster that qualified", name));
+    release_done(launch_log[blocked].tag);
+    clusters[source].inject(return_completion_word(launch_log[index].tag), now + 1 + offset);
+    cycles(offset + 40);
+    first_sent = logged_completion(logged, KIND_RETURN, launch_log[index].tag, first, 0);
+    done_sent = logged_completion(logged, KIND_DONE, launch_log[blocked].tag, next, 0);
+    second_sent = logged_completion(logged, KIND_RETURN, launch_log[index].tag, source, source == first);
+    if (first_sent < 0 || done_sent < 0 || second_sent - done_sent != offset) give_up($sformatf("%s was not placed", name));
+    check_second_return(name, index, from, resends, first_sent, second_sent, 1 << next, 0, probes, again_count, place);
+    places[place + 1]++;
+  endtask
+
   task automatic test_waiting();
     int node = node_id(2, 12'h3e5);
     int index;
@@ -2183,6 +2357,61 @@ module wgs_tb;
     if (launch_log.size() != from + 1) error($sformatf("%0d launches after a return of the waiting tag, one expected",
                                                        launch_log.size() - from));
     drain(4000);
+
+    // Second returns around the re-send, from every cluster, at a limit of one launch in flight.
+    // With every cluster enabled the re-sent packet is on a port 5 cycles after the first return.
+    // With only the returning cluster enabled, which qualifies once its count has fallen, it is 6.
+    begin
+      int probes[4];
+      int blocker = node_id(3, 12'h6c1);
+      int places[3] = '{0, 0, 0};
+      int cases = 0;
+      int again_count = 0;
+      watchdog = now + 40000;
+      foreach (probes[i]) begin
+        probes[i] = node_id(i, 12'h1a7 + 12'h0b3 * i);
+        configure_random(probes[i], 2, 0);
+      end
+      configure_random(blocker, 3, 0);
+      for (int c = 0; c < CLUSTER_COUNT; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 1));
+      wait_settled(1000);
+      hold_dones(1);
+      for (int offset = 0; offset <= 5; offset++) begin
+        for (int step_count = 0; step_count < CLUSTER_COUNT; step_count++) begin
+          int first = cases % CLUSTER_COUNT;
+          int source = (first + step_count) % CLUSTER_COUNT;
+          if (source != first || offset > 0) begin
+            second_return(node, first, source, offset, 4'hf, probes, again_count);
+            cases++;
+          end
+        end
+      end
+      for (int offset = 4; offset <= 6; offset++) begin
+        for (int step_count = 0; step_count < CLUSTER_COUNT; step_count += 2) begin
+          int first = cases % CLUSTER_COUNT;
+          second_return(node, first, (first + step_count) % CLUSTER_COUNT, offset, 1 << first, probes, again_count);
+          cases++;
+        end
+      end
+
+      // The Interface gives no time from a done to the re-send, so the second returns sweep across
+      // it, and some must be taken before, in and after the cycle in which the launch is sent.
+      for (int offset = 1; offset <= 9; offset++) begin
+        int first = cases % CLUSTER_COUNT;
+        int next = (first + 1) % CLUSTER_COUNT;
+        int source = (offset % 3 == 0) ? first : (offset % 3 == 1) ? next : (first + 2) % CLUSTER_COUNT;
+        late_second_return(node, blocker, first, next, source, offset, probes, again_count, places);
+        cases++;
+      end
+      if (places[0] == 0 || places[1] == 0 || places[2] == 0) begin
+        error($sformatf("second returns after a done were taken %0d times before, %0d times in and %0d times after the cycle of the re-send",
+                        places[0], places[1], places[2]));
+      end
+      $display("second returns: %0d placed, %0d sent the launch on again", cases, again_count);
+      for (int c = 0; c < CLUSTER_COUNT; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 256));
+      set_enable(4'hf);
+      drain(4000);
+    end
   endtask
 
   // pressure threshold key

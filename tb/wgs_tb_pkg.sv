@@ -79,6 +79,7 @@ package wgs_tb_pkg;
     int target;
     int slot;
     bit is_done;
+    bit repeated;
     cluster_task owner;
   endclass
 
@@ -105,6 +106,7 @@ package wgs_tb_pkg;
     longint credits_received;
     longint first_credit_time;
     longint last_credit_time;
+    bit last_repeated;
 
     function new(int index);
       this.index = index;
@@ -210,15 +212,30 @@ package wgs_tb_pkg;
       return 0;
     endfunction
 
-    // a completion that belongs to no launch
+    // a completion that belongs to no launch of this cluster, or repeats one already sent
     function void inject(bit [63:0] word, longint now);
       pending_completion entry = new();
       entry.word = word;
       entry.ready_time = now;
       entry.target = -1;
       entry.is_done = 0;
+      entry.repeated = 1;
       entry.owner = null;
       waiting.push_back(entry);
+    endfunction
+
+    // dispatch sent this cluster's launch on to another cluster, so it is not completed here
+    function string hand_over(int tag);
+      for (int i = waiting.size() - 1; i >= 0; i--) begin
+        if (waiting[i].owner != null && waiting[i].owner.tag == tag) begin
+          if (!waiting[i].is_done) begin
+            return $sformatf("cluster %0d holds output records of tag %0d, which was sent on to another cluster",
+                             index, tag);
+          end
+          waiting.delete(i);
+        end
+      end
+      return "";
     endfunction
 
     function void inject_output(int node, int records, report_order order, longint now);
@@ -255,6 +272,7 @@ package wgs_tb_pkg;
 
     function bit completion_step(longint now, report_order order, output bit [63:0] word);
       word = '0;
+      last_repeated = 0;
       if (completion_credits == 0) return 0;
       foreach (waiting[i]) begin
         if (eligible(waiting[i], order, now)) begin
@@ -266,6 +284,7 @@ package wgs_tb_pkg;
           if (entry.owner != null && !entry.is_done) entry.owner.outputs_waiting--;
           if (entry.is_done && hold_done) done_allowance--;
           word = entry.word;
+          last_repeated = entry.repeated;
           return 1;
         end
       end
