@@ -256,7 +256,7 @@ A cancelled descriptor frees its queue entry and returns its pick credit without
 
 A cluster that takes a launch from its buffer and cannot start it returns it with a return completion (kind 3, below). Dispatch then reads the launch from its in-flight table and sends the same 128-bit packet, with the same tag, to another cluster. The tag stays in flight and the node's producer count does not change, so the bank sees nothing of the return. The returning cluster's in-flight count falls by one, and the new cluster's rises by one.
 
-The new cluster is chosen round-robin among the clusters that qualify as above, starting after the cluster that returned the launch, which comes last and takes the launch again only if no other cluster qualifies. The re-send uses one launch credit, is written to the in-flight table with its new cluster, and counts as a launch for the round-robin that follows. A returned launch goes ahead of new launches: while one waits, no new launch is made. Dispatch holds one returned launch at a time. While one waits, a completion queue whose oldest entry is another return is not served, and the other queues are. If a cluster qualifies and no completion is queued ahead of the return, the packet is on that cluster's launch port 5 cycles after the return was on the completion port. It takes 6 cycles when the returning cluster is the only one that qualifies and does so only because its in-flight count fell. While no cluster qualifies (for example, every cluster disabled), the returned launch waits, and so do new launches.
+The new cluster is chosen round-robin among the clusters that qualify as above, starting after the cluster that returned the launch, which comes last and takes the launch again only if no other cluster qualifies. The re-send uses one launch credit, is written to the in-flight table with its new cluster, and counts as a launch for the round-robin that follows. A returned launch goes ahead of new launches: while one waits, no new launch is made. Dispatch holds one returned launch at a time. While one waits, a completion queue whose oldest entry is another return is not served, and the other queues are. If a cluster qualifies and no completion is queued ahead of the return, the packet is on that cluster's launch port 5 cycles after the return was on the completion port. It takes 6 cycles when the returning cluster is the only one that qualifies and does so only because its in-flight count fell. In that case a second return of the same tag that dispatch takes in the first cycle of the wait (see Completions) is read from the in-flight table in the cycle in which the launch would go, and the packet goes out one cycle later, 7 cycles after the first return. While no cluster qualifies (for example, every cluster disabled), the returned launch waits, and so do new launches.
 
 Completions
 -----------
