@@ -102,6 +102,8 @@ step - "scan shift through every chain of the ECO bank" make scan-shift-eco
 step - "ECO chain check fails on the released chains" make eco-chains-fails
 step - "ECO bank abstract matches the released one" make eco-top-frozen
 step - "abstract match fails on another block" make eco-top-frozen-fails
+step - "mutant proofs: survivors proved to change no output" make mutant-proofs THREADS=4
+step - "mutant proof fails on an observable mutant" make mutant-proof-fails THREADS=4
 
 wait
 for level in $levels wgs_bank_eco; do
