@@ -166,6 +166,7 @@ package wgs_model_pkg;
     int tag;
     bit [127:0] packet;
     longint taken_time;
+    longint return_credits[$];
     model_completion completion;
 
     function new(int cluster, int tag, bit [127:0] packet);
@@ -173,6 +174,7 @@ package wgs_model_pkg;
       this.tag = tag;
       this.packet = packet;
       this.taken_time = -1;
+      this.return_credits.delete();
       this.completion = null;
     endfunction
   endclass
@@ -332,6 +334,7 @@ package wgs_model_pkg;
     bit last_launch_resent;
     longint returns_seen;
     longint resends;
+    longint held_resends;
 
     function new();
       reset(0);
@@ -394,6 +397,7 @@ package wgs_model_pkg;
       last_launch_resent = 0;
       returns_seen = 0;
       resends = 0;
+      held_resends = 0;
     endfunction
 
     function void mark_active(int node);
@@ -619,6 +623,25 @@ package wgs_model_pkg;
       return at;
     endfunction
 
+    function void note_return_credit(model_completion entry, longint credited);
+      if (entry.meets != null && entry.kind == KIND_RETURN) entry.meets.return_credits.push_back(credited);
+    endfunction
+
+    // A second return of the tag taken in the first cycle of the wait, 3 cycles after the first,
+    // holds a 6-cycle re-send for one cycle. Credits follow takes by a fixed delay, so credit times
+    // stand in for take times. Returns of one tag on two ports in one cycle can be taken in either
+    // order, so the gap is checked both ways.
+    function bit held_by_return(model_return entry);
+      longint first;
+      if (entry.completion == null) return 0;
+      first = entry.completion.credited;
+      if (first < 0) return 0;
+      foreach (entry.return_credits[i]) begin
+        if (entry.return_credits[i] == first + 3 || first == entry.return_credits[i] + 3) return 1;
+      end
+      return 0;
+    endfunction
+
     // A completion that meets a waiting returned launch is dropped when dispatch takes it at the
     // latest in the cycle before the re-sent packet is on a launch port, and otherwise completes the
     // launch as sent again.
@@ -663,6 +686,7 @@ package wgs_model_pkg;
       inflight_high[cluster]++;
       last_cluster = cluster;
       resends++;
+      if (held_by_return(entry)) held_resends++;
 
       // completions that met the launch while it waited, of which one may return it again
       foreach (recent[i]) begin
@@ -694,6 +718,7 @@ package wgs_model_pkg;
         entry = completion_fifo[cluster].pop_front();
         entry.credited = now;
         // taken while its returned launch still waits, so dropped
+        note_return_credit(entry, now);
         entry.meets = null;
         update = entry.update;
         begin

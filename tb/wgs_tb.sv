@@ -802,6 +802,47 @@ module wgs_tb;
     wait_settled(4000);
   endtask
 
+  // Records and key rows written before a reset must read 0 once the block is ready. Bank 0 has
+  // two nodes in one key row, so that the row's compare would pick a stale neighbour.
+  int stale[8] = '{13'h00c3, 13'h02e5, 13'h02e9, 13'h041a, 13'h07ff, 13'h09b4, 13'h15c6, 13'h1bd8};
+
+  task automatic reset_clears_records();
+    int from;
+    int index;
+    watchdog = now + 8000;
+    set_enable(0);
+    foreach (stale[i]) begin
+      configure(stale[i], 3 + i, random_base() | 64'h1, random.range(1, 65535), random.range(1, 65535));
+      send(node_write_word(stale[i], FIELD_PRODUCERS, 1));
+      send(enqueue_word(stale[i], 9));
+    end
+    wait_settled(4000);
+
+    start_block();
+    from = launch_log.size();
+    cycles(300);
+    if (launch_log.size() != from) error($sformatf("%0d launches after reset with no enqueue", launch_log.size() - from));
+
+    // a depth write rebuilds the key from the cleared record, which has no fill
+    foreach (stale[i]) send(node_write_word(stale[i], FIELD_DEPTH, 1));
+    wait_settled(1000);
+    cycles(100);
+    if (launch_log.size() != from) error($sformatf("%0d launches after depth writes to cleared nodes",
+                                                   launch_log.size() - from));
+
+    foreach (stale[i]) send(enqueue_word(stale[i], 1));
+    foreach (stale[i]) begin
+      wait_launch_of(stale[i], from, 600, index);
+      if (launch_log[index].count != 1 || launch_log[index].head != 0 || launch_log[index].address != 0
+          || launch_log[index].stride != 0 || launch_log[index].depth != 1) begin
+        error($sformatf("node %0d launched %0d records from head %0d, depth %0d, stride %0d at 0x%0h after reset",
+                        stale[i], launch_log[index].count, launch_log[index].head, launch_log[index].depth,
+                        launch_log[index].stride, launch_log[index].address));
+      end
+    end
+    drain(4000);
+  endtask
+
   task automatic test_reset();
     int roots[$];
     int nodes[$];
@@ -843,6 +884,7 @@ module wgs_tb;
     run_traffic(roots, nodes, 800, 300);
     clusters[2].hold_credit = 0;
     drain(20000);
+    reset_clears_records();
   endtask
 
   // dropped completions and completion credits
@@ -2174,9 +2216,9 @@ module wgs_tb;
   // dropped. One taken later returns the launch from the cluster that it was sent to, which then
   // neither holds nor completes it. Place tells where the second return was taken: -1 before the
   // cycle in which the launch was sent, 0 in it and 1 after it.
-  task automatic check_second_return(string name, int index, int from, longint resends, longint first_sent,
-                                     longint second_sent, int mask, bit timed, int probes[4], ref int again_count,
-                                     output int place);
+  task automatic check_second_return(string name, int index, int from, longint resends, longint held_resends,
+                                     longint first_sent, longint second_sent, int mask, bit timed, int probes[4],
+                                     ref int again_count, output int place);
     int tag = launch_log[index].tag;
     int holder = launch_log[index].cluster;
     int probe_from;
@@ -2199,11 +2241,13 @@ module wgs_tb;
     end
 
     // The next cluster in turn, 5 cycles after the return, or 6 when it is the returning cluster,
-    // which qualifies only because its count fell.
+    // which qualifies only because its count fell. A second return taken in the first cycle of the
+    // wait holds the 6-cycle re-send for one more cycle.
     foreach (launches[i]) begin
       longint returned_at = (i == 0) ? first_sent : second_sent;
       int expected = next_enabled(holder, mask);
       int latency = (expected == holder) ? 6 : 5;
+      if (expected == holder && i == 0) latency += int'(model.held_resends - held_resends);
       if (!same_launch(index, launches[i])) error($sformatf("%s: tag %0d went out again with other fields", name, tag));
       if (launch_log[launches[i]].cluster != expected) begin
         error($sformatf("%s: tag %0d went to cluster %0d, not %0d", name, tag, launch_log[launches[i]].cluster, expected));
@@ -2264,6 +2308,7 @@ module wgs_tb;
     int logged;
     int place;
     longint resends;
+    longint held_resends;
     longint first_sent;
     longint second_sent;
     string name = $sformatf("a second return from cluster %0d, %0d cycles after the first from cluster %0d,",
@@ -2275,13 +2320,15 @@ module wgs_tb;
     from = launch_log.size();
     logged = completion_log.size();
     resends = model.resends;
+    held_resends = model.held_resends;
     give_back(index);
     clusters[source].inject(return_completion_word(launch_log[index].tag), now + 1 + offset);
     cycles(offset + 40);
     first_sent = logged_completion(logged, KIND_RETURN, launch_log[index].tag, first, 0);
     second_sent = logged_completion(logged, KIND_RETURN, launch_log[index].tag, source, source == first);
     if (first_sent < 0 || second_sent - first_sent != offset) give_up($sformatf("%s was not placed", name));
-    check_second_return(name, index, from, resends, first_sent, second_sent, mask, 1, probes, again_count, place);
+    check_second_return(name, index, from, resends, held_resends, first_sent, second_sent, mask, 1, probes, again_count,
+                        place);
   endtask
 
   // The launch waits with no cluster that qualifies until the done of a launch on cluster next
@@ -2294,6 +2341,7 @@ module wgs_tb;
     int logged;
     int place;
     longint resends;
+    longint held_resends;
     longint first_sent;
     longint done_sent;
     longint second_sent;
@@ -2306,6 +2354,7 @@ module wgs_tb;
     from = launch_log.size();
     logged = completion_log.size();
     resends = model.resends;
+    held_resends = model.held_resends;
     give_back(index);
     cycles(30);
     if (launch_log.size() != from) error($sformatf("%s: a launch went out with no cluster that qualified", name));
@@ -2316,7 +2365,8 @@ module wgs_tb;
     done_sent = logged_completion(logged, KIND_DONE, launch_log[blocked].tag, next, 0);
     second_sent = logged_completion(logged, KIND_RETURN, launch_log[index].tag, source, source == first);
     if (first_sent < 0 || done_sent < 0 || second_sent - done_sent != offset) give_up($sformatf("%s was not placed", name));
-    check_second_return(name, index, from, resends, first_sent, second_sent, 1 << next, 0, probes, again_count, place);
+    check_second_return(name, index, from, resends, held_resends, first_sent, second_sent, 1 << next, 0, probes,
+                        again_count, place);
     places[place + 1]++;
   endtask
 
@@ -2360,7 +2410,8 @@ module wgs_tb;
 
     // Second returns around the re-send, from every cluster, at a limit of one launch in flight.
     // With every cluster enabled the re-sent packet is on a port 5 cycles after the first return.
-    // With only the returning cluster enabled, which qualifies once its count has fallen, it is 6.
+    // With only the returning cluster enabled, which qualifies once its count has fallen, it is 6,
+    // or 7 when the second return is taken in the first cycle of the wait (offsets up to 3).
     begin
       int probes[4];
       int blocker = node_id(3, 12'h6c1);
@@ -2386,11 +2437,13 @@ module wgs_tb;
           end
         end
       end
-      for (int offset = 4; offset <= 6; offset++) begin
+      for (int offset = 0; offset <= 6; offset++) begin
         for (int step_count = 0; step_count < CLUSTER_COUNT; step_count += 2) begin
           int first = cases % CLUSTER_COUNT;
-          second_return(node, first, (first + step_count) % CLUSTER_COUNT, offset, 1 << first, probes, again_count);
-          cases++;
+          if (step_count != 0 || offset > 0) begin
+            second_return(node, first, (first + step_count) % CLUSTER_COUNT, offset, 1 << first, probes, again_count);
+            cases++;
+          end
         end
       end
 
