@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1, and rows G1 and G2 from the survivors of release 1.2's mutant runs. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
 
 ========= ========================================================== ======== ==================================================== ========================================
 finding   failing case                                               severity fix                                                  cover
@@ -111,4 +111,18 @@ F4        Dispatch's utilization was 65.5% in its frozen outline     medium   Th
           multiplexer, and the cluster inputs were padded inside              shortest route for hold (14, 10 and 7 ps), which     flat-hold-route-fails`` (run
           dispatch for delay that the top's route already gives.              flat timing holds the top to; the top keeps one port ``dispatch-area``)
                                                                               buffer on those links. Dispatch is at 63.5%.
+G1        A second return of a returned launch's tag, taken while    medium   The Interface states that dispatch judges such a     bench run ``waiting`` (38 placements;
+          the launch waited and sent on before its table read, was            completion in the cycle it takes it, with the port   ``read_drop`` stuck at 0 caught in
+          dropped by the RTL, but no run placed one there, so                 cycles of the drop window and the cluster a          dispatch's mutant check, run ``bench``)
+          ``read_drop`` stuck at 0 survived. The Interface did not            completion acts for. A second return taken in the
+          say in which cycle a completion meets the waiting launch.           first cycle of the wait holds a 6-cycle re-send for
+                                                                              one cycle, as the run found. The RTL is unchanged.
+G2        Seven other survivors rested on written reasoning, and the low      Each survivor was proved at its module and then at   ``make mutant-proofs`` and ``make
+          reasoning did not cover outputs that are not valid.                 the enclosing one. The tail bit is proved to change  mutant-proof-fails`` in CI (run
+                                                                              no bank output. The group-winner, SRAM-enable and    ``mutant-proofs``); six survivors rest
+                                                                              early-ready mutants show at the bank's outputs or    on reasoning, and ``make
+                                                                              stay undecided there, and no top proof decided in    mutant-proofs-open`` fails
+                                                                              300 s. The reset run now also checks that the clear
+                                                                              empties every record.
 ========= ========================================================== ======== ==================================================== ========================================
+

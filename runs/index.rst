@@ -59,3 +59,4 @@ Records:
 - ``dispatch-area.rst``: dispatch's area by class and unit, its completion-queue clock gates and the cluster inputs' hold budget.
 - ``partition-clock-pins.rst``: the edge at each partition's clock pin, and the top's pin buffers that meet it.
 - ``release-1.2.rst``: release 1.2, dispatch at 64% and the partition clock pins, against release 1.1.
+- ``mutant-proofs.rst``: the proofs of the mutant check's survivors, and why six of them stand on reasoning.
