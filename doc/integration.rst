@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. The hand-off is release 1.2, commit 9e0ce72, whose release run passes the sign-off on all five configurations: wgs_bank, wgs_dispatch, wgs_top, the ECO bank and the ECO top (README, section Release 1.2).
+Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. The hand-off is release 1.3, commit a36fdc9, whose release run passes the sign-off on all five configurations: wgs_bank, wgs_dispatch, wgs_top, the ECO bank and the ECO top (README, section Release 1.3). Its layouts and figures are those of release 1.2.
 
 Views
 -----

@@ -37,6 +37,11 @@ release-1.2            9e0ce72      wgs_dispatch  release PASS    +36.5      0  
 release-1.2            9e0ce72      wgs_top       release PASS    +60.5      0          +5.0       0        0     3,421
 release-1.2            9e0ce72      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
 release-1.2            9e0ce72      wgs_top_eco   release PASS    +60.5      0          +5.0       0        0     3,421
+release-1.3            a36fdc9      wgs_bank      release PASS    +41.1      0          +7.6       0        0     3,518
+release-1.3            a36fdc9      wgs_dispatch  release PASS    +36.5      0          +3.3       0        0     3,118
+release-1.3            a36fdc9      wgs_top       release PASS    +60.5      0          +5.0       0        0     3,421
+release-1.3            a36fdc9      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
+release-1.3            a36fdc9      wgs_top_eco   release PASS    +60.5      0          +5.0       0        0     3,421
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -60,3 +65,4 @@ Records:
 - ``partition-clock-pins.rst``: the edge at each partition's clock pin, and the top's pin buffers that meet it.
 - ``release-1.2.rst``: release 1.2, dispatch at 64% and the partition clock pins, against release 1.1.
 - ``mutant-proofs.rst``: the proofs of the mutant check's survivors, and why six of them stand on reasoning.
+- ``release-1.3.rst``: release 1.3, the second-return runs and the mutant proofs, against release 1.2.
