@@ -3,7 +3,7 @@
 # with its inputs one folder below. The reset is held for four cycles, which covers the partition's own reset
 # register, and the interface asks for at least 16.
 EQUIV_WALL_S ?= 900
-equiv_dir = $(realpath build)/$(1)/equivalence
+equiv_dir = $(realpath build)$(if $(GRADE),/$(GRADE))/$(1)/equivalence
 
 # A level may be a variant of another, with its own folder and file list and the other's top (LEVEL_TOP).
 equiv_top = $(or $($(1)_TOP),$(1))
@@ -17,18 +17,18 @@ golden_x = $(if $(strip $($(1)_OPEN_VALUES)),dont_care,free)
 # The top is compared with the partitions as boxes at their pins, by the timing views of their routed layouts.
 EQUIV_LEVELS := $(LEVELS) wgs_top wgs_bank_eco
 wgs_top_MACROS := wgs_bank wgs_dispatch
-equiv_lib = $(if $(filter $(1),wgs_bank wgs_dispatch),$(abspath build/wgs_top/views/$(1)_ss.lib),$(LIB_DIR)/$(1).lib)
+equiv_lib = $(if $(filter $(1),wgs_bank wgs_dispatch),$(abspath $(BUILD_ROOT)/wgs_top/views/$(1)_ss.lib),$(LIB_DIR)/$(1).lib)
 
 .PHONY: $(addprefix equivalence-,$(EQUIV_LEVELS))
 
 $(addprefix equivalence-,$(EQUIV_LEVELS)): equivalence-%:
-	@test -f build/$*/final.v -o -f build/$*/place.odb || { echo "equivalence $*: no netlist, run make place-$* first"; exit 1; }
+	@test -f $(BUILD_ROOT)/$*/final.v -o -f $(BUILD_ROOT)/$*/place.odb || { echo "equivalence $*: no netlist, run make place-$* first"; exit 1; }
 	@rm -rf $(call equiv_dir,$*) && mkdir -p $(call equiv_dir,$*)/in
-	@if [ -f build/$*/final.v ]; then cp build/$*/final.v $(call equiv_dir,$*)/in/layout.v; \
+	@if [ -f $(BUILD_ROOT)/$*/final.v ]; then cp $(BUILD_ROOT)/$*/final.v $(call equiv_dir,$*)/in/layout.v; \
 	else env $(call level_env,$*) CORNER_LIBS="$(SS_LIBS)" STAGE_IN=place OUT=$(call equiv_dir,$*)/in/layout.v \
 		$(PNR_RUN) flow/netlist.tcl > $(call equiv_dir,$*)/netlist.log 2>&1; fi
 	@python3 flow/remove_ports.py $(call equiv_top,$*) $(call equiv_dir,$*)/in/layout.v $(call equiv_dir,$*)/in/net.v scan_out
-	@cp -r build/$*/stages $(call equiv_dir,$*)/in/stages
+	@cp -r $(BUILD_ROOT)/$*/stages $(call equiv_dir,$*)/in/stages
 	@$(SYNTH) ref --top $(call equiv_top,$*) $(foreach lib,$(SS_LIBS),--lib $(lib)) \
 		$(foreach m,$($*_MACROS),--lib $(call equiv_lib,$(m)) --blackbox $(m)) \
 		--all-boxes --remove-port scan_out --findings $(call equiv_dir,$*)/findings.txt \

@@ -6,7 +6,7 @@ SIM_RUN = timeout $(SIM_TIMEOUT) $(SIM) sim $(SIM_OPTIONS)
 SIM_MACROS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 SIM_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-SCAN_BUILD := build/scan
+SCAN_BUILD := $(BUILD_ROOT)/scan
 SCAN_LEVELS := wgs_bank wgs_dispatch wgs_top
 XCHECK_BUILD := build/xcheck
 
@@ -25,10 +25,10 @@ expect_failure = if $(4) > $(2) 2>&1; then echo "$(1): passed on a bad input, se
 # netlists
 # The routed netlist is taken where it exists, else the placed one. Until the flow writes a placed netlist,
 # it is written here from the placed database.
-level_netlist = $(firstword $(wildcard build/$(1)/final.v build/$(1)/place.v) $(SCAN_BUILD)/$(1)/place.v)
+level_netlist = $(firstword $(wildcard $(BUILD_ROOT)/$(1)/final.v $(BUILD_ROOT)/$(1)/place.v) $(SCAN_BUILD)/$(1)/place.v)
 scan_netlists = $(if $(filter wgs_top,$(1)),$(foreach level,wgs_top wgs_bank wgs_dispatch,$(call level_netlist,$(level))),$(call level_netlist,$(1)))
 
-$(SCAN_BUILD)/%/place.v: build/%/place.odb
+$(SCAN_BUILD)/%/place.v: $(BUILD_ROOT)/%/place.odb
 	@mkdir -p $(@D)
 	@printf 'set_thread_count %s\nread_db %s\nwrite_verilog %s\n' $(SIM_THREADS) $< $@.partial > $(@D)/write_netlist.tcl
 	@$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -5 $(@D)/write_netlist.log; exit 1; }

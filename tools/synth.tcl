@@ -31,7 +31,8 @@ set_keep_registers
 # every SRAM of the plan stays, also one whose read data nothing uses yet
 set_design_rules -same_polarity -keep_macros
 
-read_sdc -read_dir /opt/signoff $sdc
+# A speed grade's constraints (constraints/GRADE) read the released ones from constraints/.
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 # clock gates instantiated by the RTL stay, also where one is always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]

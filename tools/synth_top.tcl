@@ -25,7 +25,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $sdc
+# A speed grade's constraints (constraints/GRADE) read the released ones from constraints/.
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 synthesize -stages $out_dir/stages
 report_results
