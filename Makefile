@@ -2,6 +2,18 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 LEVELS := wgs_bank wgs_dispatch
 
+# A speed grade builds beside the released design: make GRADE=1150 puts its levels under build/1150, reads its
+# constraints from constraints/1150 (which read the released ones) and its own layout settings from
+# flow/levels/1150, after the level's.
+GRADE ?=
+BUILD_ROOT := build$(if $(GRADE),/$(GRADE))
+CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
+sdc_files = $(CONSTRAINTS)/$(1).sdc $(if $(GRADE),constraints/$(1).sdc)
+level_files = flow/levels/$(1).tcl $(if $(GRADE),flow/levels/$(GRADE)/$(1).tcl)
+# a speed grade's routed levels go through a timing ECO on the routed database (flow/route_eco.tcl)
+ROUTED := $(if $(GRADE),route_eco,route)
+grade_env = $(if $(GRADE),CONSTRAINTS_DIR=$(CONSTRAINTS) LEVEL_GRADE=flow/levels/$(GRADE)/$(1).tcl)
+
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/sim.mk
@@ -34,7 +46,7 @@ TT_LIBS := $(call corner_libs,TT)
 FF_LIBS := $(call corner_libs,FF)
 
 # levels
-wgs_bank_FILES ?= rtl/bank/files.f
+wgs_bank_FILES ?= $(if $(GRADE),build/eco/rtl/bank/files.f,rtl/bank/files.f)
 wgs_dispatch_FILES ?= rtl/dispatch/files.f
 wgs_bank_MACROS := fakeram_256x128 fakeregfile_128x64
 wgs_dispatch_MACROS := fakeram_256x64
@@ -51,17 +63,17 @@ export PLATFORM_DIR PLACE_SITE TAP_CELL PORT_BUFFER TECH_LEF CELL_LEFS THREADS D
 TRIMMED_LEFS := fakeregfile_128x64
 macro_lef = $(if $(filter $(1),$(TRIMMED_LEFS)),build/macro_views/$(1).lef,$(LEF_DIR)/$(1).lef)
 macro_lefs = $(foreach m,$($(1)_MACROS),$(call macro_lef,$(m)))
-level_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) \
+level_env = $(call grade_env,$(1)) LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) \
 	MACRO_LEFS="$(call macro_lefs,$(1))" \
 	MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)"
 rtl_sources = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*-/d' $(1) 2>/dev/null)
 
 STAGE := flow/stage.sh
 PNR_COMMON := flow/load.tcl flow/save.tcl flow/checks.tcl $(PNR_HOOKS)
-pnr_inputs = $(PNR_COMMON) flow/$(2).tcl flow/levels/$(1).tcl constraints/$(1).sdc $(call macro_lefs,$(1)) $(3)
+pnr_inputs = $(PNR_COMMON) flow/$(2).tcl $(call level_files,$(1)) $(call sdc_files,$(1)) $(call macro_lefs,$(1)) $(3)
 # Stages behind the clock tree time with propagated clocks, and with scan_en free so that scan hops get hold repair.
 TREE_ENV := CLOCK_TREE_BUILT=1 MODE=flow
-pnr_stage = $(STAGE) build/$(1) $(3) $(2) "$(call pnr_inputs,$(1),$(3),$(5))" \
+pnr_stage = $(STAGE) $(BUILD_ROOT)/$(1) $(3) $(2) "$(call pnr_inputs,$(1),$(3),$(5))" \
 	env $(call level_env,$(1)) CORNER_LIBS="$(SS_LIBS)" FAST_LIBS="$(FF_LIBS)" STAGE_IN=$(2) STAGE_OUT=$(3) \
 	PNR_HOOKS=$(PNR_HOOKS) $(4) $(PNR_RUN) flow/$(3).tcl
 
@@ -77,24 +89,29 @@ views: $(foreach l,$(LEVELS),views-$(l))
 reports: $(foreach l,$(LEVELS),reports-$(l))
 
 $(addprefix synth-,$(LEVELS)): synth-%:
-	@mkdir -p build/$*/reports
-	@$(STAGE) build/$* synth - "tools/synth.tcl constraints/$*.sdc $($*_FILES) $(call rtl_sources,$($*_FILES))" \
+	@mkdir -p $(BUILD_ROOT)/$*/reports
+	@$(STAGE) $(BUILD_ROOT)/$* synth - "tools/synth.tcl $(call sdc_files,$*) $($*_FILES) $(call rtl_sources,$($*_FILES))" \
 		env $(call level_env,$*) SYNTH_LIBS="$(SS_LIBS)" KEEP_MODULES="$($*_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-		$(SYNTH_RUN) $* $($*_FILES) constraints/$*.sdc build/$* $(THREADS)
-	@grep -E '^(cells|registers|area) ' build/$*/logs/synth.log | sed 's/^/$* synthesized /'
+		$(SYNTH_RUN) $* $($*_FILES) $(CONSTRAINTS)/$*.sdc $(BUILD_ROOT)/$* $(THREADS)
+	@grep -E '^(cells|registers|area) ' $(BUILD_ROOT)/$*/logs/synth.log | sed 's/^/$* synthesized /'
 
 # area by unit: the level synthesized again with every module kept, beside the flat synthesis that the layout reads.
 # The clock gate wrapper is one module for all its instances, which reports/area_synth.txt counts instead.
+# the speed grade's bank is the released RTL with the key change of eco/
+ifneq ($(GRADE),)
+synth-wgs_bank: eco-rtl
+endif
+
 $(addprefix synth-units-,$(LEVELS)): synth-units-%:
-	@mkdir -p build/$*/units/reports
+	@mkdir -p $(BUILD_ROOT)/$*/units/reports
 	@env $(call level_env,$*) SYNTH_LIBS="$(SS_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 		KEEP_MODULES="$(filter-out $*,$(basename $(notdir $(call rtl_sources,$($*_FILES)))))" \
-		$(SYNTH_UNITS_RUN) $* $($*_FILES) constraints/$*.sdc build/$*/units $(THREADS) > build/$*/units/synth.log 2>&1 \
-		|| { tail -5 build/$*/units/synth.log; exit 1; }
+		$(SYNTH_UNITS_RUN) $* $($*_FILES) $(CONSTRAINTS)/$*.sdc $(BUILD_ROOT)/$*/units $(THREADS) > $(BUILD_ROOT)/$*/units/synth.log 2>&1 \
+		|| { tail -5 $(BUILD_ROOT)/$*/units/synth.log; exit 1; }
 	@awk '/^=== / { unit = $$2; sub(/\$$[0-9]+$$/, "", unit); if (unit == "wgs_clock_gate") unit = "" } \
 		/^=== design hierarchy/ { unit = "whole level" } unit != "" && $$3 == "cells" { cells[unit] += $$1; \
 		area[unit] += $$2; unit = "" } END { for (unit in cells) printf "$* synthesized by unit: %-24s %6d cells %9.1f um2\n", \
-		unit, cells[unit], area[unit] }' build/$*/units/reports/synth_units.txt | sort
+		unit, cells[unit], area[unit] }' $(BUILD_ROOT)/$*/units/reports/synth_units.txt | sort
 
 build/macro_views/%.lef: $(LEF_DIR)/%.lef flow/sram_lef.py
 	@mkdir -p $(@D)
@@ -115,34 +132,37 @@ $(addprefix route-,$(LEVELS)): route-%: place-%
 	@$(call pnr_stage,$*,cts,repair,$(TREE_ENV))
 	@$(call pnr_stage,$*,repair,groute,$(TREE_ENV))
 	@$(call pnr_stage,$*,groute,route,$(TREE_ENV))
+ifneq ($(GRADE),)
+	@$(call pnr_stage,$*,route,route_eco,$(TREE_ENV))
+endif
 
 $(addprefix final-,$(LEVELS)): final-%: route-%
-	@$(call pnr_stage,$*,route,fill,$(TREE_ENV))
+	@$(call pnr_stage,$*,$(ROUTED),fill,$(TREE_ENV))
 	@$(call pnr_stage,$*,fill,final,$(TREE_ENV))
-	@$(STAGE) build/$* gds final "flow/gds.py" \
-		env LEVEL=$* BUILD_DIR=build/$* TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	@$(STAGE) $(BUILD_ROOT)/$* gds final "flow/gds.py" \
+		env LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 		MACRO_LEFS="$(call macro_lefs,$*)" CELL_GDS="$(CELL_GDS)" \
 		LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt $(PYTHON_EXE) flow/gds.py
-	@$(STAGE) build/$* picture gds "flow/picture.tcl" \
+	@$(STAGE) $(BUILD_ROOT)/$* picture gds "flow/picture.tcl" \
 		env $(call level_env,$*) STAGE_IN=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	@ls -l build/$*/final.def build/$*/final.gds build/$*/final.v build/$*/final_*.spef
+	@ls -l $(BUILD_ROOT)/$*/final.def $(BUILD_ROOT)/$*/final.gds $(BUILD_ROOT)/$*/final.v $(BUILD_ROOT)/$*/final_*.spef
 
 $(addprefix views-,$(LEVELS)): views-%: final-%
-	@$(STAGE) build/$* views final "flow/views.sh flow/views.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc" \
+	@$(STAGE) $(BUILD_ROOT)/$* views final "flow/views.sh flow/views.tcl $(PNR_COMMON) $(call level_files,$*) $(call sdc_files,$*)" \
 		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final \
 		PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/views.sh
-	@ls build/$*/views/*
+	@ls $(BUILD_ROOT)/$*/views/*
 
 $(addprefix reports-,$(LEVELS)): reports-%: final-%
-	@$(STAGE) build/$* reports final "flow/reports.sh flow/reports.tcl flow/area.tcl flow/power.tcl flow/port_skew.tcl $(PNR_COMMON) flow/levels/$*.tcl constraints/$*.sdc scripts/floorplan_check.py signoff/pending" \
+	@$(STAGE) $(BUILD_ROOT)/$* reports final "flow/reports.sh flow/reports.tcl flow/area.tcl flow/power.tcl flow/port_skew.tcl $(PNR_COMMON) $(call level_files,$*) $(call sdc_files,$*) scripts/floorplan_check.py signoff/pending" \
 		env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" STAGE_IN=final \
 		PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/reports.sh
-	@grep -h '^worst slack' build/$*/reports/timing_ss.txt | sed 's/^/$* routed /'
-	@grep -h '^worst slack' build/$*/reports/hold_ff.txt | sed 's/^/$* routed, fast corner /'
-	@grep -h '^worst slack' build/$*/reports/timing_shift_ss.txt | sed 's/^/$* routed, shift, slow corner /'
-	@grep -h '^worst slack' build/$*/reports/timing_shift_ff.txt | sed 's/^/$* routed, shift, fast corner /'
-	@sed 's/^/$* /' build/$*/reports/scan_chains.txt
-	@cat build/$*/reports/outline.txt
+	@grep -h '^worst slack' $(BUILD_ROOT)/$*/reports/timing_ss.txt | sed 's/^/$* routed /'
+	@grep -h '^worst slack' $(BUILD_ROOT)/$*/reports/hold_ff.txt | sed 's/^/$* routed, fast corner /'
+	@grep -h '^worst slack' $(BUILD_ROOT)/$*/reports/timing_shift_ss.txt | sed 's/^/$* routed, shift, slow corner /'
+	@grep -h '^worst slack' $(BUILD_ROOT)/$*/reports/timing_shift_ff.txt | sed 's/^/$* routed, shift, fast corner /'
+	@sed 's/^/$* /' $(BUILD_ROOT)/$*/reports/scan_chains.txt
+	@cat $(BUILD_ROOT)/$*/reports/outline.txt
 
 # the routed layouts' pictures that runs/ keeps, scaled down from each level's reports (ImageMagick's convert)
 .PHONY: pictures
@@ -159,14 +179,23 @@ build/sram_libs/%.lib: $(LIB_DIR)/%.lib flow/sram_power.py
 	python3 flow/sram_power.py $< $@
 
 $(addprefix clean-,$(LEVELS)): clean-%:
-	rm -rf build/$*
+	rm -rf $(BUILD_ROOT)/$*
 
 # the top level's own rules
 -include flow/top.mk
+ifeq ($(GRADE),)
 -include flow/eco.mk
+-include flow/grade.mk
+endif
 
-# the bank's key ECO joins the default build
-all: eco
+# the bank's key ECO joins the default build, and so does each speed grade, in a make of its own
+SPEED_GRADES := 1150
+ifeq ($(GRADE),)
+all: eco $(addprefix grade-,$(SPEED_GRADES))
+endif
+.PHONY: $(addprefix grade-,$(SPEED_GRADES))
+$(addprefix grade-,$(SPEED_GRADES)): grade-%: sram-libs
+	@$(MAKE) --no-print-directory GRADE=$* final views reports final-wgs_top views-wgs_top handoff
 
 # the top joins the default build
 all: final-wgs_top views-wgs_top
@@ -177,10 +206,11 @@ all: handoff
 handoff: $(addprefix handoff-,$(LEVELS) wgs_top)
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: final-% views-%
-	@env $(call level_env,$*) CORNER_LIBS="$(SS_LIBS)" PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/handoff.sh $*
+	@env $(call level_env,$*) CORNER_LIBS="$(SS_LIBS)" PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" \
+		GRADE=$(GRADE) BUILD_ROOT=$(BUILD_ROOT) flow/handoff.sh $*
 
 handoff-wgs_top: final-wgs_top
-	@$(top_env) PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_top
+	@$(top_env) PNR_RUN="$(PNR_RUN)" GRADE=$(GRADE) BUILD_ROOT=$(BUILD_ROOT) flow/handoff.sh wgs_top
 
 # landing check and full sign-off
 .PHONY: ci signoff

@@ -7,8 +7,15 @@ if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 set role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} { set role $::env(SIGNOFF_ROLE) }
 
+# A speed grade's own constraints (constraints/GRADE/) set ::grade(NAME) for each figure that differs at its clock,
+# and then read this file. The released 1.05 GHz design sets none, and takes each figure's default here.
+proc grade_figure {name default} {
+    if {[info exists ::grade($name)]} { return $::grade($name) }
+    return $default
+}
+
 # clock
-if {$mode eq "shift"} { set period 10000 } else { set period 952 }
+if {$mode eq "shift"} { set period 10000 } else { set period [grade_figure period 952] }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -34,13 +41,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # links to the top
-# These ports are registered on both sides, so the top and the bank take half the period each.
+# These ports are registered on both sides, so the top and the bank take half the period each, unless a speed
+# grade shares it otherwise (link_input and link_output: the top's part, in ps).
 set link_inputs [get_ports {rst_n event_* pressure*}]
 set link_outputs [get_ports {winner_* release_* descriptor_* refresh_request ready}]
 set half [expr {$period / 2.0}]
-set_input_delay {*}$outside -max $half $link_inputs
+set_input_delay {*}$outside -max [grade_figure link_input $half] $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max $half $link_outputs
+set_output_delay {*}$outside -max [grade_figure link_output $half] $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # scan ports
@@ -68,7 +76,10 @@ set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max [expr {$scan_in_budget + $scan_in_route - $latency_early}] $scan_inputs
 set_input_delay {*}$outside -min [expr {-$latency_late}] $scan_inputs
 set_output_delay {*}$outside -max [expr {$scan_out_budget + $scan_out_route + $latency_late}] $scan_outputs
-set_output_delay {*}$outside -min $latency_early $scan_outputs
+# A speed grade may count part of the top's shortest route from the scan_out pins for hold (scan_out_hold_route),
+# as dispatch does on its cluster inputs; the released design counts none.
+set scan_out_hold_route [dict get [grade_figure scan_out_hold_route {slow 0 typical 0 fast 0}] $role]
+set_output_delay {*}$outside -min [expr {$latency_early + $scan_out_hold_route}] $scan_outputs
 
 # The layout leaves scan_en free, so that its fan-out gets a buffer tree and hold repair. It switches only
 # while the clock runs at the 10 ns shift period, and both sign-off modes hold it by case analysis, so in the

@@ -7,8 +7,15 @@ if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 set role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} { set role $::env(SIGNOFF_ROLE) }
 
+# A speed grade's own constraints (constraints/GRADE/) set ::grade(NAME) for each figure that differs at its clock,
+# and then read this file. The released 1.05 GHz design sets none, and takes each figure's default here.
+proc grade_figure {name default} {
+    if {[info exists ::grade($name)]} { return $::grade($name) }
+    return $default
+}
+
 # clock
-if {$mode eq "shift"} { set period 10000 } else { set period 952 }
+if {$mode eq "shift"} { set period 10000 } else { set period [grade_figure period 952] }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -66,13 +73,14 @@ proc pass_through_outputs {ports budget route} {
 }
 
 # links to the top
-# These ports are registered on both sides, so the top and dispatch take half the period each.
+# These ports are registered on both sides, so the top and dispatch take half the period each, unless a speed
+# grade shares it otherwise (link_input and link_output: the top's part, in ps).
 set link_inputs [get_ports {rst_n descriptor_* update_credit* config_*}]
 set link_outputs [get_ports {pick_credit update_valid update_kind update_node* update_count*}]
 set half [expr {$period / 2.0}]
-set_input_delay {*}$outside -max $half $link_inputs
+set_input_delay {*}$outside -max [grade_figure link_input $half] $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max $half $link_outputs
+set_output_delay {*}$outside -max [grade_figure link_output $half] $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # launch links

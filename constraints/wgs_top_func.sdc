@@ -1,6 +1,13 @@
 # times in ps, loads in fF
 
-create_clock -name clk -period 952 [get_ports clk]
+# A speed grade's own constraints (constraints/GRADE/) set ::grade(NAME) for each figure that differs at its clock,
+# and then read this file. The released 1.05 GHz design sets none, and takes each figure's default here.
+proc grade_figure {name default} {
+    if {[info exists ::grade($name)]} { return $::grade($name) }
+    return $default
+}
+
+create_clock -name clk -period [grade_figure period 952] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

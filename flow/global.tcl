@@ -78,12 +78,69 @@ proc port_buffer {block master port} {
     return $buffer
 }
 
+# A level that sets scan_end_at_port ends each chain on the flop nearest its scan_out pin among those clocked
+# without a clock gate and not next to a port, taken out of its place in the sweep: in func the port's budget
+# then has a flop near the mean clock arrival and near its pin. The registers next to the ports are clocked
+# earliest, from the clock pin beside them, and the port's hold budget would not hold them.
+proc next_to_port {inst} {
+    foreach pin {D QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {[$other getName] eq [$inst getName] || ![string match BUF* [[$other getMaster] getName]]} continue
+            foreach side {A Y} {
+                set far [[$other findITerm $side] getNet]
+                if {$far ne "NULL" && [llength [$far getBTerms]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+set chain_ends {}
+if {[info exists scan_end_at_port] && $scan_end_at_port} {
+    set taken {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        foreach flop $flops {
+            set inst [lindex $flop 3]
+            if {[lsearch -exact $taken [$inst getName]] >= 0} continue
+            set driver ""
+            foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} continue
+            if {[next_to_port $inst]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $flop
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "no ungated flop for scan_out\[$chain\]" }
+        lappend taken [[lindex $best 3] getName]
+        lappend chain_ends $best
+        puts [format "scan chain %d ends on %s, %.1f um from its pin" $chain [[lindex $best 3] getName] \
+            [ord::dbu_to_microns $best_distance]]
+    }
+    set kept {}
+    foreach flop $flops {
+        if {[lsearch -exact $taken [[lindex $flop 3] getName]] < 0} { lappend kept $flop }
+    }
+    set flops $kept
+}
+
 set count [llength $flops]
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
+    if {[llength $chain_ends]} { lappend members [lindex $chain_ends $chain] }
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     set buffer [port_buffer $block $buffer_master $port]
@@ -117,7 +174,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
         odb::dbNet_destroy $tie_net
     }
-    puts "scan chain $chain: $length flops"
+    puts "scan chain $chain: [llength $members] flops"
 }
 
 source flow/save.tcl

@@ -4,7 +4,12 @@
 #   flow/handoff.sh LEVEL, or wgs_bank_eco or wgs_top_eco
 set -euo pipefail
 
+# A speed grade (GRADE, with its levels under BUILD_ROOT) hands off each level as LEVEL_GRADE.
 name=$1
+root=${BUILD_ROOT:-build}
+if [ -n "${GRADE:-}" ]; then
+    name=${1}_$GRADE
+fi
 out=build/handoff/$name
 rm -rf "$out"
 mkdir -p "$out"
@@ -14,6 +19,8 @@ case $name in
     wgs_top) level=wgs_top build=build/wgs_top views=build/wgs_top/handoff gds=build/wgs_top/final.gds ;;
     wgs_top_eco) level=wgs_top build=build/wgs_top views=build/wgs_top_eco/handoff gds=build/wgs_top_eco/final.gds ;;
     wgs_bank_eco) level=wgs_bank build=build/wgs_bank_eco views=build/wgs_bank_eco/views gds=build/wgs_bank_eco/final.gds ;;
+    *_${GRADE:-none}) level=$1 build=$root/$1 gds=$root/$1/final.gds
+        views=$root/$1/views; [ "$1" != wgs_top ] || views=$root/wgs_top/handoff ;;
     *) level=$name build=build/$name views=build/$name/views gds=build/$name/final.gds ;;
 esac
 

@@ -20,6 +20,11 @@ dict for {corner libs} $corner_libs {
 set_dont_use $::env(DONT_USE)
 
 source flow/levels/$level.tcl
+# A speed grade's own settings (flow/levels/GRADE/LEVEL.tcl) follow the level's, and its constraints are in a
+# folder of their own (constraints/GRADE).
+if {[info exists ::env(LEVEL_GRADE)] && $::env(LEVEL_GRADE) ne ""} { source $::env(LEVEL_GRADE) }
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} { set constraints_dir $::env(CONSTRAINTS_DIR) }
 
 if {$::env(STAGE_IN) eq "synth"} {
     read_verilog $build_dir/synth.v
@@ -37,7 +42,7 @@ set_wire_rc -clock -layer M5
 set ::sdc_messages ""
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 proc read_constraints {} {
-    with_output_to_variable text [list read_sdc constraints/$::level.sdc]
+    with_output_to_variable text [list read_sdc $::constraints_dir/$::level.sdc]
     puts -nonewline $text
     append ::sdc_messages $text
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }

@@ -1,4 +1,4 @@
-TOP_BUILD := build/wgs_top
+TOP_BUILD := $(BUILD_ROOT)/wgs_top
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_THREADS ?= 4
 TOP_HOOKS := tools/pnr_top_hooks.tcl
@@ -9,17 +9,17 @@ no_slvt = $(foreach lib,$(1),$(if $(findstring SLVT,$(lib)),,$(lib)))
 
 # partition views: the hardened ones once they exist, else placeholders of the planned sizes
 PARTITIONS := wgs_bank wgs_dispatch
-view_file = $(firstword $(wildcard build/$(1)/views/$(1)$(2)) $(TOP_BUILD)/placeholder/$(1)$(2))
+view_file = $(firstword $(wildcard $(BUILD_ROOT)/$(1)/views/$(1)$(2)) $(TOP_BUILD)/placeholder/$(1)$(2))
 TOP_VIEW_FILES = $(foreach p,$(PARTITIONS),$(foreach suffix,.lef _ss.lib _tt.lib _ff.lib,$(call view_file,$(p),$(suffix))))
 
 # the partitions' layouts and the kit's cells, merged under the top's DEF
-TOP_GDS_INPUTS = $(foreach p,$(PARTITIONS),build/$(p)/final.gds) \
+TOP_GDS_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/final.gds) \
 	$(CELL_GDS)
-top_env = env TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS) \
+top_env = env $(if $(GRADE),CONSTRAINTS_DIR=$(CONSTRAINTS) )TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TOP_HOOKS=$(TOP_HOOKS) \
 	TOP_SS_LIBS="$(call no_slvt,$(SS_LIBS))" TOP_FF_LIBS="$(call no_slvt,$(FF_LIBS))"
 top_stage = $(STAGE) $(TOP_BUILD) $(2) $(1) \
-	"flow/top/load.tcl flow/top/checks.tcl flow/top/$(2).tcl $(3) constraints/wgs_top_func.sdc $(PNR_HOOKS) $(TOP_HOOKS)" \
+	"flow/top/load.tcl flow/top/checks.tcl flow/top/$(2).tcl $(3) $(call sdc_files,wgs_top_func) $(PNR_HOOKS) $(TOP_HOOKS)" \
 	$(top_env) $(PNR_RUN) flow/top/$(2).tcl
 
 .PHONY: views-wgs_top synth-wgs_top place-wgs_top route-wgs_top final-wgs_top flat-timing clean-wgs_top
@@ -35,10 +35,10 @@ views-wgs_top: $(TOP_PARTITION_RULES)
 
 synth-wgs_top: views-wgs_top
 	@$(STAGE) $(TOP_BUILD) synth - \
-		"tools/synth_top.tcl constraints/wgs_top_func.sdc $(wgs_top_FILES) $(call rtl_sources,$(wgs_top_FILES)) $(TOP_VIEWS)/wgs_bank_ss.lib $(TOP_VIEWS)/wgs_dispatch_ss.lib" \
+		"tools/synth_top.tcl $(call sdc_files,wgs_top_func) $(wgs_top_FILES) $(call rtl_sources,$(wgs_top_FILES)) $(TOP_VIEWS)/wgs_bank_ss.lib $(TOP_VIEWS)/wgs_dispatch_ss.lib" \
 		$(top_env) SYNTH_LIBS="$(call no_slvt,$(SS_LIBS))" \
 		VIEW_LIBS="$(TOP_VIEWS)/wgs_bank_ss.lib $(TOP_VIEWS)/wgs_dispatch_ss.lib" \
-		$(SYNTH) tools/synth_top.tcl $(wgs_top_FILES) constraints/wgs_top_func.sdc $(TOP_BUILD) $(TOP_THREADS)
+		$(SYNTH) tools/synth_top.tcl $(wgs_top_FILES) $(CONSTRAINTS)/wgs_top_func.sdc $(TOP_BUILD) $(TOP_THREADS)
 	@grep -E '^(cells|registers|area|worst slack) ' $(TOP_BUILD)/logs/synth.log | sed 's/^/wgs_top synthesized /'
 
 place-wgs_top: synth-wgs_top
@@ -52,9 +52,9 @@ place-wgs_top: synth-wgs_top
 	@cat $(TOP_BUILD)/reports/place_timing.txt
 
 route-wgs_top: place-wgs_top
-	@$(STAGE) $(TOP_BUILD) cts_views place "flow/top/cts_views.py $(foreach p,$(PARTITIONS),$(foreach c,ss ff,build/$(p)/reports/port_skew_$(c).txt))" \
+	@$(STAGE) $(TOP_BUILD) cts_views place "flow/top/cts_views.py $(foreach p,$(PARTITIONS),$(foreach c,ss ff,$(BUILD_ROOT)/$(p)/reports/port_skew_$(c).txt))" \
 		python3 flow/top/cts_views.py $(TOP_VIEWS) $(TOP_BUILD)/cts_views
-	@$(STAGE) $(TOP_BUILD) cts cts_views "flow/top/load.tcl flow/top/checks.tcl flow/top/cts.tcl constraints/wgs_top_func.sdc $(PNR_HOOKS) $(TOP_HOOKS)" \
+	@$(STAGE) $(TOP_BUILD) cts cts_views "flow/top/load.tcl flow/top/checks.tcl flow/top/cts.tcl $(call sdc_files,wgs_top_func) $(PNR_HOOKS) $(TOP_HOOKS)" \
 		$(top_env) TOP_VIEWS=$(TOP_BUILD)/cts_views $(PNR_RUN) flow/top/cts.tcl
 	@$(call top_stage,cts,repair,)
 	@$(call top_stage,repair,groute,)
@@ -68,7 +68,7 @@ final-wgs_top: route-wgs_top
 		$(top_env) $(PYTHON_EXE) flow/top/gds.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_GDS_INPUTS)
 	@$(STAGE) $(TOP_BUILD) power_sources final "flow/top/power_sources.py" \
 		python3 flow/top/power_sources.py $(TOP_BUILD)/final.def $(TOP_BUILD)/power_sources.toml
-	@$(STAGE) $(TOP_BUILD) handoff final "flow/top/handoff.sh flow/top/handoff.tcl constraints/wgs_top_func.sdc" \
+	@$(STAGE) $(TOP_BUILD) handoff final "flow/top/handoff.sh flow/top/handoff.tcl $(call sdc_files,wgs_top_func)" \
 		$(top_env) TOP_TT_LIBS="$(call no_slvt,$(TT_LIBS))" PNR_RUN="$(PNR_RUN)" flow/top/handoff.sh
 	@$(STAGE) $(TOP_BUILD) picture_final final "flow/top/picture.tcl" \
 		$(top_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def \
@@ -81,8 +81,8 @@ final-wgs_top: route-wgs_top
 # Ahead of each, every partition is timed alone in the same mode and corner
 # (from FLAT_OWN_CONSTRAINTS), and each copy must time within FLAT_AGREEMENT_PS
 # of it on the paths between its own registers.
-FLAT_ROOT ?= build
-FLAT_CONSTRAINTS ?= constraints
+FLAT_ROOT ?= $(BUILD_ROOT)
+FLAT_CONSTRAINTS ?= $(CONSTRAINTS)
 FLAT_OWN_CONSTRAINTS ?= $(FLAT_CONSTRAINTS)
 FLAT_RUNS ?= func:ss func:tt func:ff shift:ss shift:ff
 FLAT_DELAY_MODEL ?= signoff
@@ -157,7 +157,7 @@ flat-hold-route-fails:
 
 # the edge at each partition's clk pin, flat and in the top alone, against the edge that the partition's own
 # constraints assume at its clk port, at every corner; all sessions run, and the target fails if any does
-CLOCK_PIN_CONSTRAINTS ?= constraints
+CLOCK_PIN_CONSTRAINTS ?= $(CONSTRAINTS)
 CLOCK_PIN_OUT ?= $(TOP_BUILD)/clock_pins
 CLOCK_PIN_CORNERS ?= ss tt ff
 clock_pin_run = $(flat_env) CLOCK_PIN_CONSTRAINTS=$(CLOCK_PIN_CONSTRAINTS) CLOCK_PIN_OUT=$(CLOCK_PIN_OUT) \

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Writes designs/wgs_top.json, wgs_bank.json and wgs_dispatch.json from the file lists, and
-wgs_bank_eco.json and wgs_top_eco.json for the changed bank that make eco-rtl writes to build/eco/rtl."""
+"""Writes designs/wgs_top.json, wgs_bank.json and wgs_dispatch.json from the file lists,
+wgs_bank_eco.json and wgs_top_eco.json for the changed bank that make eco-rtl writes to build/eco/rtl, and
+the 1.15 GHz speed grade's wgs_bank_1150.json, wgs_dispatch_1150.json and wgs_top_1150.json, whose function
+is the changed bank's."""
 import json
 import pathlib
 import sys
@@ -50,12 +52,12 @@ def bench_entry(rest, instance, runs=plusargs):
     return entry
 
 
-def design(top_name, files, bench_value, macros, sdc):
+def design(top_name, files, bench_value, macros, sdc, period_ns=0.952):
     return {
         "top": top_name,
         "files": files,
         "inc": [],
-        "clocks": clocks,
+        "clocks": [dict(clock, period_ns=period_ns, target_ns=period_ns) for clock in clocks],
         "reset": reset,
         "bench": bench_value,
         "spec": "doc/interface.rst",
@@ -86,6 +88,17 @@ outputs = {
                            bench_entry(eco_files([name for name in every if name not in bank]), "dut.u_bank0",
                                        eco_plusargs),
                            ["fakeram_256x128", "fakeregfile_128x64"], ["constraints/wgs_bank.sdc"]),
+    "wgs_top_1150": design("wgs_top", eco_files(every), bench_entry([], None, eco_plusargs),
+                           ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "wgs_bank", "wgs_dispatch"],
+                           ["constraints/1150/wgs_top_func.sdc", "constraints/1150/wgs_top_shift.sdc"], 0.869),
+    "wgs_bank_1150": design("wgs_bank", eco_files(bank),
+                            bench_entry(eco_files([name for name in every if name not in bank]), "dut.u_bank0",
+                                        eco_plusargs),
+                            ["fakeram_256x128", "fakeregfile_128x64"], ["constraints/1150/wgs_bank.sdc"], 0.869),
+    "wgs_dispatch_1150": design("wgs_dispatch", dispatch,
+                                bench_entry(eco_files([name for name in every if name not in dispatch]),
+                                            "dut.u_dispatch", eco_plusargs),
+                                ["fakeram_256x64"], ["constraints/1150/wgs_dispatch.sdc"], 0.869),
 }
 
 check = "--check" in sys.argv

@@ -60,6 +60,7 @@ set copies {
 set levels {wgs_top wgs_bank wgs_dispatch}
 
 source [need $::env(FLAT_HOOKS)]
+source [need flow/path_classes.tcl]
 foreach lib $::env(FLAT_LIBS) { read_liberty [need $lib] }
 foreach level {wgs_bank wgs_dispatch wgs_top} { read_verilog [need $root/$level/final.v] }
 link_design wgs_top
@@ -231,6 +232,13 @@ proc check_slack {check} {
     note [format "%s: worst slack %s ps, total negative slack %s ps" $check $slack $total]
     if {$slack eq "none"} { fail "no $check path" } elseif {$slack < 0} { fail "$check misses by $slack ps" }
     report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded > $::out/${name}_paths.rpt
+    if {$slack ne "none" && $slack < 0} {
+        set channel [open $::out/${name}_classes.txt w]
+        report_path_classes [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0] $channel 1
+        close $channel
+        note "$check, failing endpoints by class: ${name}_classes.txt"
+    }
 
     # worst paths that cross a partition boundary, through any partition pin but the clock
     set paths [find_timing_paths -through $::port_pins -path_delay $delay -group_path_count 10 \
@@ -366,6 +374,13 @@ proc budget {level name} {
     set handle [open $file]
     set text [read $handle]
     close $handle
+    # a speed grade's constraints read the released ones, which hold the figure
+    if {![regexp -line "^set $name " $text] && [regexp -line {^source (\S+)$} $text -> released]} {
+        set file [need $released]
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+    }
     if {![regexp -line "^set $name \\\[dict get \\{(.*)\\} \\\$role\\\]$" $text -> table] || ![dict exists $table $role]} {
         fail "no $name for the $role corner in $file"
         return ""

@@ -20,7 +20,9 @@ if {$corner eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $handoff/wgs_top.lef
 } else {
     set clock_tree_built 1
-    read_sdc constraints/wgs_top_func.sdc
+    set constraints_dir constraints
+    if {[info exists ::env(CONSTRAINTS_DIR)]} { set constraints_dir $::env(CONSTRAINTS_DIR) }
+    read_sdc $constraints_dir/wgs_top_func.sdc
     source $platform/setRC.tcl
     read_spef $build/final_$corner.spef
     write_timing_model -library_name wgs_top_$corner $handoff/wgs_top_$corner.lib

@@ -13,7 +13,9 @@ foreach cell {wgs_bank wgs_dispatch} { read_liberty $views/${cell}_ss.lib }
 read_db $build/final.odb
 
 # the mode's constraints as the sign-off reads them, with the tree's propagated clocks
-read_sdc constraints/wgs_top_$mode.sdc
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} { set constraints_dir $::env(CONSTRAINTS_DIR) }
+read_sdc $constraints_dir/wgs_top_$mode.sdc
 set_propagated_clock [all_clocks]
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff

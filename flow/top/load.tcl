@@ -19,7 +19,11 @@ foreach corner {ss ff} {
 # Warnings of names that match nothing are kept, since every stage reports
 # their count.
 set sdc_warnings {}
-proc read_constraints {{sdc constraints/wgs_top_func.sdc}} {
+# a speed grade's constraints are in a folder of their own (constraints/GRADE)
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} { set constraints_dir $::env(CONSTRAINTS_DIR) }
+proc read_constraints {{sdc {}}} {
+    if {$sdc eq ""} { set sdc $::constraints_dir/wgs_top_func.sdc }
     utl::teeStringBegin
     set failed [catch {read_sdc $sdc} message]
     set text [utl::teeStringEnd]

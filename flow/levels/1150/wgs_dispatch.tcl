@@ -1,0 +1,15 @@
+# The 1.15 GHz speed grade: settings that differ from the released level's, each with the report that calls for
+# it (runs/speed-1150.rst).
+
+# margins of the timing ECO on the routed database (flow/route_eco.tcl), in ps
+set eco_setup_margin 5
+set eco_hold_margin 10
+# An end whose hold the repair leaves missed gets buffers before it, up to a margin of 0 ps, while its setup
+# keeps twice the ECO's setup margin: the scan_out ports had 20 ps of setup slack and -0.1 to +1.0 ps of hold
+# once each chain ended near its pin, and a BUFx2 before the port buffer gave 12 ps of hold for 28 ps of setup
+# in RVT and 10 for 20 in LVT, so the buffer is the SLVT one. The first flop of chain 1 kept -0.6 ps of hold
+# through two rounds of hold repair, with 26 ps of setup in hand.
+set port_hold_margin 0
+set port_hold_buffer BUFx2_ASAP7_75t_SL
+# A second round of the ECO takes what the first round's routing took back.
+set eco_rounds 2

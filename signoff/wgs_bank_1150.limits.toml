@@ -1,0 +1,33 @@
+kind = "block"
+kit = "asap7"
+cells = 110000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# the SRAMs' estimated power scaled with the clock from 1.05 GHz
+[power]
+macro_mw.fakeram_256x128 = 3.3
+macro_mw.fakeregfile_128x64 = 2.2
+
+# 1.15 GHz speed grade
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.869
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# the released outline, 168.21 um square, at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28295
