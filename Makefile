@@ -194,7 +194,7 @@ ifeq ($(GRADE),)
 all: eco $(addprefix grade-,$(SPEED_GRADES))
 endif
 .PHONY: $(addprefix grade-,$(SPEED_GRADES))
-$(addprefix grade-,$(SPEED_GRADES)): grade-%: sram-libs
+$(addprefix grade-,$(SPEED_GRADES)): grade-%: sram-libs eco-rtl
 	@$(MAKE) --no-print-directory GRADE=$* final views reports final-wgs_top views-wgs_top handoff
 
 # the top joins the default build

@@ -75,9 +75,12 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max [expr {$scan_in_budget + $scan_in_route - $latency_early}] $scan_inputs
 set_input_delay {*}$outside -min [expr {-$latency_late}] $scan_inputs
+# A speed grade may count part of the top's shortest route to the scan_in pins and from the scan_out pins for
+# hold (scan_in_hold_route, scan_out_hold_route), as dispatch does on its cluster inputs; the released design
+# counts none.
+set scan_in_hold_route [dict get [grade_figure scan_in_hold_route {slow 0 typical 0 fast 0}] $role]
+set_input_delay {*}$outside -min [expr {$scan_in_hold_route - $latency_late}] [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$scan_out_budget + $scan_out_route + $latency_late}] $scan_outputs
-# A speed grade may count part of the top's shortest route from the scan_out pins for hold (scan_out_hold_route),
-# as dispatch does on its cluster inputs; the released design counts none.
 set scan_out_hold_route [dict get [grade_figure scan_out_hold_route {slow 0 typical 0 fast 0}] $role]
 set_output_delay {*}$outside -min [expr {$latency_early + $scan_out_hold_route}] $scan_outputs
 

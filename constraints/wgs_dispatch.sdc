@@ -98,6 +98,12 @@ if {$mode eq "shift"} { set budget [expr {0.4 * $period}] } else { set budget 43
 pass_through_inputs [get_ports {scan_en scan_in*}] $budget $north_route
 if {$mode eq "shift"} { set budget [expr {0.4 * $period}] } else { set budget 475 }
 pass_through_outputs [get_ports scan_out*] $budget $north_route
+# A speed grade may count part of the top's shortest route to the scan_in pins and from the scan_out pins for
+# hold (north_hold_route, in and out); the released design counts none.
+lassign [dict get [grade_figure north_hold_route {slow {0 0} typical {0 0} fast {0 0}}] $role] \
+    north_in_hold_route north_out_hold_route
+set_input_delay {*}$outside -min [expr {$north_in_hold_route - $latency_late}] [get_ports scan_in*]
+set_output_delay {*}$outside -min [expr {$latency_early + $north_out_hold_route}] [get_ports scan_out*]
 
 # The layout leaves scan_en free, so that its fan-out gets a buffer tree and hold repair. It switches only
 # while the clock runs at the 10 ns shift period, and both sign-off modes hold it by case analysis, so in the

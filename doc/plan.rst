@@ -228,3 +228,89 @@ Dispatch's RTL was changed after the freeze, in the RTL itself rather than as an
 A second change to the same logic followed from the bench's waiting run. A return of the tag whose launch already waited to be sent again stood behind that launch at the head of its completion queue, so with no cluster enabled its credit never came back, against the rule in Interface, section Where requests meet. The completion engine now takes such a return while the launch waits, and drops it with its credit returned.
 
 The top's RTL was changed after the freeze too, in the event router's refresh sweep. A request during a sweep restarted it at node 0, so a pressure that crossed a level more often than a sweep lasts (2,048 refresh events, at least 4,096 cycles) restarted it for ever, and an idle node with a high id kept a key built under the old level. The sweep now goes on from where it is and ends 2,048 refresh events after the latest request (Interface, section Where requests meet). The bench's sweep run, with the pressure crossing level 1 every 1,000 cycles, covers it.
+
+The 1.15 GHz speed grade
+------------------------
+
+A faster bin of the block has the same function, outlines, pins, partition placement and channels at 1.15 GHz: a functional clock of 869 ps, scan shift at 10 ns, 30 ps of setup and 8 ps of hold uncertainty, setup at SS 0.63 V 100 C with 5% OCV and hold at SS and FF. Its function is that of the key change (section Late change of the key): the bank is the released RTL with the key patch. The released 1.05 GHz design and its ECO do not change. The speed grade builds beside them (``make GRADE=1150``, under ``build/1150``), with its constraints in ``constraints/1150``, which set the figures that differ and read the released constraints, and its layout settings in ``flow/levels/1150``, read after each partition's own. Inside each partition the macro placement, grid, clock tree and placement and repair settings may change, each for a reason that a report of the speed grade gives.
+
+The released layouts timed at 869 ps (``make baseline-1150``, setup at SS, with extracted wires: the key-change bank, dispatch, the top with the key-change bank's views, and the flat design) show where the 1.05 GHz layout misses. The key-change bank's key update misses most because its new cones were placed into the released bank's frozen placement and synthesized for 952 ps.
+
+============ ========= =========== ========== ==================================================================
+level        WNS (ps)  TNS (ps)    endpoints  failing endpoints by class (count, worst ps)
+============ ========= =========== ========== ==================================================================
+ECO bank     -76.6     -9,412      530        winner tree 498 (-40.7), key update 23 (-76.6), scan ports 8
+                                              (-26.8), bank registers 1 (-31.0)
+dispatch     -56.1     -2,909      165        completion ports and engine 53 (-53.6), in-flight table SRAM
+                                              writes 26 (-56.1), launch ports 59 (-27.7), packet builder 21
+                                              (-30.2), scan inputs 6 (-26.0)
+top          -39.0     -519        34         top wire 32 (-39.0, final compare to the event router's
+                                              credits), scan ports 2 (-12.6)
+flat         -76.3     -31,920     2,002      winner tree 1,724 (-40.4), key update 92 (-76.3), dispatch 150,
+                                              top wire 30 (-32.0), bank registers 4 (-30.8), scan ports 2
+                                              (-9.8); no SRAM read and no clock gate enable fails
+============ ========= =========== ========== ==================================================================
+
+Budgets at 869 ps
+~~~~~~~~~~~~~~~~~
+
+The external delays at the top stay those of 1.05 GHz, because the links' wires and the neighbours' registers do not get faster with this block's clock: 430 ps on command, 475 ps on launch, 520 ps on completions, 380 ps on pressure, 430 ps in and 475 ps out on reset and scan. What the block keeps of a period for its own logic therefore shrinks by the whole 83 ps. Both tables below give what is left after the 30 ps of setup uncertainty:
+
+=================== ======================== ============================================================
+interface           budget at the top (func) left inside the block at 869 ps
+=================== ======================== ============================================================
+command             430 ps in and out        409 ps
+launch              475 ps in and out        364 ps, of which dispatch's launch registers take their
+                                             clock-to-output and the top its one port buffer
+completion          520 ps in and out        319 ps
+pressure            380 ps in                459 ps
+reset and scan      430 ps in, 475 ps out    409 ps in, 364 ps out
+=================== ======================== ============================================================
+
+A port between the top and a partition that is registered on both sides keeps half the period on each side, 434.5 ps: every such port is registered next to its pin, and none of the baseline's misses ends on one.
+
+A port that the top passes through without a register keeps the released partition budget: the top's budget, plus the top's wire and buffers between the partition pin and the top's pin, plus the lateness of the partition's registers against the top's. The wire figures are the released top's routes with their margins, since the speed grade keeps its pins, placement and channels. What that leaves inside a partition at 869 ps:
+
+========================= ============================ ============================ ==========================
+partition ports           setup budget (SS)            left inside at 869 ps        hold: top route counted
+========================= ============================ ============================ ==========================
+dispatch launch out       475 + 62 + 15 ps             287 ps                       none
+dispatch launch credit in 475 + 62 + 20 ps             282 ps                       14, 10, 7 ps (SS, TT, FF)
+dispatch completion in    520 + 62 + 20 ps             237 ps                       14, 10, 7 ps
+dispatch completion       520 + 62 + 15 ps             242 ps                       none
+credit out
+dispatch scan in, out     430 + 190 + 20, 475 + 190 +  199, 159 ps                  in 51, 31, 31 ps; out 59,
+                          15 ps                                                     35, 35 ps
+bank scan in, out         430 + 170 + 15, 475 + 230 +  224, 114 ps                  in 52, 29, 29 ps; out 59,
+                          20 ps                                                     32, 32 ps
+========================= ============================ ============================ ==========================
+
+Every one of these ports is registered next to its pin inside the partition. The hold credit is the route less the lateness of the partition's registers against the top's (20 ps at SS, 15 ps at FF), as the setup budget adds it. The hold budgets of the scan ports are new in the speed grade. At 1.05 GHz they counted no route of the top for hold, since the top may add its route later than its clock. At 869 ps that left a window of 14 ps between setup and hold on the bank's scan_out ports once each chain ended next to its pin, and the hold buffers that it called for behind scan_in took scan_in paths past setup in both partitions. The bank's scan ports now count 70% of the released top's shortest route to or from a bank's scan pins, rounded down (74.7 ps in and 84.9 ps out at SS, 41.8 and 47.0 ps at FF), as dispatch's cluster inputs do. Dispatch's scan ports count half of its shortest route (103.2 and 118.2 ps at SS, 62.8 and 70.8 ps at FF), because that route moved by 40 ps from one build of the top to the next. The speed grade rebuilds the top, and its routes can come out shorter than the released top's. The flat timing therefore measures the shortest route of every credited link at SS and FF and fails where one is shorter than its credit. In the speed grade's top the shortest bank scan_in route at FF is 33.3 ps against a credit of 29 ps, the closest of all (run ``speed-1150``).
+
+Clock pin edges
+~~~~~~~~~~~~~~~
+
+Each partition's constraints assume the edge that a ``BUFx2_ASAP7_75t_R`` gives at its ``clk`` port. The top's tree must deliver an edge no slower than that at every partition clock pin, at every corner; ``make GRADE=1150 clock-pin-slews`` checks it, as for the released levels. The top balances each partition's clock pin by the latency of that partition's port registers, which the speed grade's own partition reports give.
+
+Threshold voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT stays at most 28% of the cells of each level and of the die. Repair chooses the threshold voltage of each cell by slack, so SLVT goes to the classes that miss: the winner tree and the key builder first, then the scan-port and SRAM-read paths. The top keeps none, so the die's share is the partitions' share diluted by the top. The first speed-grade layouts that met 869 ps at the routed stage (run ``speed-1150``) used:
+
+=============== ======================== =======================================================
+level           SLVT                     by unit (SLVT of cells)
+=============== ======================== =======================================================
+bank            3,081 of 22,952 (13.4%)  winner tree 1,624 of 9,197, group winners 295 of 4,757,
+                                         key builder 84 of 458, record store 32 of 271, node
+                                         update 14 of 259, repair and tree cells 1,005 of 7,315
+dispatch        399 of 19,466 (2.0%)     no unit over 3.3%
+top             0 of 21,409              the top uses no SLVT
+die             12,723 of 132,683 (9.6%) four banks, dispatch and the top together
+=============== ======================== =======================================================
+
+SLVT leaks more than LVT, and most of the added SLVT replaced LVT cells of the same size. In the layout flow's power report at TT the bank's leakage went from 1.57 to 1.59 mW and dispatch's from 0.264 to 0.267 mW (that report counts the SRAMs' own internal power, which sign-off replaces by the estimates below). Power, and with it the IR drop, grows with the clock: the SRAM estimates rise by 10% (3.3 mW for each ``fakeram_256x128``, 2.2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``), and the logic's switching by about as much. Scaled from the released sign-off (a bank at 38.9 mW with 0.43% of drop, the top at 1.14%), the bank comes to about 0.5%, within its 1.0% share, and the top to about 1.25%, within its 2.0%. No partition changes its grid or its supply pins. The sign-off runs give the measured power and drop (run ``speed-1150``).
+
+RTL
+~~~
+
+The speed grade changes no RTL. Its first bank layout missed by 104.7 ps in the node update and key builder, a ripple structure that synthesis built without a clock because it could not read the speed grade's constraints. Synthesized against 869 ps, with the scan chains ending next to their pins, the hold credits above and the timing ECO on the routed database, both partitions met 869 ps, and so did the rebuilt top and the flat design (run ``speed-1150``). A change of the RTL would need a timing report of the speed grade that no placement, cell choice or clock tree change closes, and would be planned here and reviewed before it was written.

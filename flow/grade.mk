@@ -38,3 +38,20 @@ $(addprefix grade-classes-,$(LEVELS)): grade-classes-%:
 		CORNER_LIBS="$(SS_LIBS)" BASELINE_LEVEL=$* BASELINE_OUT=build/1150/$*/reports/classes_ss.txt \
 		$(PNR_RUN) flow/baseline.tcl > build/1150/$*/logs/classes.log 2>&1 || { tail -5 build/1150/$*/logs/classes.log; exit 1; }
 	@sed -n '1,/^$$/p' build/1150/$*/reports/classes_ss.txt
+
+# bad input for the speed grade's scan hold budgets in the flat timing, at FF in func: a bank whose scan_out
+# ports count a route of 200 ps for hold, longer than the top gives
+FLAT_SCAN_HOLD_BAD := build/1150/flat_scan_hold_bad
+.PHONY: flat-scan-hold-route-fails
+flat-scan-hold-route-fails:
+	@rm -rf $(FLAT_SCAN_HOLD_BAD)
+	@mkdir -p $(FLAT_SCAN_HOLD_BAD)/constraints
+	@cp constraints/1150/*.sdc $(FLAT_SCAN_HOLD_BAD)/constraints/
+	@sed -i 's/^set ::grade(scan_out_hold_route) .*/set ::grade(scan_out_hold_route) {slow 200 typical 200 fast 200}/' \
+		$(FLAT_SCAN_HOLD_BAD)/constraints/wgs_bank.sdc
+	@! cmp -s constraints/1150/wgs_bank.sdc $(FLAT_SCAN_HOLD_BAD)/constraints/wgs_bank.sdc || \
+		{ echo "flat-scan-hold-route-fails: the bad case changed nothing in the bank's constraints"; exit 1; }
+	@$(call expect_failure,flat timing against a scan_out hold route of 200 ps,$(FLAT_SCAN_HOLD_BAD)/check.log,\
+		FAIL u_bank0 scan_out: shortest route,\
+		$(MAKE) --no-print-directory GRADE=1150 flat-timing FLAT_CONSTRAINTS=$(FLAT_SCAN_HOLD_BAD)/constraints \
+		FLAT_OWN_CONSTRAINTS=constraints/1150 FLAT_RUNS=func:ff TOP_BUILD=$(FLAT_SCAN_HOLD_BAD)/top)

@@ -53,7 +53,7 @@ place-wgs_top: synth-wgs_top
 
 route-wgs_top: place-wgs_top
 	@$(STAGE) $(TOP_BUILD) cts_views place "flow/top/cts_views.py $(foreach p,$(PARTITIONS),$(foreach c,ss ff,$(BUILD_ROOT)/$(p)/reports/port_skew_$(c).txt))" \
-		python3 flow/top/cts_views.py $(TOP_VIEWS) $(TOP_BUILD)/cts_views
+		$(if $(GRADE),env PARTITIONS=$(BUILD_ROOT) )python3 flow/top/cts_views.py $(TOP_VIEWS) $(TOP_BUILD)/cts_views
 	@$(STAGE) $(TOP_BUILD) cts cts_views "flow/top/load.tcl flow/top/checks.tcl flow/top/cts.tcl $(call sdc_files,wgs_top_func) $(PNR_HOOKS) $(TOP_HOOKS)" \
 		$(top_env) TOP_VIEWS=$(TOP_BUILD)/cts_views $(PNR_RUN) flow/top/cts.tcl
 	@$(call top_stage,cts,repair,)

@@ -47,8 +47,9 @@ signoff_step() {
 }
 
 floorplan_check() {
-    python3 scripts/floorplan_check.py $1 build/$1/final.def --stage route \
-        --lef build/wgs_bank/views/wgs_bank.lef --lef build/wgs_dispatch/views/wgs_dispatch.lef
+    local root=${2:-build}
+    python3 scripts/floorplan_check.py $1 $root/$1/final.def --stage route \
+        --lef $root/wgs_bank/views/wgs_bank.lef --lef $root/wgs_dispatch/views/wgs_dispatch.lef
 }
 
 mkdir -p build/ci
@@ -66,7 +67,7 @@ for level in $levels; do
      echo $? >build/ci/$level.mutants.status) &
 done
 
-step - "flow to routing at every level" make all
+step - "flow to routing at every level and in the speed grade" make -j2 all
 
 for level in $levels; do
     step - "flow checks $level" python3 scripts/flow_check.py $level
@@ -77,6 +78,19 @@ for level in $levels; do
 done
 
 step scan_shift "scan shift through every chain" make scan-shift
+
+# the 1.15 GHz speed grade, built by make all beside the released levels
+for level in $levels; do
+    step - "flow checks ${level}_1150" python3 scripts/flow_check.py $level --build build/1150
+    step ${level}_1150_floorplan "floorplan and scan targets ${level}_1150" floorplan_check $level build/1150
+    step - "early sign-off ${level}_1150" \
+        signoff_step build/ci/${level}_1150.early.log signoff/${level}_1150.toml --early build/1150/$level/place.def \
+        --out build/signoff/${level}_1150.early
+    step ${level}_1150_equivalence "equivalence ${level}_1150" make GRADE=1150 equivalence-$level
+done
+step scan_shift_1150 "scan shift through every chain of the speed grade" make GRADE=1150 scan-shift
+step - "flat timing of the speed grade" make GRADE=1150 flat-timing
+step - "edge at every partition clock pin of the speed grade" make GRADE=1150 clock-pin-slews
 
 # flat timing across the levels, on the released banks and on the ECO bank
 step - "flat timing" make flat-timing

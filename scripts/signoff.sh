@@ -47,10 +47,11 @@ signoff_group() {
     done
 }
 
-run "build every level and the ECO to GDS" make all
+run "build every level, the ECO and the speed grade to GDS" make -j2 all
 
 signoff_group wgs_bank wgs_dispatch wgs_bank_eco
-signoff_group wgs_top wgs_top_eco
+signoff_group wgs_bank_1150 wgs_dispatch_1150
+signoff_group wgs_top wgs_top_eco wgs_top_1150
 
 run "flat timing across levels" make flat-timing
 run "flat timing with the ECO bank" make flat-timing-eco
@@ -65,6 +66,17 @@ for level in $levels; do
 done
 for level in $levels wgs_bank_eco; do
     run "equivalence $level" make equivalence-$level
+done
+
+# the 1.15 GHz speed grade's own checks
+run "flat timing of the speed grade" make GRADE=1150 flat-timing
+run "edge at every partition clock pin of the speed grade" make GRADE=1150 clock-pin-slews
+run "scan shift through every chain of the speed grade" make GRADE=1150 scan-shift
+for level in $levels; do
+    run "flow checks ${level}_1150" python3 scripts/flow_check.py $level --build build/1150
+    run "floorplan and scan targets ${level}_1150" python3 scripts/floorplan_check.py $level build/1150/$level/final.def \
+        --stage route --lef build/1150/wgs_bank/views/wgs_bank.lef --lef build/1150/wgs_dispatch/views/wgs_dispatch.lef
+    run "equivalence ${level}_1150" make GRADE=1150 equivalence-$level
 done
 
 printf '%s\n' "${results[@]}"

@@ -42,12 +42,22 @@ output_ns = [0.0, 0.520]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# scan ports pass the top without a register and keep the top's budget
+# scan ports pass the top without a register and keep the top's budget; for hold they count half the top's
+# shortest route to or from them, less the lateness of dispatch's registers, at most 36 ps in and 39 ps out
+# (constraints/1150/wgs_dispatch.sdc), in both modes
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.475]
+input_ns = [0.036, 0.430]
+output_ns = [0.039, 0.475]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0.36, 40]
+output_pct = [0.39, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -485,6 +485,72 @@ if {![llength $routes] || $hold_budget eq ""} {
     }
 }
 
+# A speed grade's scan ports count part of the top's shortest route for hold (scan_in_hold_route and
+# scan_out_hold_route of the bank, north_hold_route of dispatch, in its own constraints), so every such route
+# must be at least that long: from the top's pin to the first cell inside, or from the last cell inside.
+proc grade_figure_of {level name} {
+    set file $::constraints/$level.sdc
+    if {![file exists $file]} { return "" }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^set ::grade\\($name\\) \\{(.*)\\}$" $text -> table]} { return "" }
+    set role [dict get {ss slow tt typical ff fast} $::corner]
+    if {![dict exists $table $role]} {
+        fail "no $name for the $role corner in $file"
+        return ""
+    }
+    dict get $table $role
+}
+proc shortest_route {part direction pins ports} {
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -from $ports -through $pins -path_delay min -group_path_count 5000 \
+            -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -through $pins -to $ports -path_delay min -group_path_count 5000 \
+            -endpoint_path_count 1]
+    }
+    set routes {}
+    foreach path $paths {
+        set points [get_property $path points]
+        set inside [lsearch -all [lmap point $points { string match $part/* [get_full_name [get_property $point pin]] }] 1]
+        if {![llength $inside]} continue
+        if {$direction eq "in"} {
+            lappend routes [expr {[get_property [lindex $points [lindex $inside 0]] arrival] \
+                - [get_property [lindex $points 0] arrival]}]
+        } else {
+            lappend routes [expr {[get_property [lindex $points end] arrival] \
+                - [get_property [lindex $points [lindex $inside end]] arrival]}]
+        }
+    }
+    if {![llength $routes]} { return "" }
+    tcl::mathfunc::min {*}$routes
+}
+set scan_hold_links {}
+foreach part {u_bank0 u_bank1 u_bank2 u_bank3} {
+    lappend scan_hold_links $part scan_in [grade_figure_of wgs_bank scan_in_hold_route]
+    lappend scan_hold_links $part scan_out [grade_figure_of wgs_bank scan_out_hold_route]
+}
+set north [grade_figure_of wgs_dispatch north_hold_route]
+if {$north ne ""} {
+    lappend scan_hold_links u_dispatch scan_in [lindex $north 0] u_dispatch scan_out [lindex $north 1]
+}
+# judged where hold is timed, at SS and FF
+if {$corner eq "tt"} { set scan_hold_links {} }
+foreach {part link hold_budget} $scan_hold_links {
+    if {$hold_budget eq ""} continue
+    set direction [dict get {scan_in in scan_out out} $link]
+    set route [shortest_route $part $direction [get_pins "$part/$link\[*\]"] [get_ports "$link\[*\]"]]
+    if {$route eq ""} {
+        fail "no $link path of $part to hold to its hold budget"
+        continue
+    }
+    note [format "  %-10s %-11s shortest route %6.1f (hold budget %s)" $part $link $route $hold_budget]
+    if {$route < $hold_budget} {
+        fail [format "%s %s: shortest route %.1f ps under the hold budget of %s" $part $link $route $hold_budget]
+    }
+}
+
 # the whole block again with the timer's joint-input term
 delay_model joint
 foreach check [dict get {ss {setup hold} tt setup ff hold} $corner] {

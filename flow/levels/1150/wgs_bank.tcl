@@ -11,9 +11,11 @@ set scan_end_at_port 1
 # layouts it stopped with 78 ends missed that it reported as possibly within reach.
 set close_reachable 1
 
-# margins of the timing ECO on the routed database (flow/route_eco.tcl), in ps
+# margins of the timing ECO on the routed database (flow/route_eco.tcl), in ps: hold at the released layout's
+# 10 ps added 726 buffers to dispatch (64.4%, over its 64%) and 638 to the bank (60.0%, at its 60% with no
+# room), to mend hold misses of 5 to 6 ps, so the ECO aims 6 ps
 set eco_setup_margin 5
-set eco_hold_margin 10
+set eco_hold_margin 6
 # An end whose hold the repair leaves missed gets buffers before it, up to a margin of 0 ps, while its setup
 # keeps twice the ECO's setup margin: the scan_out ports had 20 ps of setup slack and -0.1 to +1.0 ps of hold
 # once each chain ended near its pin, and a BUFx2 before the port buffer gave 12 ps of hold for 28 ps of setup
