@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1, and rows G1 and G2 from the survivors of release 1.2's mutant runs. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1, rows G1 and G2 from the survivors of release 1.2's mutant runs, and rows S1 to S7 from a reading of the plan's section on the 1.15 GHz speed grade against the requirements alone. Rows H1 and H2 hold what the speed grade's release asked of the README. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
 
 ========= ========================================================== ======== ==================================================== ========================================
 finding   failing case                                               severity fix                                                  cover
@@ -124,5 +124,27 @@ G2        Seven other survivors rested on written reasoning, and the low      Ea
                                                                               stay undecided there, and no top proof decided in    mutant-proofs-open`` fails
                                                                               300 s. The reset run now also checks that the clear
                                                                               empties every record.
+S1        The speed grade's scan ports count part of the released    medium   Flat timing measures the shortest route of every     ``make GRADE=1150 flat-timing`` and
+          top's shortest route for hold, but the speed grade                  credited scan link at SS and FF and fails where one  ``make flat-scan-hold-route-fails`` (run
+          rebuilds the top, whose routes can come out shorter, and            is shorter than its credit. The credit is the route  ``speed-1150``); the shortest bank
+          nothing held the rebuilt top to the credit.                         less the registers' lateness (Plan, section Budgets  scan_in route is 33.3 ps at FF against a
+                                                                              at 869 ps).                                          credit of 29 ps
+S2        The plan claimed closure at 869 ps for the partitions      medium   The plan and the run record give the top's and the   sign-off of ``wgs_top_1150`` and flat
+          alone, while the baseline top missed by 39 ps and no flat           flat timing of the speed grade. The rebuilt top      timing (run ``speed-1150``)
+          figure was given.                                                   closes with no SLVT and no RTL change.
+S3        The plan put the 104.7 ps ripple structure of an unclocked medium   The baseline is the released key-change layout,      ``make baseline-1150`` (run
+          synthesis on the baseline, which is the released key-               whose key update misses because its cones were       ``speed-1150``)
+          change layout synthesized at 952 ps.                                placed into the frozen bank. The unclocked synthesis
+                                                                              was the speed grade's first layout.
+S4        The IR scaling mixed the layout flow's power (79 and 86    medium   The flow's figure is named as including the SRAMs'   sign-off ``power`` and ``ir`` of the
+          mW, with the SRAMs' internal power) with the sign-off's             internal power. The drop is scaled from the sign-    three configurations (run
+          38.9 mW, which scaled the top's drop to 2.5%.                       off's power and then measured. No grid or supply pin ``speed-1150``)
+                                                                              changes.
+S5        The die's SLVT share was given as about 9% from            low      The share is counted from the routed cells, 12,723   floorplan check's SLVT line at each
+          synthesized counts, and the units without their sizes.              of 132,683 (9.6%), with each unit's count.           level (run ``speed-1150``)
+S6        The flat row of the baseline named 1,996 of its 2,002      low      The row names the bank registers (4) and scan ports  ``make baseline-1150``
+          failing endpoints.                                                  (2) too.
+S7        The pass-through table left out dispatch's launch credit   low      Both rows are in the table, and both tables give     Plan, section Budgets at 869 ps
+          input and completion credit output, and its two tables              what is left after the uncertainty.
+          counted the uncertainty differently.
 ========= ========================================================== ======== ==================================================== ========================================
-
