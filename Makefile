@@ -120,7 +120,7 @@ build/macro_views/%.lef: $(LEF_DIR)/%.lef flow/sram_lef.py
 $(addprefix place-,$(LEVELS)): place-%: synth-% $(foreach m,$(TRIMMED_LEFS),build/macro_views/$(m).lef)
 	@$(call pnr_stage,$*,synth,floorplan)
 	@$(call pnr_stage,$*,floorplan,macros)
-	@$(call pnr_stage,$*,macros,pins)
+	@$(call pnr_stage,$*,macros,pins,$(if $(GRADE),PINS_FROM=build/$*/final.def),$(if $(GRADE),build/$*/final.def))
 	@$(call pnr_stage,$*,pins,taps)
 	@$(call pnr_stage,$*,taps,grid)
 	@$(call pnr_stage,$*,grid,scan)
@@ -194,7 +194,8 @@ ifeq ($(GRADE),)
 all: eco $(addprefix grade-,$(SPEED_GRADES))
 endif
 .PHONY: $(addprefix grade-,$(SPEED_GRADES))
-$(addprefix grade-,$(SPEED_GRADES)): grade-%: sram-libs eco-rtl
+# A speed grade keeps the released pins, which it copies from the released layouts.
+$(addprefix grade-,$(SPEED_GRADES)): grade-%: sram-libs eco-rtl final-wgs_bank final-wgs_dispatch final-wgs_top
 	@$(MAKE) --no-print-directory GRADE=$* final views reports final-wgs_top views-wgs_top handoff
 
 # the top joins the default build

@@ -92,6 +92,11 @@ if {[llength $missing]} {
 
 if {![llength $horizontal]} { set horizontal M4 }
 if {![llength $vertical]} { set vertical M5 }
-place_pins -hor_layers [lsort -unique $horizontal] -ver_layers [lsort -unique $vertical]
+if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
+    source flow/pins_from_def.tcl
+    copy_pins_from_def $::env(PINS_FROM)
+} else {
+    place_pins -hor_layers [lsort -unique $horizontal] -ver_layers [lsort -unique $vertical]
+}
 
 source flow/save.tcl

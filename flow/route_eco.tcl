@@ -45,9 +45,19 @@ proc eco_round {round} {
 
     global_route -start_incremental
     repair_timing -setup -setup_margin $::eco_setup_margin
-    repair_timing -hold -hold_margin $::eco_hold_margin
-    repair_design
-    repair_timing -hold -hold_margin $::eco_hold_margin
+    # A level short of room gives setup slack beyond the margin back as smaller cells (eco_recover_area).
+    if {[info exists ::eco_recover_area] && $::eco_recover_area} {
+        repair_timing -recover_power 100 -setup_margin $::eco_setup_margin
+    }
+    # Hold is repaired only where it misses the margin: otherwise the repair pads every end that meets hold
+    # narrowly against coupling, which gave dispatch 164 buffers and took it to 64.3%.
+    if {[scene_slack fast min] < $::eco_hold_margin} {
+        repair_timing -hold -hold_margin $::eco_hold_margin
+        repair_design
+        repair_timing -hold -hold_margin $::eco_hold_margin
+    } else {
+        repair_design
+    }
 
     # Hold repair leaves a few ends missed (RSZ-0064), such as an output port whose register is clocked early
     # and stands beside its pin, or the first flop of a scan chain. Each such end gets buffers before it, one at

@@ -15,7 +15,7 @@ TOP_VIEW_FILES = $(foreach p,$(PARTITIONS),$(foreach suffix,.lef _ss.lib _tt.lib
 # the partitions' layouts and the kit's cells, merged under the top's DEF
 TOP_GDS_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/final.gds) \
 	$(CELL_GDS)
-top_env = env $(if $(GRADE),CONSTRAINTS_DIR=$(CONSTRAINTS) )TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS) \
+top_env = env $(if $(GRADE),CONSTRAINTS_DIR=$(CONSTRAINTS) PINS_FROM=build/wgs_top/final.def )TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TOP_HOOKS=$(TOP_HOOKS) \
 	TOP_SS_LIBS="$(call no_slvt,$(SS_LIBS))" TOP_FF_LIBS="$(call no_slvt,$(FF_LIBS))"
 top_stage = $(STAGE) $(TOP_BUILD) $(2) $(1) \
@@ -43,7 +43,7 @@ synth-wgs_top: views-wgs_top
 
 place-wgs_top: synth-wgs_top
 	@$(call top_stage,synth,floorplan,flow/top/scan.tcl $(addprefix $(TOP_VIEWS)/,$(notdir $(TOP_VIEW_FILES))))
-	@$(call top_stage,floorplan,pins,)
+	@$(call top_stage,floorplan,pins,$(if $(GRADE),build/wgs_top/final.def))
 	@$(call top_stage,pins,pdn,)
 	@$(call top_stage,pdn,place,flow/top/scan.tcl)
 	@$(STAGE) $(TOP_BUILD) picture place "flow/top/picture.tcl" \

@@ -30,7 +30,12 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 # memory pressure at the west end of the channel between u_bank0 and u_bank2
 set_io_pin_constraint -region left:$bank2_top-$bank0_bottom -pin_names [get_ports pressure*]
 
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
+    source flow/pins_from_def.tcl
+    copy_pins_from_def $::env(PINS_FROM)
+} else {
+    place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+}
 
 write_checks pins [dict create unconstrained_endpoints count_unconstrained unmatched_constraints count_unmatched \
     illegal_macros count_illegal_macros cells count_cells cell_area_um2 cell_area]
