@@ -43,21 +43,21 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # scan ports pass the top without a register and keep the top's budget; for hold they count half the top's
-# shortest route to or from them, less the lateness of dispatch's registers, at most 36 ps in and 39 ps out
+# shortest route to or from them, less the lateness of dispatch's registers, at most 16 ps in and 20 ps out
 # (constraints/1150/wgs_dispatch.sdc), in both modes
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.036, 0.430]
-output_ns = [0.039, 0.475]
+input_ns = [0.016, 0.430]
+output_ns = [0.020, 0.475]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_pct = [0.36, 40]
-output_pct = [0.39, 40]
+input_pct = [0.16, 40]
+output_pct = [0.20, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -16,12 +16,11 @@ set close_reachable 1
 # room), to mend hold misses of 5 to 6 ps, so the ECO aims 6 ps
 set eco_setup_margin 5
 set eco_hold_margin 6
-# An end whose hold the repair leaves missed gets buffers before it, up to a margin of 0 ps, while its setup
-# keeps twice the ECO's setup margin: the scan_out ports had 20 ps of setup slack and -0.1 to +1.0 ps of hold
-# once each chain ended near its pin, and a BUFx2 before the port buffer gave 12 ps of hold for 28 ps of setup
-# in RVT and 10 for 20 in LVT, so the buffer is the SLVT one. The first flop of chain 1 kept -0.6 ps of hold
-# through two rounds of hold repair, with 26 ps of setup in hand.
-set port_hold_margin 0
+# An end whose hold the repair leaves missed gets buffers before it, up to a margin of 3 ps, while its setup
+# keeps twice the ECO's setup margin. The sign-off's extraction read hold 3 ps worse than the flow's on the
+# bank's scan_in paths. At the scan_out ports, which had 20 ps of setup slack, a BUFx2 before the port buffer
+# gave 12 ps of hold for 28 ps of setup in RVT and 10 for 20 in LVT, so the buffer is the SLVT one.
+set port_hold_margin 3
 set port_hold_buffer BUFx2_ASAP7_75t_SL
 # A second round of the ECO takes what the first round's routing took back.
 set eco_rounds 2
