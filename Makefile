@@ -169,6 +169,8 @@ $(addprefix reports-,$(LEVELS)): reports-%: final-%
 pictures:
 	@for level in wgs_bank wgs_dispatch; do convert build/$$level/reports/final.png -resize 600x600 runs/$${level}_final.png; done
 	@convert build/wgs_top/reports/final.png -resize 720x720 runs/wgs_top_final.png
+	@for level in wgs_bank wgs_dispatch; do convert build/1150/$$level/reports/final.png -resize 600x600 runs/$${level}_1150_final.png; done
+	@convert build/1150/wgs_top/reports/final.png -resize 720x720 runs/wgs_top_1150_final.png
 	@ls -l runs/*_final.png
 
 # SRAM views for power analysis, without the internal power that the estimates per SRAM already hold

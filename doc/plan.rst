@@ -281,11 +281,11 @@ dispatch completion       520 + 62 + 15 ps             242 ps                   
 credit out
 dispatch scan in, out     430 + 190 + 20, 475 + 190 +  199, 159 ps                  in 31 ps, out 35 ps
                           15 ps
-bank scan in, out         430 + 170 + 15, 475 + 230 +  224, 114 ps                  in 29 ps, out 32 ps
+bank scan in, out         430 + 170 + 15, 475 + 230 +  224, 114 ps                  in 20 ps, out 23 ps
                           20 ps
 ========================= ============================ ============================ ==========================
 
-Every one of these ports is registered next to its pin inside the partition. The hold credit is the route less the lateness of the partition's registers against the top's (20 ps at SS, 15 ps at FF), as the setup budget adds it. The hold budgets of the scan ports are new in the speed grade. At 1.05 GHz they counted no route of the top for hold, since the top may add its route later than its clock. At 869 ps that left a window of 14 ps between setup and hold on the bank's scan_out ports once each chain ended next to its pin, and the hold buffers that it called for behind scan_in took scan_in paths past setup in both partitions. The bank's scan ports now count 70% of the released top's shortest route at FF to or from a bank's scan pins, rounded down (41.8 ps in and 47.0 ps out), as dispatch's cluster inputs do. Dispatch's scan ports count half of its shortest route at FF (62.8 and 70.8 ps), because that route moved by 40 ps from one build of the top to the next. The FF figure serves every corner, because the layout flow times hold at FF in a session whose constraints carry the slow corner's figures: with the slow corner's larger credit the bank's layout read 8.6 ps of hold on a scan_in path that the sign-off timed at -1.0 ps. The speed grade rebuilds the top, and its routes can come out shorter than the released top's. The flat timing therefore measures the shortest route of every credited link at SS and FF and fails where one is shorter than its credit. In the speed grade's top the shortest bank scan_in route at FF is 33.3 ps against a credit of 29 ps, the closest of all (run ``speed-1150``).
+Every one of these ports is registered next to its pin inside the partition. The hold credit is the route less the lateness of the partition's registers against the top's (20 ps at SS, 15 ps at FF), as the setup budget adds it. The hold budgets of the scan ports are new in the speed grade. At 1.05 GHz they counted no route of the top for hold, since the top may add its route later than its clock. At 869 ps that left a window of 14 ps between setup and hold on the bank's scan_out ports once each chain ended next to its pin, and the hold buffers that it called for behind scan_in took scan_in paths past setup in both partitions. The scan ports now count half of the released top's shortest route at FF to or from their pins, rounded down: 41.8 ps in and 47.0 ps out at a bank, 62.8 and 70.8 ps at dispatch. Half, not the 70% of dispatch's cluster inputs, because these routes run 150 to 360 um across the top and moved by 40 ps from one build of the top to the next. A first choice of 70% at the banks failed the flat timing's check below: the speed grade's top gave bank 0 a scan_in route of 26.2 ps at FF, against a credit of 29 ps. The FF figure serves every corner, because the layout flow times hold at FF in a session whose constraints carry the slow corner's figures: with the slow corner's larger credit the bank's layout read 8.6 ps of hold on a scan_in path that the sign-off timed at -1.0 ps. The speed grade rebuilds the top, and its routes can come out shorter than the released top's. The flat timing therefore measures the shortest route of every credited link at SS and FF and fails where one is shorter than its credit. In the speed grade's top the shortest bank scan_in route at FF is 33.3 ps against a credit of 29 ps, the closest of all (run ``speed-1150``).
 
 Clock pin edges
 ~~~~~~~~~~~~~~~

@@ -47,6 +47,22 @@ wgs_dispatch,setup_slack_ns,0.036534
 wgs_dispatch,synth_cells,16418
 wgs_dispatch,timed_endpoints,19674
 wgs_dispatch,wire_length_um,122432
+wgs_dispatch_1150,bench_launches_per_kcycle,377
+wgs_dispatch_1150,bench_relaunch_cycles,13
+wgs_dispatch_1150,bench_return_resend_cycles,5
+wgs_dispatch_1150,bench_sweep_leaf_cycles,2200
+wgs_dispatch_1150,cell_area_um2,3125.86
+wgs_dispatch_1150,core_area_um2,7141.94
+wgs_dispatch_1150,die_area_um2,7890.77
+wgs_dispatch_1150,excepted_endpoints,0
+wgs_dispatch_1150,exceptions,1
+wgs_dispatch_1150,hold_slack_ns,0.008894
+wgs_dispatch_1150,period_ns,0.869
+wgs_dispatch_1150,power_mw,14.1264
+wgs_dispatch_1150,setup_slack_ns,0.024022
+wgs_dispatch_1150,synth_cells,16348
+wgs_dispatch_1150,timed_endpoints,19674
+wgs_dispatch_1150,wire_length_um,122051
 wgs_top,bench_launches_per_kcycle,377
 wgs_top,bench_relaunch_cycles,13
 wgs_top,bench_return_resend_cycles,5

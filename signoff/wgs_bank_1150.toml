@@ -18,22 +18,22 @@ name = "shift"
 sdc = ["constraints/1150/wgs_bank.sdc"]
 vars = { MODE = "shift" }
 
-# scan ports pass the top without a register and keep the top's budget; for hold they count 70% of the top's
-# shortest route to or from them, less the lateness of the chain's ends, at most 9 ps in and 17 ps out
+# scan ports pass the top without a register and keep the top's budget; for hold they count half the top's
+# shortest route to or from them, less the lateness of the chain's ends, at most 0 ps in and 8 ps out
 # (constraints/1150/wgs_bank.sdc), in both modes
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.009, 0.430]
-output_ns = [0.017, 0.475]
+input_ns = [0.0, 0.430]
+output_ns = [0.008, 0.475]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_pct = [0.09, 40]
-output_pct = [0.17, 40]
+input_pct = [0, 40]
+output_pct = [0.08, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
