@@ -15,6 +15,22 @@ wgs_bank,setup_slack_ns,0.04105
 wgs_bank,synth_cells,21014
 wgs_bank,timed_endpoints,23098
 wgs_bank,wire_length_um,237744
+wgs_bank_1150,bench_launches_per_kcycle,377
+wgs_bank_1150,bench_relaunch_cycles,13
+wgs_bank_1150,bench_return_resend_cycles,5
+wgs_bank_1150,bench_sweep_leaf_cycles,2200
+wgs_bank_1150,cell_area_um2,3598.52
+wgs_bank_1150,core_area_um2,26859.9
+wgs_bank_1150,die_area_um2,28294.6
+wgs_bank_1150,excepted_endpoints,0
+wgs_bank_1150,exceptions,1
+wgs_bank_1150,hold_slack_ns,0.008441
+wgs_bank_1150,period_ns,0.869
+wgs_bank_1150,power_mw,42.9607
+wgs_bank_1150,setup_slack_ns,0.022873
+wgs_bank_1150,synth_cells,21391
+wgs_bank_1150,timed_endpoints,23166
+wgs_bank_1150,wire_length_um,246656
 wgs_bank_eco,bench_launches_per_kcycle,377
 wgs_bank_eco,bench_relaunch_cycles,13
 wgs_bank_eco,bench_return_resend_cycles,5
