@@ -25,6 +25,7 @@ comma := ,
 # kit
 # the kit as OpenROAD-flow-scripts installs it on this machine
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef

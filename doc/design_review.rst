@@ -126,9 +126,10 @@ G2        Seven other survivors rested on written reasoning, and the low      Ea
                                                                               empties every record.
 S1        The speed grade's scan ports count part of the released    medium   Flat timing measures the shortest route of every     ``make GRADE=1150 flat-timing`` and
           top's shortest route for hold, but the speed grade                  credited scan link at SS and FF and fails where one  ``make flat-scan-hold-route-fails`` (run
-          rebuilds the top, whose routes can come out shorter, and            is shorter than its credit. The credit is the route  ``speed-1150``); the shortest bank
-          nothing held the rebuilt top to the credit.                         less the registers' lateness (Plan, section Budgets  scan_in route is 33.3 ps at FF against a
-                                                                              at 869 ps).                                          credit of 29 ps
+          rebuilds the top, whose routes can come out shorter, and            is shorter than its credit. The credit is half the   ``speed-1150``); the shortest bank
+          nothing held the rebuilt top to the credit.                         released route at FF, less the registers' lateness   scan_in route is 26.4 ps at FF against a
+                                                                              (Plan, section Budgets at 869 ps). A first credit of credit of 20 ps
+                                                                              70% failed this check at bank 0.
 S2        The plan claimed closure at 869 ps for the partitions      medium   The plan and the run record give the top's and the   sign-off of ``wgs_top_1150`` and flat
           alone, while the baseline top missed by 39 ps and no flat           flat timing of the speed grade. The rebuilt top      timing (run ``speed-1150``)
           figure was given.                                                   closes with no SLVT and no RTL change.
@@ -140,8 +141,9 @@ S4        The IR scaling mixed the layout flow's power (79 and 86    medium   Th
           mW, with the SRAMs' internal power) with the sign-off's             internal power. The drop is scaled from the sign-    three configurations (run
           38.9 mW, which scaled the top's drop to 2.5%.                       off's power and then measured. No grid or supply pin ``speed-1150``)
                                                                               changes.
-S5        The die's SLVT share was given as about 9% from            low      The share is counted from the routed cells, 12,723   floorplan check's SLVT line at each
-          synthesized counts, and the units without their sizes.              of 132,683 (9.6%), with each unit's count.           level (run ``speed-1150``)
+S5        The die's SLVT share was given as about 9% from            low      The share is counted from the signed-off layouts'    floorplan check's SLVT line at each
+          synthesized counts, and the units without their sizes.              cells, 17,478 of 133,312 (13.1%), with each unit's   level (run ``speed-1150``)
+                                                                              count.
 S6        The flat row of the baseline named 1,996 of its 2,002      low      The row names the bank registers (4) and scan ports  ``make baseline-1150``
           failing endpoints.                                                  (2) too.
 S7        The pass-through table left out dispatch's launch credit   low      Both rows are in the table, and both tables give     Plan, section Budgets at 869 ps

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. The hand-off is release 1.3, commit a36fdc9, whose release run passes the sign-off on all five configurations: wgs_bank, wgs_dispatch, wgs_top, the ECO bank and the ECO top (README, section Release 1.3). Its layouts and figures are those of release 1.2.
+Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. A third design is the 1.15 GHz speed grade: the same function as the key-change design, outlines and pins, at a clock of 869 ps, which drops into the die's floorplan in place of the 1.05 GHz block. The hand-off is release 1.4, commit @COMMIT@ (run ``release-1.4``).
 
 Views
 -----
 
-``make`` writes the hand-off views of every level under ``build/handoff/NAME/``, where NAME is ``wgs_top``, ``wgs_bank``, ``wgs_dispatch``, ``wgs_bank_eco`` or ``wgs_top_eco``. The ECO folders hold the views of the changed bank, and of the top with the changed bank merged in. Their file names keep the cell names ``wgs_bank`` and ``wgs_top``.
+``make`` writes the hand-off views of every level under ``build/handoff/NAME/``, where NAME is ``wgs_top``, ``wgs_bank``, ``wgs_dispatch``, ``wgs_bank_eco``, ``wgs_top_eco``, ``wgs_bank_1150``, ``wgs_dispatch_1150`` or ``wgs_top_1150``. The ECO folders hold the views of the changed bank, and of the top with the changed bank merged in, and the ``_1150`` folders the speed grade's. Their file names keep the cell names ``wgs_bank`` and ``wgs_top``.
 
 ==================== ========================================== ==============================================
 view                 file                                       note
@@ -24,7 +24,7 @@ The top's netlist and parasitics hold the partitions as instances. The partition
 Clock and reset
 ---------------
 
-``clk`` is the only clock. It runs at 952 ps in functional operation and at 10 ns during scan shift. Every register is on the rising edge. ``rst_n`` is synchronous and active low, and must be held low for at least 16 cycles. After it rises the block clears its SRAMs for 256 cycles before ``command_ready`` rises and the first completion credits are sent.
+``clk`` is the only clock. It runs at 952 ps in functional operation (869 ps in the 1.15 GHz speed grade) and at 10 ns during scan shift. Every register is on the rising edge. ``rst_n`` is synchronous and active low, and must be held low for at least 16 cycles. After it rises the block clears its SRAMs for 256 cycles before ``command_ready`` rises and the first completion credits are sent.
 
 ``scan_en`` must be 0 in functional operation. It is a static mode pin and is not timed as a functional path.
 

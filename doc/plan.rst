@@ -285,7 +285,7 @@ bank scan in, out         430 + 170 + 15, 475 + 230 +  224, 114 ps              
                           20 ps
 ========================= ============================ ============================ ==========================
 
-Every one of these ports is registered next to its pin inside the partition. The hold credit is the route less the lateness of the partition's registers against the top's (20 ps at SS, 15 ps at FF), as the setup budget adds it. The hold budgets of the scan ports are new in the speed grade. At 1.05 GHz they counted no route of the top for hold, since the top may add its route later than its clock. At 869 ps that left a window of 14 ps between setup and hold on the bank's scan_out ports once each chain ended next to its pin, and the hold buffers that it called for behind scan_in took scan_in paths past setup in both partitions. The scan ports now count half of the released top's shortest route at FF to or from their pins, rounded down: 41.8 ps in and 47.0 ps out at a bank, 62.8 and 70.8 ps at dispatch. Half, not the 70% of dispatch's cluster inputs, because these routes run 150 to 360 um across the top and moved by 40 ps from one build of the top to the next. A first choice of 70% at the banks failed the flat timing's check below: the speed grade's top gave bank 0 a scan_in route of 26.2 ps at FF, against a credit of 29 ps. The FF figure serves every corner, because the layout flow times hold at FF in a session whose constraints carry the slow corner's figures: with the slow corner's larger credit the bank's layout read 8.6 ps of hold on a scan_in path that the sign-off timed at -1.0 ps. The speed grade rebuilds the top, and its routes can come out shorter than the released top's. The flat timing therefore measures the shortest route of every credited link at SS and FF and fails where one is shorter than its credit. In the speed grade's top the shortest bank scan_in route at FF is 33.3 ps against a credit of 29 ps, the closest of all (run ``speed-1150``).
+Every one of these ports is registered next to its pin inside the partition. The hold credit is the route less the lateness of the partition's registers against the top's (20 ps at SS, 15 ps at FF), as the setup budget adds it. The hold budgets of the scan ports are new in the speed grade. At 1.05 GHz they counted no route of the top for hold, since the top may add its route later than its clock. At 869 ps that left a window of 14 ps between setup and hold on the bank's scan_out ports once each chain ended next to its pin, and the hold buffers that it called for behind scan_in took scan_in paths past setup in both partitions. The scan ports now count half of the released top's shortest route at FF to or from their pins, rounded down: 41.8 ps in and 47.0 ps out at a bank, 62.8 and 70.8 ps at dispatch. Half, not the 70% of dispatch's cluster inputs, because these routes run 150 to 360 um across the top and moved by 40 ps from one build of the top to the next. A first choice of 70% at the banks failed the flat timing's check below: the speed grade's top gave bank 0 a scan_in route of 26.2 ps at FF, against a credit of 29 ps. The FF figure serves every corner, because the layout flow times hold at FF in a session whose constraints carry the slow corner's figures: with the slow corner's larger credit the bank's layout read 8.6 ps of hold on a scan_in path that the sign-off timed at -1.0 ps. The speed grade rebuilds the top, and its routes can come out shorter than the released top's. The flat timing therefore measures the shortest route of every credited link at SS and FF and fails where one is shorter than its credit. In the speed grade's top the shortest bank scan_in route at FF is 26.4 ps against a credit of 20 ps, the closest of all (run ``speed-1150``).
 
 Clock pin edges
 ~~~~~~~~~~~~~~~
@@ -295,20 +295,21 @@ Each partition's constraints assume the edge that a ``BUFx2_ASAP7_75t_R`` gives 
 Threshold voltage plan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-SLVT stays at most 28% of the cells of each level and of the die. Repair chooses the threshold voltage of each cell by slack, so SLVT goes to the classes that miss: the winner tree and the key builder first, then the scan-port and SRAM-read paths. The top keeps none, so the die's share is the partitions' share diluted by the top. The first speed-grade layouts that met 869 ps at the routed stage (run ``speed-1150``) used:
+SLVT stays at most 28% of the cells of each level and of the die. Repair chooses the threshold voltage of each cell by slack, so SLVT goes to the classes that miss: the winner tree and the key builder, a quarter of whose cells are SLVT, and the repair buffers on their paths. The top keeps none, so the die's share is the partitions' share diluted by the top. The speed grade's signed-off layouts (run ``speed-1150``) use:
 
-=============== ======================== =======================================================
-level           SLVT                     by unit (SLVT of cells)
-=============== ======================== =======================================================
-bank            3,081 of 22,952 (13.4%)  winner tree 1,624 of 9,197, group winners 295 of 4,757,
-                                         key builder 84 of 458, record store 32 of 271, node
-                                         update 14 of 259, repair and tree cells 1,005 of 7,315
-dispatch        399 of 19,466 (2.0%)     no unit over 3.3%
-top             0 of 21,409              the top uses no SLVT
-die             12,723 of 132,683 (9.6%) four banks, dispatch and the top together
-=============== ======================== =======================================================
+=============== ========================= =======================================================
+level           SLVT                      by unit (SLVT of cells)
+=============== ========================= =======================================================
+bank            4,223 of 22,999 (18.4%)   winner tree 2,120 of 8,377, key builder 124 of 490,
+                                          group winners 183 of 4,683, record store 26 of 271,
+                                          node update 12 of 259, repair and tree cells 1,706 of
+                                          8,224
+dispatch        586 of 19,479 (3.0%)      no unit over 3.6%
+top             0 of 21,837               the top uses no SLVT
+die             17,478 of 133,312 (13.1%) four banks, dispatch and the top together
+=============== ========================= =======================================================
 
-SLVT leaks more than LVT, and most of the added SLVT replaced LVT cells of the same size. In the layout flow's power report at TT the bank's leakage went from 1.57 to 1.59 mW and dispatch's from 0.264 to 0.267 mW (that report counts the SRAMs' own internal power, which sign-off replaces by the estimates below). Power, and with it the IR drop, grows with the clock: the SRAM estimates rise by 10% (3.3 mW for each ``fakeram_256x128``, 2.2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``), and the logic's switching by about as much. Scaled from the released sign-off (a bank at 38.9 mW with 0.43% of drop, the top at 1.14%), the bank comes to about 0.5%, within its 1.0% share, and the top to about 1.25%, within its 2.0%. No partition changes its grid or its supply pins. The sign-off runs give the measured power and drop (run ``speed-1150``).
+SLVT leaks more than LVT, and most of the added SLVT replaced LVT cells of the same size. In the layout flow's power report at TT the bank's leakage went from 1.57 to 1.59 mW and dispatch's from 0.264 to 0.267 mW (that report counts the SRAMs' own internal power, which sign-off replaces by the estimates below). Power, and with it the IR drop, grows with the clock: the SRAM estimates rise by 10% (3.3 mW for each ``fakeram_256x128``, 2.2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``), and the logic's switching by about as much. Scaled from the released sign-off (a bank at 38.9 mW with 0.43% of drop, the top at 1.14%), the bank comes to about 0.5%, within its 1.0% share, and the top to about 1.25%, within its 2.0%. No partition changes its grid or its supply pins. The sign-off measured 43.0 mW and 0.59% in a bank, 14.1 mW and 0.38% in dispatch, and 197.6 mW and 1.26% at the top, so the drop at a bank's entry is 1.85% of the 3% per rail (run ``speed-1150``).
 
 RTL
 ~~~

@@ -42,11 +42,19 @@ release-1.3            a36fdc9      wgs_dispatch  release PASS    +36.5      0  
 release-1.3            a36fdc9      wgs_top       release PASS    +60.5      0          +5.0       0        0     3,421
 release-1.3            a36fdc9      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
 release-1.3            a36fdc9      wgs_top_eco   release PASS    +60.5      0          +5.0       0        0     3,421
+speed-1150 baseline    c0b98e6      wgs_bank_eco  GDS (869 ps)    -76.6      -9,412     n/a        0        0     3,569
+speed-1150 baseline    c0b98e6      wgs_dispatch  GDS (869 ps)    -56.1      -2,909     n/a        0        0     3,118
+speed-1150 baseline    c0b98e6      wgs_top       GDS (869 ps)    -39.0      -519       n/a        0        0     3,421
+speed-1150             383cd0e      wgs_dispatch  sign-off PASS   +24.0      0          +8.9       0        0     3,126
+                       _1150
+speed-1150             223af24      wgs_bank_1150 sign-off PASS   +22.9      0          +8.4       0        0     3,599
+speed-1150             (d)          wgs_top_1150  sign-off PASS   +27.3      0          +11.3      0        0     3,487
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
 (b) Synthesized area less the macros' Liberty area (bank 15,066 um2 less 12,108 um2 of SRAM, dispatch 3,833 um2 less 1,376 um2).
 (c) The slack, clocks and electrical checks alone, which passed, on the top rebuilt on the release 1.1 partitions.
+(d) The commit that records the speed grade's sign-off, after 223af24. The baseline rows are the released layouts timed at 869 ps, setup at SS.
 
 Records:
 
@@ -66,3 +74,4 @@ Records:
 - ``release-1.2.rst``: release 1.2, dispatch at 64% and the partition clock pins, against release 1.1.
 - ``mutant-proofs.rst``: the proofs of the mutant check's survivors, and why six of them stand on reasoning.
 - ``release-1.3.rst``: release 1.3, the second-return runs and the mutant proofs, against release 1.2.
+- ``speed-1150.rst``: the 1.15 GHz speed grade: the baseline at 869 ps, each run that decided a change, and its sign-off.

@@ -95,6 +95,22 @@ wgs_top,setup_slack_ns,0.060538
 wgs_top,synth_cells,15948
 wgs_top,timed_endpoints,21630
 wgs_top,wire_length_um,201471
+wgs_top_1150,bench_launches_per_kcycle,377
+wgs_top_1150,bench_relaunch_cycles,13
+wgs_top_1150,bench_return_resend_cycles,5
+wgs_top_1150,bench_sweep_leaf_cycles,2200
+wgs_top_1150,cell_area_um2,3486.54
+wgs_top_1150,core_area_um2,155495
+wgs_top_1150,die_area_um2,156465
+wgs_top_1150,excepted_endpoints,0
+wgs_top_1150,exceptions,2
+wgs_top_1150,hold_slack_ns,0.01131
+wgs_top_1150,period_ns,0.869
+wgs_top_1150,power_mw,197.569
+wgs_top_1150,setup_slack_ns,0.027258
+wgs_top_1150,synth_cells,16086
+wgs_top_1150,timed_endpoints,21630
+wgs_top_1150,wire_length_um,205886
 wgs_top_eco,bench_launches_per_kcycle,377
 wgs_top_eco,bench_relaunch_cycles,13
 wgs_top_eco,bench_return_resend_cycles,5
