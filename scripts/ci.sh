@@ -14,10 +14,15 @@ pending_row() {
     grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
+# each step's time, for the longest steps at the end
+times=()
+ci_start=$(date +%s)
+
 step() {
     local key=$1
     local name=$2
     shift 2
+    local start=$(date +%s)
     echo "=== $name"
     if "$@"; then
         if [ "$key" != - ] && pending_row "$key"; then
@@ -34,6 +39,7 @@ step() {
         echo "=== $name: FAIL"
         failed+=("$name")
     fi
+    times+=("$(( $(date +%s) - start )) $name")
 }
 
 # a sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL, and fails on FAIL or ERROR
@@ -133,6 +139,9 @@ step - "flow check fails on a bad summary" \
     scripts/expect_failure.sh "FAIL wgs_bank route: worst setup slack at SS (ps): -4.5" python3 scripts/flow_check.py wgs_bank --build tests/cases/flow_bad
 step - "scan shift fails on a broken chain" make scan-shift-fails
 
+echo "longest steps (s):"
+printf '%s\n' "${times[@]}" | sort -rn | head -8
+echo "CI took $(( $(date +%s) - ci_start )) s"
 echo "${#failed[@]} failed: ${failed[*]}"
 echo "$passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]
