@@ -149,4 +149,13 @@ S6        The flat row of the baseline named 1,996 of its 2,002      low      Th
 S7        The pass-through table left out dispatch's launch credit   low      Both rows are in the table, and both tables give     Plan, section Budgets at 869 ps
           input and completion credit output, and its two tables              what is left after the uncertainty.
           counted the uncertainty differently.
+H1        The README did not state CI's time against the 30 minutes  medium   CI builds both speed grades side by side (make -j2)  CI run of the release code, 87 minutes
+          that the requirements aim at, and the speed grade adds a            and prints each step's time and the longest steps.   beside the release run (run
+          full flow at every level to CI.                                     The README states the measured time; CI stays under  ``release-1.4``)
+                                                                              90 minutes.
+H2        The README had grown a section for every release, so what  low      The README gives the design, the picture, a targets  README; the README of release 1.3 is
+          the design is, its targets and what is open were hard to            table with a column for each speed grade, the        kept in run ``release-1.3``
+          find.                                                               release and its commit, what is open and how to
+                                                                              build. The notes of earlier releases are in their
+                                                                              release records, which it lists.
 ========= ========================================================== ======== ==================================================== ========================================

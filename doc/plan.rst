@@ -309,7 +309,7 @@ top             0 of 21,837               the top uses no SLVT
 die             17,478 of 133,312 (13.1%) four banks, dispatch and the top together
 =============== ========================= =======================================================
 
-SLVT leaks more than LVT, and most of the added SLVT replaced LVT cells of the same size. In the layout flow's power report at TT the bank's leakage went from 1.57 to 1.59 mW and dispatch's from 0.264 to 0.267 mW (that report counts the SRAMs' own internal power, which sign-off replaces by the estimates below). Power, and with it the IR drop, grows with the clock: the SRAM estimates rise by 10% (3.3 mW for each ``fakeram_256x128``, 2.2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``), and the logic's switching by about as much. Scaled from the released sign-off (a bank at 38.9 mW with 0.43% of drop, the top at 1.14%), the bank comes to about 0.5%, within its 1.0% share, and the top to about 1.25%, within its 2.0%. No partition changes its grid or its supply pins. The sign-off measured 43.0 mW and 0.59% in a bank, 14.1 mW and 0.38% in dispatch, and 197.6 mW and 1.26% at the top, so the drop at a bank's entry is 1.85% of the 3% per rail (run ``speed-1150``).
+SLVT leaks more than LVT. In the sign-off's power at TT on the bench's workload, a bank's leakage goes from 0.028 mW in the released key-change bank to 0.068 mW, and dispatch's from 0.007 to 0.011 mW, under 0.2% of their power either way (runs ``speed-1150`` and ``release-1.4``). The layout flow's own power report counts the SRAMs' internal power and leakage, which sign-off replaces by the estimates below. Power, and with it the IR drop, grows with the clock: the SRAM estimates rise by 10% (3.3 mW for each ``fakeram_256x128``, 2.2 mW for each ``fakeregfile_128x64`` and ``fakeram_256x64``), and the logic's switching by about as much. Scaled from the released sign-off (a bank at 38.9 mW with 0.43% of drop, the top at 1.14%), the bank comes to about 0.5%, within its 1.0% share, and the top to about 1.25%, within its 2.0%. No partition changes its grid or its supply pins. The sign-off measured 43.0 mW and 0.59% in a bank, 14.1 mW and 0.38% in dispatch, and 197.6 mW and 1.26% at the top, so the drop at a bank's entry is 1.85% of the 3% per rail (run ``speed-1150``).
 
 RTL
 ~~~

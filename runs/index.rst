@@ -49,12 +49,22 @@ speed-1150             383cd0e      wgs_dispatch  sign-off PASS   +24.0      0  
                        _1150
 speed-1150             223af24      wgs_bank_1150 sign-off PASS   +22.9      0          +8.4       0        0     3,599
 speed-1150             (d)          wgs_top_1150  sign-off PASS   +27.3      0          +11.3      0        0     3,487
+release-1.4            b0efc78      wgs_bank      release PASS    +41.1      0          +7.6       0        0     3,518
+release-1.4            b0efc78      wgs_dispatch  release PASS    +36.5      0          +3.3       0        0     3,118
+release-1.4            b0efc78      wgs_top       release PASS    +60.5      0          +5.0       0        0     3,421
+release-1.4            b0efc78      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
+release-1.4            b0efc78      wgs_top_eco   see (e)         +60.5      0          +5.0       0        0     3,421
+release-1.4            b0efc78      wgs_bank_1150 release PASS    +22.9      0          +8.4       0        0     3,599
+release-1.4            b0efc78      wgs_dispatch  release PASS    +24.0      0          +8.9       0        0     3,126
+                                    _1150
+release-1.4            b0efc78      wgs_top_1150  release PASS    +27.3      0          +11.3      0        0     3,487
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
 (b) Synthesized area less the macros' Liberty area (bank 15,066 um2 less 12,108 um2 of SRAM, dispatch 3,833 um2 less 1,376 um2).
 (c) The slack, clocks and electrical checks alone, which passed, on the top rebuilt on the release 1.1 partitions.
 (d) The commit that records the speed grade's sign-off, after 223af24. The baseline rows are the released layouts timed at 869 ps, setup at SS.
+(e) Killed by the system for memory in the release run; run again alone, unfinished when the record was written.
 
 Records:
 
@@ -75,3 +85,4 @@ Records:
 - ``mutant-proofs.rst``: the proofs of the mutant check's survivors, and why six of them stand on reasoning.
 - ``release-1.3.rst``: release 1.3, the second-return runs and the mutant proofs, against release 1.2.
 - ``speed-1150.rst``: the 1.15 GHz speed grade: the baseline at 869 ps, each run that decided a change, and its sign-off.
+- ``release-1.4.rst``: release 1.4, the 1.15 GHz speed grade beside the released design, against release 1.3.

@@ -100,7 +100,7 @@ SLVT share                      18.4%          3.0%           0%             6.8
 
 The last column gives the baseline's slack at 869 ps, and the other figures of the released key-change design at 1.05 GHz (run ``release-1.3``).
 
-The top's 197.6 mW counts its partitions, against 178.6 mW for the released key-change top: 10.6% more for a clock 9.6% faster. Leakage at TT is 0.068 mW in a bank, 0.011 mW in dispatch and 0.007 mW in the top's own cells. The drop at a bank's entry adds to 0.59% + 1.26% = 1.85% of the 3% per rail.
+The top's 197.6 mW counts its partitions, against 178.6 mW for the released key-change top: 10.6% more for a clock 9.6% faster. Leakage at TT is 0.068 mW in a bank (0.028 mW in the released key-change bank, whose SLVT share is 6.8% against 18.4%), 0.011 mW in dispatch (0.007 mW) and 0.007 mW in the top's own cells, under 0.2% of each level's power. The drop at a bank's entry adds to 0.59% + 1.26% = 1.85% of the 3% per rail.
 
 The worst setup paths now start or end at ports that pass the top without a register, against their budgets: ``scan_in[1]`` to a winner-tree register at the bank (+22.9 ps), and ``completion0_data[22]`` to ``u_completion_port0.incoming_count[6]`` at dispatch (+24.0 ps). The worst hold path of the bank is a scan hop in the winner tree (+8.4 ps). Dispatch's routed ECO gave 1,103 cells smaller sizes for setup slack beyond 5 ps, which kept it at 63.9%.
 
