@@ -15,7 +15,8 @@ wgs_bank           SIGNOFF PASS (29 checks)   every figure equal to release 1.3'
 wgs_dispatch       SIGNOFF PASS (29 checks)   every figure equal to release 1.3's
 wgs_top            SIGNOFF PASS (30 checks)   every figure equal to release 1.3's
 wgs_bank_eco       SIGNOFF PASS (30 checks)   every figure equal to release 1.3's
-wgs_top_eco        killed (memory) after 16 passed checks; run again alone, unfinished at this record 
+wgs_top_eco        killed for memory          16 checks passed first; run again alone, no verdict
+                                              when this record was written
 wgs_bank_1150      SIGNOFF PASS (30 checks)   every figure within its bar of run ``speed-1150``
 wgs_dispatch_1150  SIGNOFF PASS (30 checks)   every figure within its bar of run ``speed-1150``
 wgs_top_1150       SIGNOFF PASS (31 checks)   every figure within its bar of run ``speed-1150``
