@@ -136,7 +136,7 @@ $(addprefix route-,$(LEVELS)): route-%: place-%
 	@$(call pnr_stage,$*,repair,groute,$(TREE_ENV))
 	@$(call pnr_stage,$*,groute,route,$(TREE_ENV))
 ifneq ($(GRADE),)
-	@$(call pnr_stage,$*,route,route_eco,$(TREE_ENV))
+	@$(call pnr_stage,$*,route,route_eco,$(TREE_ENV),flow/eco_cells.tcl)
 endif
 
 $(addprefix final-,$(LEVELS)): final-%: route-%

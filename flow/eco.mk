@@ -33,7 +33,7 @@ eco-cones: eco-synth $(ECO_START_RULE)
 
 # patch, placement, scan and incremental routing in one session, as the global router's incremental mode needs
 eco-route: eco-cones
-	@$(call eco_stage,start,route,flow/eco/patch.tcl $(ECO_BUILD)/patch.tcl,,flow/eco/patch.tcl)
+	@$(call eco_stage,start,route,flow/eco/patch.tcl flow/eco_cells.tcl $(ECO_BUILD)/patch.tcl,,flow/eco/patch.tcl)
 	@cat $(ECO_BUILD)/reports/eco_patch.txt | grep -v ': clock from'
 
 # fill, the final database, netlist and parasitics, GDS and views, as the released flow writes them

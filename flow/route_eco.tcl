@@ -6,6 +6,7 @@
 # buffer (port_hold_buffer); the stage writes reports/route_eco.txt with the slacks and what changed.
 source flow/load.tcl
 source flow/checks.tcl
+source flow/eco_cells.tcl
 
 set block [ord::get_db_block]
 set out $build_dir/reports
@@ -35,10 +36,7 @@ proc end_setup_slack {end} {
 proc eco_round {round} {
     set block [ord::get_db_block]
     # the cells as routed: master and place
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+    set before [cell_places $block]
 
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     slacks "round $round, routed"
@@ -96,45 +94,12 @@ proc eco_round {round} {
     }
 
     # only new and changed cells move
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [dict get $before $name] master x y
-        if {$master ne [[$inst getMaster] getName]} continue
-        $inst setLocation $x $y
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement
-    global_connect
+    legalize_changed $block $before
 
     # the wires of every net whose pins changed or moved are taken away
-    set touched {}
-    set added 0
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name]} {
-            if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-            incr changed
-        } else {
-            incr added
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
+    lassign [changed_cells $block $before] added changed touched
     set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+    unroute_nets $block [dict keys $touched]
     note "$added cells added, $removed removed, $changed moved or resized, [dict size $touched] nets rerouted"
 
     global_route -end_incremental -congestion_report_file $::out/route_eco_congestion.rpt

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/eco_cells.tcl
 source $build_dir/patch.tcl
 
 set block [ord::get_db_block]
@@ -14,10 +15,7 @@ set_routing_layers -signal M2-$top_routing_layer
 global_route -start_incremental
 
 # where every cell stands before the change, to find the cells that the change adds, moves or resizes
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_places $block]
 
 # nets
 set touched [dict create]
@@ -314,46 +312,17 @@ foreach inst $held { $inst setDoNotTouch 0 }
 
 # Repair can also nudge held cells off the rows' weak supply spots, which the frozen placement forbids: those go
 # back to where they stood.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [dict get $before $name] master x y
-    if {$master ne [[$inst getMaster] getName]} continue
-    $inst setLocation $x $y
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-global_connect
+legalize_changed $block $before
 
-set added_count 0
-set changed_count 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-        incr changed_count
-    } else {
-        incr added_count
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { touch $net }
-    }
-}
+lassign [changed_cells $block $before] added_count changed_count nets
+foreach name [dict keys $nets] { dict set touched $name 1 }
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
 # rerouting
 # The wires of every net whose pins changed are taken away, and the router joins them again.
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+unroute_nets $block [dict keys $touched]
 note "$added_count cells added, $removed_cells removed, $changed_count moved or resized, [dict size $touched] nets rerouted"
 close $report
 
