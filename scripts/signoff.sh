@@ -51,7 +51,11 @@ run "build every level, the ECO and the speed grade to GDS" make -j2 all
 
 signoff_group wgs_bank wgs_dispatch wgs_bank_eco
 signoff_group wgs_bank_1150 wgs_dispatch_1150
-signoff_group wgs_top wgs_top_eco wgs_top_1150
+# Three top runs side by side ran out of the machine's 47 GB in release 1.4's run, so the tops
+# go one at a time, each with all the cores.
+for top in wgs_top wgs_top_eco wgs_top_1150; do
+    signoff_group $top
+done
 
 run "flat timing across levels" make flat-timing
 run "flat timing with the ECO bank" make flat-timing-eco
