@@ -49,22 +49,21 @@ speed-1150             383cd0e      wgs_dispatch  sign-off PASS   +24.0      0  
                        _1150
 speed-1150             223af24      wgs_bank_1150 sign-off PASS   +22.9      0          +8.4       0        0     3,599
 speed-1150             (d)          wgs_top_1150  sign-off PASS   +27.3      0          +11.3      0        0     3,487
-release-1.4            b0efc78      wgs_bank      release PASS    +41.1      0          +7.6       0        0     3,518
-release-1.4            b0efc78      wgs_dispatch  release PASS    +36.5      0          +3.3       0        0     3,118
-release-1.4            b0efc78      wgs_top       release PASS    +60.5      0          +5.0       0        0     3,421
-release-1.4            b0efc78      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
-release-1.4            b0efc78      wgs_top_eco   see (e)         +60.5      0          +5.0       0        0     3,421
-release-1.4            b0efc78      wgs_bank_1150 release PASS    +22.9      0          +8.4       0        0     3,599
-release-1.4            b0efc78      wgs_dispatch  release PASS    +24.0      0          +8.9       0        0     3,126
+release-1.4            25f0048      wgs_bank      release PASS    +41.1      0          +7.6       0        0     3,518
+release-1.4            25f0048      wgs_dispatch  release PASS    +36.5      0          +3.3       0        0     3,118
+release-1.4            25f0048      wgs_top       release PASS    +60.5      0          +5.0       0        0     3,421
+release-1.4            25f0048      wgs_bank_eco  release PASS    +21.3      0          +8.4       0        0     3,569
+release-1.4            25f0048      wgs_top_eco   release PASS    +60.5      0          +5.0       0        0     3,421
+release-1.4            25f0048      wgs_bank_1150 release PASS    +22.9      0          +8.4       0        0     3,599
+release-1.4            25f0048      wgs_dispatch  release PASS    +24.0      0          +8.9       0        0     3,126
                                     _1150
-release-1.4            b0efc78      wgs_top_1150  release PASS    +27.3      0          +11.3      0        0     3,487
+release-1.4            25f0048      wgs_top_1150  release PASS    +27.3      0          +11.3      0        0     3,487
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
 (b) Synthesized area less the macros' Liberty area (bank 15,066 um2 less 12,108 um2 of SRAM, dispatch 3,833 um2 less 1,376 um2).
 (c) The slack, clocks and electrical checks alone, which passed, on the top rebuilt on the release 1.1 partitions.
 (d) The commit that records the speed grade's sign-off, after 223af24. The baseline rows are the released layouts timed at 869 ps, setup at SS.
-(e) Killed by the system for memory in the release run; run again alone, unfinished when the record was written.
 
 Records:
 
