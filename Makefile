@@ -227,9 +227,10 @@ signoff:
 	scripts/signoff.sh
 
 # mutant proofs: survivors of the mutant check proved against the unchanged RTL, as CASE:SCOPE[:INSTANCE] with
-# the case and its results in tests/cases/mutants. The open ones had no answer within the wall budget.
+# the case and its results in tests/cases/mutants. The open ones had no answer within the wall budget
+# (run mutant-proofs).
 MUTANT_PROOFS := tail_bit:wgs_bank
-MUTANT_PROOFS_OPEN := sram_enable:wgs_bank winner_gate_33:wgs_bank winner_reset_88:wgs_top:u_bank0 \
+MUTANT_PROOFS_OPEN := sram_enable:wgs_bank winner_reset_88:wgs_top:u_bank0 \
 	winner_gate_54:wgs_top:u_bank0 winner_gate_13:wgs_top:u_bank0 winner_gate_33:wgs_top:u_bank3 ready_early:wgs_top:u_bank0
 MUTANT_PROOF_BAD := read_drop:wgs_completion_engine
 mutant_proof_each = set -o pipefail; test -n "$(strip $(1))" || { echo "$@: no proof listed"; exit 1; }; \

@@ -34,7 +34,7 @@ case                survivor    scope                 exit s     result
 ``read_drop``       bad input   wgs_completion_engine 1    8     ``returned`` differs in frame 36
 =================== =========== ===================== ==== ===== ==============================================
 
-The unmutated RTL against itself passed at wgs_group_winners (1 s), wgs_completion_engine (3 s) and wgs_bank (93 s), so the set-up alone does not account for a difference or for the time taken. ``make mutant-proofs`` (the tail bit) and ``make mutant-proof-fails`` (``read_drop``, which must differ) run in CI. ``make mutant-proofs-open`` runs the seven proofs with no answer (the bank proofs of ``sram_enable`` and ``winner_gate_33``, and the five top proofs) and fails.
+The unmutated RTL against itself passed at wgs_group_winners (1 s), wgs_completion_engine (3 s) and wgs_bank (93 s), so the set-up alone does not account for a difference or for the time taken. ``make mutant-proofs`` (the tail bit) and ``make mutant-proof-fails`` (``read_drop``, which must differ) run in CI. ``make mutant-proofs-open`` runs the six proofs with no answer (the bank proof of ``sram_enable`` and the five top proofs) and fails. It listed ``winner_gate_33`` at the bank too until the longer budget below decided that proof.
 
 Only ``tail_bit`` is proved. A record's tail is stored and written back, but no output of the bank reads it, as the Interface states in section Node record.
 
@@ -45,6 +45,23 @@ The group-winner mutants leave one group's winner at its power-up value after th
 ``sram_enable`` took 259 s to find its difference at the record store alone. The bank's descriptor registers are loaded from ``record`` in every cycle, valid or not, so the extra reads can reach the bank's descriptor outputs while ``descriptor_valid`` is low. The bank proof did not decide whether they do.
 
 ``ready_early`` inverts the clear's last-address test in the logic of ``ready`` alone, so bank 0's ``ready`` rises in the first cycle of its clear while the clear runs to its end. The bank's ``ready`` and its event decode show it two clock edges after the reset. In the top the block is ready only when all four banks are, and the top sends a bank no event before that, which is the reasoning that the top proof would have to bear out. The case was first written with the test inverted for the whole clear (``clear_stop``), which stops the clear after its first address. That is another fault: it differed at the bank event's ``clear_active`` and at the bank's ``ready``, had no answer at the top in 301 s, and is caught by the testbench's reset run (run ``bench``).
+
+Longer budgets
+--------------
+
+Three open proofs were run again at 4 threads with a longer wall budget (``PROOF_WALL_S``), on the RTL of commit 5f1abca, which is unchanged since commit 4bbf314, beside a CI run on the same machine:
+
+=================== ===================== ======== ==== ====== ==============================================
+case                scope                 budget   exit s      result
+=================== ===================== ======== ==== ====== ==============================================
+``winner_gate_33``  wgs_bank              1,800 s  1    446    ``winner_key[0]`` differs in frame 40
+``sram_enable``     wgs_bank              1,800 s  2    1,396  no answer: the search for a relation between
+                                                               the registers used up its share (49,416
+                                                               registers without a partner)
+``ready_early``     wgs_top (u_bank0)     3,600 s  2    3,600  no answer: the wall budget ran out
+=================== ===================== ======== ==== ====== ==============================================
+
+``winner_gate_33`` now differs at the bank as the other two group-winner mutants do, four clock edges after the reset while ``winner_valid`` is low, so its bank proof leaves the open list and its top proof (``u_bank3``) stays in it. The two others gave no answer with six and twelve times the budget. The six survivors still rest on reasoning.
 
 Why the proofs did not decide
 -----------------------------

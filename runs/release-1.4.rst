@@ -70,7 +70,7 @@ A CI run of commit 7218c95, which holds the release's code and prints each step'
       89 sign-off wgs_bank_eco: lock, design, bench, coverage
       77 flat timing of the speed grade
 
-An earlier CI run of commit 9da1a44 took 78 minutes beside the release run and failed the five scan-shift steps alone, whose cell models need the kit's folder, which an empty environment lacks; commit b0efc78 exports it from the Makefile. The CI run of the landing of commit 2d4d2d8, which holds the same code, passed in 3,952 s (66 minutes), as the landing reported; its step times were not kept. CI stays under 90 minutes, and is well over the 30 minutes that the requirements aim at, mostly for the threshold test, which builds the simulation model again for the released bank and for each of its eight broken copies of the changed bank.
+An earlier CI run of commit 9da1a44 took 78 minutes beside the release run and failed the five scan-shift steps alone, whose cell models need the kit's folder, which an empty environment lacks; commit b0efc78 exports it from the Makefile. A CI run of commit 25f0048, the release commit, in a clean clone with an empty environment but ``PATH`` and ``HOME``, passed all 59 steps in 4,160 s (69 minutes), with two mutant proofs at 4 threads each beside it for most of its time (run ``mutant-proofs``). Its longest steps were the threshold test (2,424 s), the flow to routing at every level and in the speed grade (605 s) and the mutant proofs (133 s). The CI run of the landing of commit 2d4d2d8, which holds the same code, passed in 3,952 s (66 minutes), as the landing reported; its step times were not kept. CI stays under 90 minutes, and is well over the 30 minutes that the requirements aim at, mostly for the threshold test, which builds the simulation model again for the released bank and for each of its eight broken copies of the changed bank.
 
 Open
 ----
