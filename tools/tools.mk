@@ -14,3 +14,4 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 FLAT_HOOKS := tools/flat_hooks.tcl
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
+SYNTH_SPARE_MAP_RUN = $(SYNTH) tools/synth_spare_map.tcl
