@@ -37,7 +37,10 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 # clock gates instantiated by the RTL stay, also where one is always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 
-synthesize -stages $out_dir/stages
+# a level may ask for a longer search (SYNTH_EFFORT: low, medium, high or max)
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} { set effort $::env(SYNTH_EFFORT) }
+synthesize -effort $effort -stages $out_dir/stages
 report_results
 report_results > $out_dir/reports/synth_results.txt
 report_cell_usage -flat > $out_dir/reports/synth_cells.txt
