@@ -15,7 +15,7 @@ equiv_top = $(or $($(1)_TOP),$(1))
 golden_x = $(if $(strip $($(1)_OPEN_VALUES)),dont_care,free)
 
 # The top is compared with the partitions as boxes at their pins, by the timing views of their routed layouts.
-EQUIV_LEVELS := $(LEVELS) wgs_top wgs_bank_eco
+EQUIV_LEVELS := $(LEVELS) wgs_top wgs_bank_eco wgs_bank_meco
 wgs_top_MACROS := wgs_bank wgs_dispatch
 equiv_lib = $(if $(filter $(1),wgs_bank wgs_dispatch),$(abspath $(BUILD_ROOT)/wgs_top/views/$(1)_ss.lib),$(LIB_DIR)/$(1).lib)
 
