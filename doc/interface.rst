@@ -207,6 +207,13 @@ A write to address 7 raises ``refresh_request`` as a write to addresses 1 to 6 d
 
 The threshold is written with a register write (opcode 3) with target 0 to 4 and address 7. The top forwards it unchanged, so neither the top's RTL nor dispatch changes.
 
+Producer limit of 0
+-------------------
+
+A second late change to the bank, made on top of the pressure threshold, makes a producer limit of 0 act as 255. Without it a producer limit of 0 stops every node of the bank, because every producer count is at least 0. With it a write of 0 to address 3 sets the producer limit to 255, the largest producer count, exactly as a write of 255 does. A node then stops only at 255 launches in flight.
+
+Every other value, the reset value of 4 and the ``refresh_request`` that a write to address 3 raises are unchanged, and so is every other register and rule in this document. A pick, a completion or a key that meets the new limit sees 255 from the cycle in which a write of 255 would take effect. The change is made on the bank of the 1.15 GHz speed grade, and all four banks take it.
+
 Bank events
 -----------
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# usage: eco/apply.sh PATCH DIR
+# usage: eco/apply.sh PATCH DIR [PATCH ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 patch_file=$1
 out=$2
+shift 2
+later_patches=("$@")
 staging=$out/staging
 log=$out/patch.txt
 
@@ -12,30 +14,38 @@ log=$out/patch.txt
 rm -rf "$out/rtl" "$staging"
 trap 'status=$?; if [ $status -ne 0 ]; then rm -rf "$out/rtl" "$staging"; fi; exit $status' EXIT
 
-[ -s "$patch_file" ] || { echo "eco: no patch at $patch_file"; exit 1; }
 mkdir -p "$staging"
 cp -R rtl "$staging/"
+: > "$log"
 
-# No fuzz and no offsets are allowed, because the patch has to fit the frozen files line for line.
-if ! patch -p1 -d "$staging" --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < "$patch_file" > "$log" 2>&1; then
-    cat "$log"
-    echo "eco: $patch_file does not apply cleanly to rtl/"
-    exit 1
-fi
-cat "$log"
-if grep -Eq 'offset|fuzz|Reversed|garbage' "$log"; then
-    echo "eco: $patch_file does not apply cleanly to rtl/"
-    exit 1
-fi
+# Each patch applies on top of the ones before it. No fuzz and no offsets are allowed, because a patch has to fit
+# the frozen files line for line.
+for each in "$patch_file" ${later_patches[@]+"${later_patches[@]}"}; do
+    [ -s "$each" ] || { echo "eco: no patch at $each"; exit 1; }
+    if ! patch -p1 -d "$staging" --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < "$each" > "$log.one" 2>&1; then
+        cat "$log.one"
+        rm -f "$log.one"
+        echo "eco: $each does not apply cleanly to rtl/"
+        exit 1
+    fi
+    cat "$log.one"
+    cat "$log.one" >> "$log"
+    if grep -Eq 'offset|fuzz|Reversed|garbage' "$log.one"; then
+        rm -f "$log.one"
+        echo "eco: $each does not apply cleanly to rtl/"
+        exit 1
+    fi
 
-# only the bank and the shared wrappers may change
-patched=$(sed -n 's/^patching file //p' "$log")
-[ -n "$patched" ] || { echo "eco: $patch_file changes no file"; exit 1; }
-for file in $patched; do
-    case $file in
-        rtl/bank/*|rtl/common/*) ;;
-        *) echo "eco: $patch_file changes $file, outside rtl/bank and rtl/common"; exit 1 ;;
-    esac
+    # only the bank and the shared wrappers may change
+    patched=$(sed -n 's/^patching file //p' "$log.one")
+    rm -f "$log.one"
+    [ -n "$patched" ] || { echo "eco: $each changes no file"; exit 1; }
+    for file in $patched; do
+        case $file in
+            rtl/bank/*|rtl/common/*) ;;
+            *) echo "eco: $each changes $file, outside rtl/bank and rtl/common"; exit 1 ;;
+        esac
+    done
 done
 
 # file lists that name the copy
@@ -56,4 +66,4 @@ for level in bank dispatch top; do
         esac
     done
 done
-echo "eco: $out/rtl written from rtl/ and $patch_file"
+echo "eco: $out/rtl written from rtl/ and $patch_file${later_patches[@]+ ${later_patches[*]}}"

@@ -12,6 +12,17 @@ eco-rtl:
 		eco/apply.sh $(ECO_PATCH) $(ECO_DIR)
 	@sed 's/^/eco-rtl /' $(ECO_DIR)/patch.txt
 
+# the producer-limit change, applied to a copy on top of the key change
+LIMIT_PATCH ?= eco/wgs_bank_limit.patch
+LIMIT_DIR ?= build/eco_limit
+
+.PHONY: eco-limit-rtl
+eco-limit-rtl:
+	@test -d $(LIMIT_DIR)/rtl || rm -f $(LIMIT_DIR)/rtl.key
+	@$(STAGE) $(LIMIT_DIR) rtl - "eco/apply.sh $(ECO_PATCH) $(LIMIT_PATCH) $$(find rtl -type f | LC_ALL=C sort)" \
+		eco/apply.sh $(ECO_PATCH) $(LIMIT_DIR) $(LIMIT_PATCH)
+	@sed 's/^/eco-limit-rtl /' $(LIMIT_DIR)/patch.txt
+
 # bad input: the patch with its first context line changed
 eco-rtl-fails:
 	@mkdir -p $(ECO_BAD)
