@@ -10,8 +10,9 @@ BUILD_ROOT := build$(if $(GRADE),/$(GRADE))
 CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
 sdc_files = $(CONSTRAINTS)/$(1).sdc $(if $(GRADE),constraints/$(1).sdc)
 level_files = flow/levels/$(1).tcl $(if $(GRADE),flow/levels/$(GRADE)/$(1).tcl)
-# a speed grade's routed levels go through a timing ECO on the routed database (flow/route_eco.tcl)
-ROUTED := $(if $(GRADE),route_eco,route)
+# a speed grade's routed levels go through a timing ECO on the routed database (flow/route_eco.tcl), and get
+# decaps in the gaps of their rows (flow/decap.tcl)
+ROUTED := $(if $(GRADE),decap,route)
 grade_env = $(if $(GRADE),CONSTRAINTS_DIR=$(CONSTRAINTS) LEVEL_GRADE=flow/levels/$(GRADE)/$(1).tcl)
 
 include tools/tools.mk
@@ -54,6 +55,10 @@ wgs_dispatch_FILES ?= rtl/dispatch/files.f
 wgs_bank_MACROS := fakeram_256x128 fakeregfile_128x64
 wgs_dispatch_MACROS := fakeram_256x64
 wgs_bank_KEEP := wgs_key_builder wgs_group_winners wgs_winner_tree
+# The speed grade's partitions are synthesized with the longer search: with spares the bank routed over its
+# 60%, and the longer search gave it 60 um2 less of logic (2.2%) for 8 ps less of estimated slack at 869 ps.
+wgs_bank_SYNTH_EFFORT := $(if $(GRADE),high,medium)
+wgs_dispatch_SYNTH_EFFORT := $(if $(GRADE),high,medium)
 wgs_dispatch_KEEP :=
 # Places where the RTL leaves a value open, which the equivalence check lets the netlist fill as it likes. The
 # descriptor queue keeps 15 entries behind a 4-bit read pointer, so its read can name a 16th entry, which is x.
@@ -95,7 +100,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	@mkdir -p $(BUILD_ROOT)/$*/reports
 	@$(STAGE) $(BUILD_ROOT)/$* synth - "tools/synth.tcl $(call sdc_files,$*) $($*_FILES) $(call rtl_sources,$($*_FILES))" \
 		env $(call level_env,$*) SYNTH_LIBS="$(SS_LIBS)" KEEP_MODULES="$($*_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-		$(SYNTH_RUN) $* $($*_FILES) $(CONSTRAINTS)/$*.sdc $(BUILD_ROOT)/$* $(THREADS)
+		SYNTH_EFFORT=$($*_SYNTH_EFFORT) $(SYNTH_RUN) $* $($*_FILES) $(CONSTRAINTS)/$*.sdc $(BUILD_ROOT)/$* $(THREADS)
 	@grep -E '^(cells|registers|area) ' $(BUILD_ROOT)/$*/logs/synth.log | sed 's/^/$* synthesized /'
 
 # area by unit: the level synthesized again with every module kept, beside the flat synthesis that the layout reads.
@@ -127,7 +132,7 @@ $(addprefix place-,$(LEVELS)): place-%: synth-% $(foreach m,$(TRIMMED_LEFS),buil
 	@$(call pnr_stage,$*,pins,taps)
 	@$(call pnr_stage,$*,taps,grid)
 	@$(call pnr_stage,$*,grid,scan)
-	@$(call pnr_stage,$*,scan,global)
+	@$(call pnr_stage,$*,scan,global,,flow/spares.tcl)
 	@$(call pnr_stage,$*,global,place)
 
 $(addprefix route-,$(LEVELS)): route-%: place-%
@@ -137,6 +142,7 @@ $(addprefix route-,$(LEVELS)): route-%: place-%
 	@$(call pnr_stage,$*,groute,route,$(TREE_ENV))
 ifneq ($(GRADE),)
 	@$(call pnr_stage,$*,route,route_eco,$(TREE_ENV),flow/eco_cells.tcl)
+	@$(call pnr_stage,$*,route_eco,decap,$(TREE_ENV))
 endif
 
 $(addprefix final-,$(LEVELS)): final-%: route-%
@@ -191,6 +197,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 ifeq ($(GRADE),)
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/meco.mk
 endif
 
 # the bank's key ECO joins the default build, and so does each speed grade, in a make of its own

@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
         set class "SRAM macros"
     } elseif {[string match FILLER* $cell] || [string match DECAP* $cell]} {
         continue
+    } elseif {[string match spare_* $name]} {
+        set class "spares"
     } elseif {[string match TAPCELL* $cell]} {
         set class "taps"
     } elseif {[string match ICG* $cell]} {

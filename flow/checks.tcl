@@ -1,6 +1,6 @@
 # Each key is null where the stage has not reached what it judges. A figure that cannot be found is "error",
 # which fails the stage once the file is written.
-set stage_order {floorplan macros pins taps grid scan global place cts repair groute route route_eco fill final}
+set stage_order {floorplan macros pins taps grid scan global place cts repair groute route route_eco decap fill final}
 
 proc stage_reached {stage} {
     expr {[lsearch $::stage_order $::env(STAGE_OUT)] >= [lsearch $::stage_order $stage]}

@@ -52,6 +52,8 @@ foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 
+if {[info exists spare_groups]} { source flow/spares.tcl }
+
 # scan chains
 # The flops are ordered along a path that sweeps the core in stripes of 20 rows, west to east and back, from
 # south to north. The path is cut into chains of equal length, each a compact band. A scan_in port had no load

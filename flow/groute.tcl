@@ -10,6 +10,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists hold_delay_cells]} { unset_dont_use $hold_delay_cells }
 repair_timing -hold -hold_margin $hold_margin
 # Hold repair puts its buffers at the driver of a net, where one may be too weak for all the loads (a BUFx2 on
 # the write data of all eight record SRAMs reached 440 ps of slew). repair_design mends them, and hold is

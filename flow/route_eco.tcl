@@ -43,13 +43,17 @@ proc eco_round {round} {
 
     global_route -start_incremental
     repair_timing -setup -setup_margin $::eco_setup_margin
-    # A level short of room gives setup slack beyond the margin back as smaller cells (eco_recover_area).
+    # A level short of room gives setup slack beyond a margin back as smaller cells (eco_recover_area), the
+    # ECO's setup margin unless the level sets one of its own (eco_recover_margin). The repair keeps nothing
+    # of a pass that ends below that margin.
     if {[info exists ::eco_recover_area] && $::eco_recover_area} {
-        repair_timing -recover_power 100 -setup_margin $::eco_setup_margin
+        set recover_margin [expr {[info exists ::eco_recover_margin] ? $::eco_recover_margin : $::eco_setup_margin}]
+        repair_timing -recover_power 100 -setup_margin $recover_margin
     }
     # Hold is repaired only where it misses the margin: otherwise the repair pads every end that meets hold
     # narrowly against coupling, which gave dispatch 164 buffers and took it to 64.3%.
     if {[scene_slack fast min] < $::eco_hold_margin} {
+        if {[info exists ::hold_delay_cells]} { unset_dont_use $::hold_delay_cells }
         repair_timing -hold -hold_margin $::eco_hold_margin
         repair_design
         repair_timing -hold -hold_margin $::eco_hold_margin

@@ -15,11 +15,12 @@ TOP_VIEW_FILES = $(foreach p,$(PARTITIONS),$(foreach suffix,.lef _ss.lib _tt.lib
 # the partitions' layouts and the kit's cells, merged under the top's DEF
 TOP_GDS_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/final.gds) \
 	$(CELL_GDS)
-top_env = env $(if $(GRADE),CONSTRAINTS_DIR=$(CONSTRAINTS) PINS_FROM=build/wgs_top/final.def )TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS) \
+TOP_GRADE_FILES = $(if $(GRADE),flow/levels/$(GRADE)/wgs_top.tcl flow/spares.tcl)
+top_env = env $(if $(GRADE),CONSTRAINTS_DIR=$(CONSTRAINTS) PINS_FROM=build/wgs_top/final.def TOP_GRADE=flow/levels/$(GRADE)/wgs_top.tcl )TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TOP_HOOKS=$(TOP_HOOKS) \
 	TOP_SS_LIBS="$(call no_slvt,$(SS_LIBS))" TOP_FF_LIBS="$(call no_slvt,$(FF_LIBS))"
 top_stage = $(STAGE) $(TOP_BUILD) $(2) $(1) \
-	"flow/top/load.tcl flow/top/checks.tcl flow/top/$(2).tcl $(3) $(call sdc_files,wgs_top_func) $(PNR_HOOKS) $(TOP_HOOKS)" \
+	"flow/top/load.tcl flow/top/checks.tcl flow/top/$(2).tcl $(3) $(call sdc_files,wgs_top_func) $(PNR_HOOKS) $(TOP_HOOKS) $(TOP_GRADE_FILES)" \
 	$(top_env) $(PNR_RUN) flow/top/$(2).tcl
 
 .PHONY: views-wgs_top synth-wgs_top place-wgs_top route-wgs_top final-wgs_top flat-timing clean-wgs_top
@@ -54,7 +55,7 @@ place-wgs_top: synth-wgs_top
 route-wgs_top: place-wgs_top
 	@$(STAGE) $(TOP_BUILD) cts_views place "flow/top/cts_views.py $(foreach p,$(PARTITIONS),$(foreach c,ss ff,$(BUILD_ROOT)/$(p)/reports/port_skew_$(c).txt))" \
 		$(if $(GRADE),env PARTITIONS=$(BUILD_ROOT) )python3 flow/top/cts_views.py $(TOP_VIEWS) $(TOP_BUILD)/cts_views
-	@$(STAGE) $(TOP_BUILD) cts cts_views "flow/top/load.tcl flow/top/checks.tcl flow/top/cts.tcl $(call sdc_files,wgs_top_func) $(PNR_HOOKS) $(TOP_HOOKS)" \
+	@$(STAGE) $(TOP_BUILD) cts cts_views "flow/top/load.tcl flow/top/checks.tcl flow/top/cts.tcl $(call sdc_files,wgs_top_func) $(PNR_HOOKS) $(TOP_HOOKS) $(TOP_GRADE_FILES)" \
 		$(top_env) TOP_VIEWS=$(TOP_BUILD)/cts_views $(PNR_RUN) flow/top/cts.tcl
 	@$(call top_stage,cts,repair,)
 	@$(call top_stage,repair,groute,)

@@ -52,3 +52,6 @@ proc layout_settings {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# a speed grade's own settings (flow/levels/GRADE/wgs_top.tcl)
+if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) ne ""} { source $::env(TOP_GRADE) }

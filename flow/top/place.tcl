@@ -7,6 +7,7 @@ layout_settings
 
 global_placement -timing_driven -density 0.6
 
+if {[info exists spare_groups]} { source flow/spares.tcl }
 stitch_scan_chains 18
 
 estimate_parasitics -placement

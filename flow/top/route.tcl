@@ -6,6 +6,13 @@ load_checkpoint groute
 layout_settings
 set_propagated_clock [all_clocks]
 
+# A speed grade fills the gaps of the rows with decaps ahead of the router, since their M1 shapes would
+# otherwise meet the wires.
+if {[info exists decap_cells]} {
+    filler_placement [concat $decap_cells $top_fill_cells]
+    global_connect
+}
+
 set reports $build/reports
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set violations [drt::detailed_route_num_drvs]

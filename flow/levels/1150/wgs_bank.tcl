@@ -24,3 +24,21 @@ set port_hold_margin 3
 set port_hold_buffer BUFx2_ASAP7_75t_SL
 # A second round of the ECO takes what the first round's routing took back.
 set eco_rounds 2
+
+# Hold repair may pad with the kit's delay cells, which the weak-cell rule keeps out of every other repair.
+# With spares the bank routed at 60.02%, over its window, with 528 hold buffers, most of them in strings on scan
+# hops. On the same clock tree the delay cells took 9.6 um2 off the repair stage (353 of them).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# spares
+# Sized from the key change's patch, 434 gates and 17 flops (Plan, section Spare cells and decap fill): a group
+# for each of its flops, each with 28 gates folded from the patch's types by family.
+set spare_groups 17
+set spare_group {INVx1 7 AND2x2 2 OR2x2 1 NAND2x1 1 NOR2x1 1 AO21x1 2 AO22x1 2 AO32x1 6 OA21x2 2 OA22x2 2
+    AOI21x1 1 FAx1 1}
+set spare_flop SDFHx1
+set spare_suffix _ASAP7_75t_R
+set spare_tie_fanout 16
+
+# decaps in the gaps of the rows, largest first, in the implant of the cells beside them
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}

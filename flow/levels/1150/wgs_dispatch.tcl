@@ -24,3 +24,18 @@ set eco_hold_margin 4
 # pads every end that meets hold narrowly against coupling (789 buffers at 4 ps), which holds dispatch at 64.1%
 # whatever the hold margin, with 20 ps of setup in hand.
 set eco_recover_area 1
+# With spares, dispatch routed at 64.1%. The recovery at the ECO's 5 ps, and at 8 ps, ended 0.7 and 1.2 ps below
+# its margin and kept nothing; at 10 ps it gave back 17 um2 and left 10.6 ps of setup.
+set eco_recover_margin 10
+
+# spares
+# The bank's spare share of its logic cells, 3.2%, in the bank's group: 14 groups of 28 gates for 11,435 logic
+# cells.
+set spare_groups 14
+set spare_group {INVx1 7 AND2x2 2 OR2x2 1 NAND2x1 1 NOR2x1 1 AO21x1 2 AO22x1 2 AO32x1 6 OA21x2 2 OA22x2 2
+    AOI21x1 1 FAx1 1}
+set spare_flop SDFHx1
+set spare_suffix _ASAP7_75t_R
+set spare_tie_fanout 16
+
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
