@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Gathers one level's hand-off views: GDS, abstract, timing views, routed netlist, parasitics and the
 # constraints of each mode.
-#   flow/handoff.sh LEVEL, or wgs_bank_eco or wgs_top_eco
+#   flow/handoff.sh LEVEL, or wgs_bank_eco, wgs_top_eco, wgs_bank_1150_meco or wgs_top_1150_meco
 set -euo pipefail
 
 # A speed grade (GRADE, with its levels under BUILD_ROOT) hands off each level as LEVEL_GRADE.
@@ -19,6 +19,10 @@ case $name in
     wgs_top) level=wgs_top build=build/wgs_top views=build/wgs_top/handoff gds=build/wgs_top/final.gds ;;
     wgs_top_eco) level=wgs_top build=build/wgs_top views=build/wgs_top_eco/handoff gds=build/wgs_top_eco/final.gds ;;
     wgs_bank_eco) level=wgs_bank build=build/wgs_bank_eco views=build/wgs_bank_eco/views gds=build/wgs_bank_eco/final.gds ;;
+    wgs_bank_1150_meco) level=wgs_bank build=build/1150/wgs_bank_meco views=build/1150/wgs_bank_meco/views
+        gds=build/1150/wgs_bank_meco/final.gds ;;
+    wgs_top_1150_meco) level=wgs_top build=build/1150/wgs_top views=build/1150/wgs_top_meco/handoff
+        gds=build/1150/wgs_top_meco/final.gds ;;
     *_${GRADE:-none}) level=$1 build=$root/$1 gds=$root/$1/final.gds
         views=$root/$1/views; [ "$1" != wgs_top ] || views=$root/wgs_top/handoff ;;
     *) level=$name build=build/$name views=build/$name/views gds=build/$name/final.gds ;;

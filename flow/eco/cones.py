@@ -192,13 +192,13 @@ class Simulator:
 
 
 class Patch:
-    def __init__(self, old, new, routed, functions):
+    def __init__(self, old, new, routed, functions, width=256):
         self.old = old
         self.new = new
         self.routed = routed
-        self.old_values = Simulator(old, functions)
-        self.new_values = Simulator(new, functions)
-        self.routed_values = Simulator(routed, functions)
+        self.old_values = Simulator(old, functions, width)
+        self.new_values = Simulator(new, functions, width)
+        self.routed_values = Simulator(routed, functions, width)
         self.old_by_hash = {}
         for net in old.drivers:
             self.old_by_hash.setdefault(old.net_hash(net), []).append(net)
@@ -406,13 +406,16 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of the kit's cells")
     parser.add_argument("--out", required=True, help="the patch as JSON")
     parser.add_argument("--tcl", required=True, help="the patch as Tcl lists")
+    # A change that only a rare input shows, such as a register write of one value to one address, needs far
+    # more random patterns than a rebuilt key to be told from a cone that synthesis merely built anew.
+    parser.add_argument("--patterns", type=int, default=256, help="random patterns for each net")
     arguments = parser.parse_args()
 
     try:
         old = Netlist(arguments.old, arguments.top)
         new = Netlist(arguments.new, arguments.top)
         routed = Netlist(arguments.routed, arguments.top)
-        patch = Patch(old, new, routed, read_functions(arguments.lib)).build()
+        patch = Patch(old, new, routed, read_functions(arguments.lib), arguments.patterns).build()
     except (OSError, NetlistError, PatchError) as error:
         return f"eco cones: {error}"
 
