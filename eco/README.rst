@@ -53,6 +53,13 @@ refresh request slack (ps)           +140.8       +147.8
 
 Cells outside the key builder also move by up to about 100 in a kept module that the change does not reach (the winner tree), because the whole bank is synthesized again. A change on the routed database touches only the key builder's cells and the few gates of the bank registers named above.
 
+Producer-limit change
+---------------------
+
+A second change makes a producer limit of 0 act as 255 (Interface, section Producer limit of 0). It is kept as ``wgs_bank_limit.patch``, which applies on top of the key change: ``make eco-limit-rtl`` copies ``rtl/``, applies both patches in order and writes the tree to ``build/eco_limit/rtl``. Only the write of bank register 3 changes, in ``wgs_bank_registers.v``: the stored value is 255 where the written byte is 0. No register is added, removed or renamed, and the write still raises ``refresh_request``.
+
+The change is made as a metal-only ECO on the spare cells of the 1.15 GHz bank (``make meco``; Plan, section Metal-only ECO on the spares). Its cones change the D inputs of the eight ``u_bank_registers.producer_limit`` registers.
+
 Open points
 -----------
 
