@@ -288,8 +288,10 @@ package wgs_model_pkg;
     model_write node_writes[int][$];
     model_update updates[$];
 
-    // registers, of which the pressure threshold exists only with the threshold key
+    // registers, of which the pressure threshold exists only with the threshold key, and a producer
+    // limit of 0 is held as 255 only with the limit switch
     bit threshold_key = 0;
+    bit zero_limit_is_max = 0;
     int bank_register[BANK_COUNT][BANK_REGISTER_COUNT];
     model_write register_writes[BANK_COUNT][$];
     int bank_enable;
@@ -478,6 +480,7 @@ package wgs_model_pkg;
             // the masked value goes through a variable, because Verilator 5.046 reads an
             // expression with a call as 0 when it is a constructor argument
             value = longint'(data & bank_register_mask(address));
+            if (zero_limit_is_max && address == PRODUCER_LIMIT && value == 0) value = 255;
             for (int b = 0; b < BANK_COUNT; b++) begin
               if (target == TARGET_ALL_BANKS || target == b) begin
                 write = new(b, address, value, NEVER);

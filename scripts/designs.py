@@ -2,7 +2,8 @@
 """Writes designs/wgs_top.json, wgs_bank.json and wgs_dispatch.json from the file lists,
 wgs_bank_eco.json and wgs_top_eco.json for the changed bank that make eco-rtl writes to build/eco/rtl, and
 the 1.15 GHz speed grade's wgs_bank_1150.json, wgs_dispatch_1150.json and wgs_top_1150.json, whose function
-is the changed bank's."""
+is the changed bank's, and wgs_bank_1150_meco.json and wgs_top_1150_meco.json for the bank with the producer-limit
+change as well, that make eco-limit-rtl writes to build/eco_limit/rtl."""
 import json
 import pathlib
 import sys
@@ -28,21 +29,41 @@ clocks = [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}]
 reset = {"port": "rst_n", "active": "low", "sync": True}
 plusargs = json.loads((root / "tb/runs.json").read_text())
 
-# The changed design runs every released run with the threshold key, and some go on with a second test
-# (tb/runs_eco.json), which keeps its bench within the twelve runs that sign-off allows.
-eco_tree = "build/eco/rtl/"
-eco_then = json.loads((root / "tb/runs_eco.json").read_text())
-eco_plusargs = []
-for run in plusargs:
-    test = next(word[len("+test="):] for word in run.split() if word.startswith("+test="))
-    eco_plusargs.append(" ".join([run] + ([eco_then[test]] if test in eco_then else []) + ["+key=threshold"]))
-unknown = set(eco_then) - {run.split()[0][len("+test="):] for run in plusargs}
-if unknown:
-    sys.exit("tb/runs_eco.json names runs that tb/runs.json does not list: " + ", ".join(sorted(unknown)))
+# A changed design runs every released run with its switches, and some go on with a second test
+# (tb/runs_eco.json, tb/runs_limit.json), which keeps its bench within the twelve runs that sign-off allows.
+def test_name(run):
+    return next(word[len("+test="):] for word in run.split() if word.startswith("+test="))
+
+
+def changed_plusargs(then_files, switches):
+    then = {}
+    for path in then_files:
+        more = json.loads((root / path).read_text())
+        unknown = set(more) - {test_name(run) for run in plusargs}
+        if unknown:
+            sys.exit(f"{path} names runs that tb/runs.json does not list: " + ", ".join(sorted(unknown)))
+        twice = set(more) & set(then)
+        if twice:
+            sys.exit(f"{path} gives a second test to runs that already have one: " + ", ".join(sorted(twice)))
+        then.update(more)
+    return [" ".join([run] + ([then[test_name(run)]] if test_name(run) in then else []) + switches)
+            for run in plusargs]
+
+
+eco_plusargs = changed_plusargs(["tb/runs_eco.json"], ["+key=threshold"])
+limit_plusargs = changed_plusargs(["tb/runs_eco.json", "tb/runs_limit.json"], ["+key=threshold", "+limit=zero_is_max"])
+
+
+def tree_files(tree, names):
+    return [tree + name[len("rtl/"):] if name.startswith("rtl/") else name for name in names]
 
 
 def eco_files(names):
-    return [eco_tree + name[len("rtl/"):] if name.startswith("rtl/") else name for name in names]
+    return tree_files("build/eco/rtl/", names)
+
+
+def limit_files(names):
+    return tree_files("build/eco_limit/rtl/", names)
 
 
 def bench_entry(rest, instance, runs=plusargs):
@@ -99,6 +120,13 @@ outputs = {
                                 bench_entry(eco_files([name for name in every if name not in dispatch]),
                                             "dut.u_dispatch", eco_plusargs),
                                 ["fakeram_256x64"], ["constraints/1150/wgs_dispatch.sdc"], 0.869),
+    "wgs_top_1150_meco": design("wgs_top", limit_files(every), bench_entry([], None, limit_plusargs),
+                                ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "wgs_bank", "wgs_dispatch"],
+                                ["constraints/1150/wgs_top_func.sdc", "constraints/1150/wgs_top_shift.sdc"], 0.869),
+    "wgs_bank_1150_meco": design("wgs_bank", limit_files(bank),
+                                 bench_entry(limit_files([name for name in every if name not in bank]), "dut.u_bank0",
+                                             limit_plusargs),
+                                 ["fakeram_256x128", "fakeregfile_128x64"], ["constraints/1150/wgs_bank.sdc"], 0.869),
 }
 
 check = "--check" in sys.argv

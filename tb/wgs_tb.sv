@@ -79,6 +79,7 @@ module wgs_tb;
   int seed = 1;
   string test_name = "workload";
   string key_name = "depth";
+  string limit_name = "zero_stops";
   string then_name = "";
   bit verbose = 1'b0;
 
@@ -998,6 +999,45 @@ module wgs_tb;
     drain(4000);
   endtask
 
+  // A limit of 0 acts as 255, so the quiet nodes must launch as soon as they are enqueued, one every
+  // 13 cycles in their bank. A limit of 1 with their dones held then stops them for the raise in
+  // test_race. Each write starts a sweep at node 0, because the sweep before it has run to its end.
+  task automatic quiet_at_zero_limit(int quiet[94], output longint written);
+    int first = launch_log.size();
+    int missing = 94;
+    longint start;
+    watchdog += 12000;
+    hold_dones(1);
+    send(register_write_word(1, PRODUCER_LIMIT, 0));
+    wait_commands(100);
+    written = last_taken_time;
+    foreach (quiet[i]) configure_random(quiet[i], i % 4, 0);
+    wait_writes(4000);
+    foreach (quiet[i]) send(enqueue_word(quiet[i], 10));
+    wait_commands(400);
+    start = now;
+    while (missing > 0 && now - start < 94 * 13 + 400) begin
+      cycles(10);
+      missing = 0;
+      foreach (quiet[i]) if (find_launch(quiet[i], first) < 0) missing++;
+    end
+    foreach (quiet[i]) begin
+      if (find_launch(quiet[i], first) < 0) begin
+        error($sformatf("%0d of 94 nodes did not launch at producer limit 0, node %0d among them", missing, quiet[i]));
+        break;
+      end
+    end
+    wait_settled(4000);
+    cycles(maximum(300, int'(written + 4220 + 2 * 600 - now)));
+
+    send(register_write_word(1, PRODUCER_LIMIT, 1));
+    wait_commands(100);
+    written = last_taken_time;
+    foreach (quiet[i]) send(enqueue_word(quiet[i], 10));
+    wait_settled(4000);
+    cycles(maximum(300, int'(written + 4220 + 2 * 200 - now)));
+  endtask
+
   // node writes and producer-limit writes racing picks
   task automatic test_race();
     int a = node_id(2, 12'h3c7);
@@ -1098,17 +1138,21 @@ module wgs_tb;
       for (int i = 3; i < 64; i++) quiet[i] = node_id(1, 32 * i + i % 16);
       // a run of neighbours, so that a pick takes the slot of a refresh still due
       for (int i = 64; i < 94; i++) quiet[i] = node_id(1, 1474 + i);
-      send(register_write_word(1, PRODUCER_LIMIT, 0));
-      wait_commands(100);
-      written = last_taken_time;
-      foreach (quiet[i]) configure_random(quiet[i], i % 4, 0);
-      wait_writes(4000);
-      foreach (quiet[i]) send(enqueue_word(quiet[i], 10));
-      wait_settled(4000);
-      // This is the bank's first sweep, so it starts at node 0, and once it has run to its end the
-      // next one starts at node 0 too. It ends within 4,220 cycles of the write plus one slot of two
-      // cycles for each of the 500 node writes and enqueues.
-      cycles(maximum(300, int'(written + 4220 + 2 * 500 - now)));
+      if (model.zero_limit_is_max) begin
+        quiet_at_zero_limit(quiet, written);
+      end else begin
+        send(register_write_word(1, PRODUCER_LIMIT, 0));
+        wait_commands(100);
+        written = last_taken_time;
+        foreach (quiet[i]) configure_random(quiet[i], i % 4, 0);
+        wait_writes(4000);
+        foreach (quiet[i]) send(enqueue_word(quiet[i], 10));
+        wait_settled(4000);
+        // This is the bank's first sweep, so it starts at node 0, and once it has run to its end the
+        // next one starts at node 0 too. It ends within 4,220 cycles of the write plus one slot of two
+        // cycles for each of the 500 node writes and enqueues.
+        cycles(maximum(300, int'(written + 4220 + 2 * 500 - now)));
+      end
       first = launch_log.size();
       // The limit becomes 8, and the low 11 bits of the data also land in the node field of the bank
       // event. A register write must not rebuild that node's key, and the sweep, one node every second
@@ -3001,6 +3045,180 @@ module wgs_tb;
     drain(4000);
   endtask
 
+  // producer limit of 0
+  int limit_index[3] = '{12'h6f3, 12'h0a4, 12'h3c8};
+  int limit_depth[3] = '{40, 20, 5};
+
+  task automatic require_zero_limit();
+    if (!model.zero_limit_is_max) give_up($sformatf("run %s needs +limit=zero_is_max", test_name));
+  endtask
+
+  function automatic int launches_of(int node, int from);
+    int total = 0;
+    for (int i = from; i < launch_log.size(); i++) if (launch_log[i].node == node) total++;
+    return total;
+  endfunction
+
+  task automatic wait_launch_count(int node, int from, int count, int limit);
+    longint start = now;
+    while (launches_of(node, from) < count && now - start < limit) cycles(10);
+  endtask
+
+  // An enqueue right behind a write of 0 reaches the bank after it, so it must key its node with the
+  // new limit. The node lies where the write's sweep, the bank's first, comes only after 4,000 cycles.
+  task automatic limit_race();
+    int node = node_id(3, 2000);
+    int first;
+    int seen;
+    hold_dones(1);
+    configure_random(node, 1, 0);
+    wait_writes(1000);
+    first = launch_log.size();
+    send(enqueue_word(node, 10));
+    wait_launch_count(node, first, 4, 400);
+    cycles(200);
+    seen = launches_of(node, first);
+    if (seen != 4) error($sformatf("node %0d launched %0d times at the reset producer limit, 4 expected", node, seen));
+    first = launch_log.size();
+    send(register_write_word(3, PRODUCER_LIMIT, 0));
+    send(enqueue_word(node, 1));
+    wait_commands(100);
+    wait_launch_count(node, first, 1, 300);
+    if (launches_of(node, first) == 0) begin
+      error($sformatf("node %0d did not launch within 300 cycles of an enqueue behind a write of 0", node));
+    end else begin
+      $display("node %0d launched %0d cycles after an enqueue behind a write of 0", node,
+               launch_log[find_launch(node, first)].time_seen - enqueue_taken[node]);
+    end
+    hold_dones(0);
+    wait_quiet(100, 6000);
+  endtask
+
+  // Three nodes in every bank, whose depths keep them in one key order whatever their fill, get their
+  // records while the banks are disabled. With every done held a bank must launch its first node up
+  // to the limit, then its second, then its third.
+  task automatic limit_order(int records, int expected, string limit, output int first);
+    send(register_write_word(TARGET_TOP, 0, 0));
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (limit_index[i]) send(enqueue_word(node_id(b, limit_index[i]), records));
+    end
+    wait_settled(2000);
+    hold_dones(1);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b1;
+    first = launch_log.size();
+    send(register_write_word(TARGET_TOP, 0, 4'hf));
+    wait_launch_count(node_id(BANK_COUNT - 1, limit_index[2]), first, expected, 13 * 3 * expected + 400);
+    cycles(300);
+    for (int b = 0; b < BANK_COUNT; b++) model.order_check[b] = 1'b0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      int seen;
+      int wanted;
+      seen = 0;
+      for (int i = first; i < launch_log.size(); i++) begin
+        wanted = node_id(b, limit_index[minimum(seen / expected, 2)]);
+        if (launch_log[i].node / NODES_PER_BANK != b) continue;
+        if (seen < 3 * expected && launch_log[i].node != wanted) begin
+          error($sformatf("bank %0d at producer limit %s: launch %0d went to node %0d, node %0d expected", b, limit,
+                          seen, launch_log[i].node, wanted));
+          break;
+        end
+        seen++;
+      end
+      if (seen != 3 * expected) begin
+        error($sformatf("bank %0d: %0d launches at producer limit %s, %0d expected", b, seen, limit, 3 * expected));
+      end
+    end
+    $display("producer limit %s: %0d launches of each node", limit, expected);
+  endtask
+
+  // With every done held one node launches up to the limit and then stops, though a tag is still free.
+  // A done must then let exactly one more launch go.
+  task automatic limit_in_flight(int bank, int value, int expected);
+    int node = node_id(bank, 12'h2d5);
+    int first;
+    int seen;
+    send(register_write_word(bank, PRODUCER_LIMIT, value));
+    configure_random(node, 3, 0);
+    wait_writes(1000);
+    hold_dones(1);
+    first = launch_log.size();
+    send(enqueue_word(node, expected + 5));
+    wait_launch_count(node, first, expected, 13 * expected + 600);
+    cycles(300);
+    seen = launches_of(node, first);
+    $display("node %0d: %0d launches in flight at producer limit %0d", node, seen, value);
+    if (seen != expected) begin
+      error($sformatf("node %0d had %0d launches in flight at producer limit %0d, %0d expected", node, seen, value,
+                      expected));
+    end else begin
+      release_done(launch_log[find_launch(node, first)].tag);
+      cycles(300);
+      seen = launches_of(node, first) - expected;
+      if (seen != 1) error($sformatf("one done let node %0d launch %0d times at producer limit %0d", node, seen, value));
+    end
+    hold_dones(0);
+    wait_quiet(100, 6000);
+  endtask
+
+  task automatic test_limit();
+    int first;
+    int missing;
+    longint written;
+    watchdog = now + 60000;
+    require_zero_limit();
+    set_clusters(8, 1, 2, 10, 20, 0, 0);
+    start_block();
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    limit_race();
+
+    // order at the reset limit, then a write of 0 with no other event
+    start_block();
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (limit_index[i]) configure_random(node_id(b, limit_index[i]), limit_depth[i], 0);
+    end
+    limit_order(10, 4, "4", first);
+    send(register_write_word(TARGET_ALL_BANKS, PRODUCER_LIMIT, 0));
+    wait_commands(100);
+    written = last_taken_time;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (limit_index[i]) wait_launch_count(node_id(b, limit_index[i]), first, 10, int'(written + 5000 - now));
+    end
+    cycles(300);
+    missing = 0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      foreach (limit_index[i]) begin
+        int node;
+        int seen;
+        node = node_id(b, limit_index[i]);
+        seen = launches_of(node, first);
+        if (seen != 10) begin
+          error($sformatf("node %0d launched %0d times within %0d cycles of a write of 0, 10 expected", node, seen,
+                          now - written));
+          missing++;
+        end
+      end
+    end
+    if (missing == 0) begin
+      $display("the last records went out %0d cycles after a write of 0", launch_log[launch_log.size() - 1].time_seen
+               - written);
+    end
+    hold_dones(0);
+    wait_quiet(100, 6000);
+    limit_order(10, 10, "0", first);
+    hold_dones(0);
+    wait_quiet(100, 6000);
+
+    // launches of one node in flight
+    start_block();
+    send(register_write_word(TARGET_ALL_BANKS, BATCH_LIMIT, 1));
+    limit_in_flight(2, 255, 255);
+    limit_in_flight(3, 0, 255);
+    limit_in_flight(0, 1, 1);
+    limit_in_flight(1, 3, 3);
+    drain(6000);
+  endtask
+
   initial begin
     model = new();
     commands = new();
@@ -3013,8 +3231,12 @@ module wgs_tb;
     void'($value$plusargs("key=%s", key_name));
     if (key_name == "threshold") model.threshold_key = 1'b1;
     else if (key_name != "depth") error($sformatf("unknown key %s", key_name));
+    void'($value$plusargs("limit=%s", limit_name));
+    if (limit_name == "zero_is_max") model.zero_limit_is_max = 1'b1;
+    else if (limit_name != "zero_stops") error($sformatf("unknown limit %s", limit_name));
     random = new(longint'(seed));
-    $display("test %s, seed %0d, key %s, period %0.3f ns", test_name, seed, key_name, period_ns);
+    $display("test %s, seed %0d, key %s, limit %s, period %0.3f ns", test_name, seed, key_name, limit_name,
+             period_ns);
     case (test_name)
       "workload": test_workload();
       "relaunch": test_relaunch();
@@ -3029,13 +3251,15 @@ module wgs_tb;
       "return": test_return();
       "waiting": test_waiting();
       "threshold": test_threshold();
+      "limit": test_limit();
       default: error($sformatf("unknown test %s", test_name));
     endcase
-    // a run of the changed design can take the threshold test after its own, after a reset
+    // a run of a changed design can take the threshold or limit test after its own, after a reset
     if ($value$plusargs("then=%s", then_name)) begin
       $display("then test %s", then_name);
       case (then_name)
         "threshold": test_threshold();
+        "limit": test_limit();
         default: error($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -1,0 +1,99 @@
+{
+  "top": "wgs_top",
+  "files": [
+    "build/eco_limit/rtl/common/wgs_sram_256x128.v",
+    "build/eco_limit/rtl/common/wgs_sram_128x64.v",
+    "build/eco_limit/rtl/common/wgs_clock_gate.v",
+    "build/eco_limit/rtl/bank/wgs_bank_event.v",
+    "build/eco_limit/rtl/bank/wgs_bank_registers.v",
+    "build/eco_limit/rtl/bank/wgs_record_store.v",
+    "build/eco_limit/rtl/bank/wgs_node_update.v",
+    "build/eco_limit/rtl/bank/wgs_key_builder.v",
+    "build/eco_limit/rtl/bank/wgs_key_store.v",
+    "build/eco_limit/rtl/bank/wgs_group_compare.v",
+    "build/eco_limit/rtl/bank/wgs_group_winners.v",
+    "build/eco_limit/rtl/bank/wgs_winner_tree.v",
+    "build/eco_limit/rtl/bank/wgs_bank.v",
+    "build/eco_limit/rtl/common/wgs_sram_256x64.v",
+    "build/eco_limit/rtl/dispatch/wgs_descriptor_queue.v",
+    "build/eco_limit/rtl/dispatch/wgs_packet_builder.v",
+    "build/eco_limit/rtl/dispatch/wgs_inflight_table.v",
+    "build/eco_limit/rtl/dispatch/wgs_launch_port.v",
+    "build/eco_limit/rtl/dispatch/wgs_completion_port.v",
+    "build/eco_limit/rtl/dispatch/wgs_completion_engine.v",
+    "build/eco_limit/rtl/dispatch/wgs_dispatch_registers.v",
+    "build/eco_limit/rtl/dispatch/wgs_dispatch.v",
+    "build/eco_limit/rtl/top/wgs_top_fifo.v",
+    "build/eco_limit/rtl/top/wgs_reset.v",
+    "build/eco_limit/rtl/top/wgs_pressure.v",
+    "build/eco_limit/rtl/top/wgs_command.v",
+    "build/eco_limit/rtl/top/wgs_event_arbiter.v",
+    "build/eco_limit/rtl/top/wgs_event_router.v",
+    "build/eco_limit/rtl/top/wgs_final_compare.v",
+    "build/eco_limit/rtl/top/wgs_descriptor_path.v",
+    "build/eco_limit/rtl/top/wgs_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.869,
+      "target_ns": 0.869
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wgs_tb",
+    "files": [
+      "model/wgs_model_pkg.sv",
+      "tb/wgs_tb_pkg.sv",
+      "tb/wgs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=relaunch +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=reset +seed=1 +then=limit +key=threshold +limit=zero_is_max",
+      "+test=completion +seed=1 +then=threshold +key=threshold +limit=zero_is_max",
+      "+test=race +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=pressure +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=saturate +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=burst +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=inflight +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=sweep +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=return +seed=1 +key=threshold +limit=zero_is_max",
+      "+test=waiting +seed=1 +key=threshold +limit=zero_is_max"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wgs_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "wgs_bank",
+    "wgs_dispatch"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/1150/wgs_top_func.sdc",
+      "constraints/1150/wgs_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_launches_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
