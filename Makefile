@@ -198,6 +198,7 @@ ifeq ($(GRADE),)
 -include flow/eco.mk
 -include flow/grade.mk
 -include flow/meco.mk
+-include flow/decap.mk
 endif
 
 # the bank's key ECO joins the default build, and so does each speed grade, in a make of its own
