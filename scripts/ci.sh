@@ -98,6 +98,21 @@ step scan_shift_1150 "scan shift through every chain of the speed grade" make GR
 step - "flat timing of the speed grade" make GRADE=1150 flat-timing
 step - "edge at every partition clock pin of the speed grade" make GRADE=1150 clock-pin-slews
 
+# the producer-limit change as a metal-only ECO on the speed grade's spares, built by make all
+step - "flow checks wgs_bank_1150_meco" python3 scripts/flow_check.py wgs_bank_meco --build build/1150
+step - "early sign-off wgs_bank_1150_meco" \
+    signoff_step build/ci/wgs_bank_1150_meco.early.log signoff/wgs_bank_1150_meco.toml \
+    --early build/1150/wgs_bank_meco/route.def --out build/signoff/wgs_bank_1150_meco.early
+step - "frozen placement and base layers of wgs_bank_1150_meco" \
+    signoff_step build/ci/wgs_bank_1150_meco.frozen.log signoff/wgs_bank_1150_meco.toml --only frozen \
+    --out build/signoff/wgs_bank_1150_meco.frozen
+step wgs_bank_1150_meco_equivalence "equivalence wgs_bank_1150_meco" make equivalence-meco
+step - "scan shift through every chain of the ECO bank on the spares" make scan-shift-meco
+step - "ECO bank on the spares: abstract matches its base's" make meco-top-frozen
+step - "flat timing of the speed grade with the ECO bank on the spares" make flat-timing-meco
+step - "decap count, capacitance and leakage of the speed grade" make decap-figures DECAP_POWER=
+step - "decap figures fail on a layout with a decap that the kit lacks" make decap-figures-fails
+
 # flat timing across the levels, on the released banks and on the ECO bank
 step - "flat timing" make flat-timing
 step - "flat timing fails on a bad input" make flat-timing-fails
@@ -117,6 +132,10 @@ step - "sign-off wgs_bank_eco: lock, design, bench, coverage" \
     --out build/signoff/wgs_bank_eco.bench
 step - "ECO patch fails on a damaged context line" make eco-rtl-fails
 step - "threshold test fails on the released bank and on broken copies" tb/threshold_fails.sh
+step - "sign-off wgs_bank_1150_meco: lock, design, bench, coverage" \
+    signoff_step build/ci/wgs_bank_1150_meco.bench.log signoff/wgs_bank_1150_meco.toml \
+    --only lock,design,bench,coverage --out build/signoff/wgs_bank_1150_meco.bench
+step - "producer-limit run fails on the speed grade's base and on broken copies" tb/limit_fails.sh
 step wgs_bank_eco_equivalence "equivalence wgs_bank_eco" make equivalence-wgs_bank_eco
 step - "scan shift through every chain of the ECO bank" make scan-shift-eco
 step - "ECO chain check fails on the released chains" make eco-chains-fails

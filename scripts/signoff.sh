@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# full sign-off: every level and the ECO rebuilt to GDS, the sign-off command on each, then the project's own
+# full sign-off: every level and both ECOs rebuilt to GDS, the sign-off command on each, then the project's own
 # checks. SIGNOFF_ARGS is passed to each sign-off run (--release, or --record, which a release refuses), and SIGNOFF_CORES
 # (all of the machine's by default) is shared out between the runs that go side by side.
 set -uo pipefail
@@ -50,10 +50,10 @@ signoff_group() {
 run "build every level, the ECO and the speed grade to GDS" make -j2 all
 
 signoff_group wgs_bank wgs_dispatch wgs_bank_eco
-signoff_group wgs_bank_1150 wgs_dispatch_1150
+signoff_group wgs_bank_1150 wgs_dispatch_1150 wgs_bank_1150_meco
 # Three top runs side by side ran out of the machine's 47 GB in release 1.4's run, so the tops
 # go one at a time, each with all the cores.
-for top in wgs_top wgs_top_eco wgs_top_1150; do
+for top in wgs_top wgs_top_eco wgs_top_1150 wgs_top_1150_meco; do
     signoff_group $top
 done
 
@@ -82,6 +82,15 @@ for level in $levels; do
         --stage route --lef build/1150/wgs_bank/views/wgs_bank.lef --lef build/1150/wgs_dispatch/views/wgs_dispatch.lef
     run "equivalence ${level}_1150" make GRADE=1150 equivalence-$level
 done
+
+# the metal-only ECO on the speed grade's spares
+run "flat timing of the speed grade with the ECO bank on the spares" make flat-timing-meco
+run "ECO bank on the spares: abstract matches its base's" make meco-top-frozen
+run "scan shift through every chain of the ECO bank on the spares" make scan-shift-meco
+run "flow checks wgs_bank_1150_meco" python3 scripts/flow_check.py wgs_bank_meco --build build/1150
+run "equivalence wgs_bank_1150_meco" make equivalence-meco
+run "producer-limit run fails on the speed grade's base and on broken copies" tb/limit_fails.sh
+run "decap count, capacitance and leakage of the speed grade" make decap-figures
 
 printf '%s\n' "${results[@]}"
 ! printf '%s\n' "${results[@]}" | grep -q '^FAIL'
