@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1, rows G1 and G2 from the survivors of release 1.2's mutant runs, and rows S1 to S7 from a reading of the plan's section on the 1.15 GHz speed grade against the requirements alone. Rows H1 and H2 hold what the speed grade's release asked of the README. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1, rows G1 and G2 from the survivors of release 1.2's mutant runs, and rows S1 to S7 from a reading of the plan's section on the 1.15 GHz speed grade against the requirements alone. Rows H1 and H2 hold what the speed grade's release asked of the README. Rows J1 and J2 come from a reading of release 1.4's records, and rows K1 to K8 from a reading of the plan's sections on spare cells and the metal-only ECO against the requirements alone. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
 
 ========= ========================================================== ======== ==================================================== ========================================
 finding   failing case                                               severity fix                                                  cover
@@ -158,4 +158,47 @@ H2        The README had grown a section for every release, so what  low      Th
           find.                                                               release and its commit, what is open and how to
                                                                               build. The notes of earlier releases are in their
                                                                               release records, which it lists.
+J1        A late change as small as a producer limit of 0 acting as  high     The grade's base is laid out again with spare cells  sign-off of the three base
+          255 needed new cells in every bank, since no level of the           in every level, sized from the key change's patch    configurations and of
+          1.15 GHz grade held a spare cell, and its fill was plain            and counted in utilization, and with decaps in the   ``wgs_bank_1150_meco`` and
+          filler beside 50 SRAMs that switch on one edge.                     fill. The change is made as a metal-only ECO on the  ``wgs_top_1150_meco``, whose frozen
+                                                                              spares.                                              check keeps placement and base layers
+                                                                                                                                   (run ``spares-1150``)
+J2        The threshold test built nine simulation models one after  medium   The threshold test's cases run three at a time. The  CI log of the release (run
+          another, 2,424 s of a 4,160 s CI run, and the README                README states one CI run's time and its longest      ``release-1.5``)
+          carried three CI runs' histories.                                   steps, and the others stay in the release records.
+K1        The spare group of 26 gates fell short of the patch that   high     The group holds 28 gates (10 AND-OR, 4 OR-AND), 476  Plan, section Spare cells and decap
+          sized it in three families: 136 AND-OR spares for 157, 51           in the bank. The inverters and the adder family stay fill; floorplan check of
+          OR-AND for 64 and 119 inverters for 122, and the 8 gates            3 and 7 short, which gates of the families with room ``wgs_bank_1150`` (59.8%)
+          of room could not make up 37 gates by remapping.                    cover. The bank met its window through the longer
+                                                                              synthesis search.
+K2        Timing of a patched path could only be mended by binding a high     The mapping uses only the types that every group     ``make meco``: patched paths at +113.7
+          gate to a nearer spare, which step 4 had already chosen,            holds twice, and binding moves each gate to the      ps setup and +59.7 ps hold (run
+          and no hold repair was possible without cells. The                  spare nearest its bound neighbours over four passes. ``spares-1150``)
+          producer-limit change first missed setup by up to 21.9 ps           A miss stops the stage as a finding. Spare AND2 and
+          on spares up to 45 um away.                                         inverter pairs can serve as buffer and delay.
+K3        Random simulation can miss a change that shows under a     medium   The cone search uses 2^20 patterns, a run that finds ``make equivalence-meco``; sign-off
+          rare input: the producer limit differs only under a write           no difference fails, and the patched netlist is      ``equiv`` of ``wgs_bank_1150_meco``
+          of 0 to address 3, and a miss would patch nothing.                  proved equal to the changed RTL in CI and in sign-
+                                                                              off, so a partial miss fails there. Clock-gate
+                                                                              enables and macro inputs are compared as registers
+                                                                              are.
+K4        The group counts did not follow from the stated rule: the  medium   Logic cells are the area report's class (bank        Plan, section Spare cells and decap fill
+          3.2% share had no named cell count, and the top's 14                13,559, dispatch 11,435) and the top's cells that
+          groups matched no reading of it.                                    are neither registers, buffers nor fill (11,128).
+                                                                              Dispatch gets 14 groups and the top 13, rounded up.
+K5        A change that uses a spare flop puts RTL state in an       low      The instance keeps its name, since the frozen check  none yet; the producer-limit change adds
+          instance with a spare's name, which a check that pairs              holds placement by name. The equivalence checks pair no register
+          registers by name cannot follow.                                    registers by function. No change so far has used a
+                                                                              spare flop.
+K6        With spares the bank came to 60.02% and dispatch to 64.1%, medium   The partitions are synthesized with the longer       floorplan check at route of both
+          over their windows, and the plan gave neither the speed             search, and the bank's hold is padded with delay     partitions (run ``spares-1150``)
+          grade's areas nor its figures with spares.                          cells: 59.8% and 63.5%. The plan and the run record
+                                                                              give the figures.
+K7        Decaps were kept away from SLVT cells while plain filler   low      Decaps of every implant fill the gaps, each in the   sign-off ``drc`` of the three base
+          of any implant stood beside them, which was either                  implant of the cells beside it, and plain filler     configurations
+          needless or incomplete.                                             takes gaps of fewer than four sites.
+K8        Base layers were not defined against the M1 pins of spares low      Signal wires start on M2 at every level, so the ECO  sign-off ``frozen`` of
+          and ties, so freeing a spare input might change M1.                 changes vias and wires from M2 up, and the frozen    ``wgs_bank_1150_meco``
+                                                                              check holds every cell, fill included.
 ========= ========================================================== ======== ==================================================== ========================================

@@ -315,3 +315,57 @@ RTL
 ~~~
 
 The speed grade changes no RTL. Its first bank layout missed by 104.7 ps in the node update and key builder, a ripple structure that synthesis built without a clock because it could not read the speed grade's constraints. Synthesized against 869 ps, with the scan chains ending next to their pins, the hold credits above and the timing ECO on the routed database, both partitions met 869 ps, and so did the rebuilt top and the flat design (run ``speed-1150``). A change of the RTL would need a timing report of the speed grade that no placement, cell choice or clock tree change closes, and would be planned here and reviewed before it was written.
+
+Spare cells and decap fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level of the speed grade, the top included, carries spare cells, so that a late change of a dozen or a few hundred gates can be made in the metal layers alone. The key change's patch (run ``eco``) is the size of change that this block has needed: 434 gates and 17 registers in one bank, mostly AND-OR and OR-AND gates and inverters. Its gates are folded by family into one spare group of 28 gates and a scan flop. The bank gets a group for each of the patch's registers, and dispatch and the top get as many groups as the patch's share of the bank's logic cells (434 of 13,559, 3.2%) asks of their own logic cells, rounded up. Logic cells are the area report's class of that name at release 1.4 (11,435 in dispatch), and at the top the cells that are neither registers, buffers nor fill (11,128).
+
+========================= ===== ================================================ ======================
+family of the patch       gates spares in a group (RVT)                          in the bank's 17 groups
+========================= ===== ================================================ ======================
+inverters                 122   7 ``INVx1``                                      119
+AND, OR                   43    2 ``AND2x2``, 1 ``OR2x2``                        51
+NAND, NOR                 9     1 ``NAND2x1``, 1 ``NOR2x1``                      34
+AND-OR                    157   2 ``AO21x1``, 2 ``AO22x1``, 6 ``AO32x1``         170
+OR-AND                    64    2 ``OA21x2``, 2 ``OA22x2``                       68
+AND-OR-invert, OR-AND-inv 15    1 ``AOI21x1``                                    17
+adder, majority, XOR      24    1 ``FAx1`` (with its carry input tied, an XOR)   17
+registers                 17    1 ``SDFHx1``                                     17
+========================= ===== ================================================ ======================
+
+The bank's spares hold 476 gates for the patch's 434. Three families fall short of the patch's own cells (inverters by 3, the adder family by 7), and a mapping onto the spare types covers them from the families with room (a NAND2 or NOR2 with joined inputs is an inverter). A change is carried over by that mapping, never by the patch's own cells, and the mapping of the producer-limit change used 35 spares for 28 gates of synthesis (run ``spares-1150``).
+
+============ ====== ============ =========== ===========================================
+level        groups spare gates  spare flops spare cells and area, share of cell area
+============ ====== ============ =========== ===========================================
+bank         17     476          17          595 cells, 56.5 um2 (1.5%)
+dispatch     14     392          14          see run ``spares-1150``
+top          13     364          13          see run ``spares-1150``
+============ ====== ============ =========== ===========================================
+
+The spares are placed after global placement (``flow/spares.tcl``). One group stands at the centroid of each unit's registers, largest units first, because a change lands in a unit's logic near its registers, and the groups beyond the units go on a grid over the core, off the macros' halos. Detailed placement legalizes them with every other cell. Their inputs are tied low, by one ``TIELOx1`` for every 16 inputs of a group, and their outputs are open. The gates and ties are dont_touch, so that no repair sizes, buffers or removes them.
+
+The spare flop of each group takes the clock of the ungated flops and the scan enable, and its D input is tied low. The tree builder takes it as a sink like any flop, and the chains are stitched after it is placed, so it lies in a scan chain and is shifted like any flop.
+
+The spares hold to the project's rules as follows, each through a check that runs on every layout:
+
+* Utilization counts the spares as cells (floorplan check at route). Decaps and plain fill are not counted. With spares the bank routes at 59.8% and dispatch at 63.5%, because both partitions of the speed grade are now synthesized with the longer search, which took 60 um2 off the bank's logic.
+* A spare drives nothing in the functional mode, since its output is open and the spare flop's output reaches only the next flop's scan input. Equivalence therefore needs no entry for them, in sign-off or in the project's own check. A later change that uses a spare flop keeps the spare's instance name, and the equivalence checks pair registers by function as well as by name.
+* The scan targets count the spare flops: every scan flop must lie in a chain, and the chains stay balanced (floorplan check, scan shift).
+* The area report gives the spares as a class of their own, so that the routed cell area and count can be read with and without them.
+
+After the routed timing ECO, decaps fill the gaps of the rows, from ``DECAPx10`` down to ``DECAPx1``, each in the implant of the cells beside it, and the plain filler takes what no decap fits (a gap of fewer than four sites). Decaps carry M1 shapes beside their rails, so the router then checks and mends the wires around them (``flow/decap.tcl``). At the top they go in before detailed routing. Signal wires start on M2 at every level, so a decap meets only the vias to cell pins. The kit has no timing or power view of the decaps, so their count, capacitance and leakage are taken from the layout and the kit's cell netlists (``make decap-figures``), and the sign-off's power figure holds none of them.
+
+Metal-only ECO on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A late change to the speed grade's bank is made on its routed base without placing a cell (``make meco``):
+
+1. The changed RTL is synthesized as the base was.
+2. The registers, macro inputs, clock-gate enables and outputs whose fan-in differs from the base's synthesis are found by random simulation of both netlists, with 2^20 patterns, because a change that shows only under one register write (17 bits at fixed values for the producer limit) would pass unseen under a few hundred. Their new cones are carried over, and each net of the cone that the routed base already holds is reused. A run that finds no difference fails, and one that misses a part of the change fails the equivalence check of the patched netlist against the changed RTL, which ends the ECO's checks in CI and in sign-off.
+3. The cone's gates are synthesized again onto the spare types alone. A buffer of that mapping is taken for a wire.
+4. Each mapped gate takes the free spare of its type nearest the middle of the cells that it reads and the registers that it feeds. The spare's inputs leave their tie, the changed registers take the new cones, and only the nets so touched lose their wires and are routed again.
+5. The patched paths are timed on the routed wires (``reports/eco_patch.txt``). Timing is closed by changes of wiring alone: a gate bound to another spare, a spare ``AND2x2`` with joined inputs as a buffer, or a pair of spare inverters as a delay for hold. No cell moves, and no cell is added or removed, fill included.
+
+Sign-off's frozen check holds the ECO bank to its base on ports, pins, pin order, outline, placement and base layers, with no exception. The ECO top is the speed grade's top with the ECO bank's views and layout in its four copies, and its frozen check holds the top's own layout to its base the same way. A change that does not fit the spares, their places or their timing is a finding about the spare plan: the plan is changed and the base laid out again, and the change is never made by placing cells. The spares of dispatch and the top serve later changes of those levels, made by the same stage on their own bases.
