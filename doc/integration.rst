@@ -6,7 +6,7 @@ Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains 
 Views
 -----
 
-``make`` writes the hand-off views of every level under ``build/handoff/NAME/``, where NAME is ``wgs_top``, ``wgs_bank``, ``wgs_dispatch``, ``wgs_bank_eco``, ``wgs_top_eco``, ``wgs_bank_1150``, ``wgs_dispatch_1150`` or ``wgs_top_1150``. The ECO folders hold the views of the changed bank, and of the top with the changed bank merged in, and the ``_1150`` folders the speed grade's. Their file names keep the cell names ``wgs_bank`` and ``wgs_top``.
+``make`` writes the hand-off views of every level under ``build/handoff/NAME/``, where NAME is ``wgs_top``, ``wgs_bank``, ``wgs_dispatch``, ``wgs_bank_eco``, ``wgs_top_eco``, ``wgs_bank_1150``, ``wgs_dispatch_1150``, ``wgs_top_1150``, ``wgs_bank_1150_meco`` or ``wgs_top_1150_meco``. The ECO folders hold the views of the changed bank, and of the top with the changed bank merged in, and the ``_1150`` folders the speed grade's. Their file names keep the cell names ``wgs_bank`` and ``wgs_top``.
 
 ==================== ========================================== ==============================================
 view                 file                                       note
@@ -147,3 +147,21 @@ registers added (threshold and regime)     17, on scan chain 3
 ========================================== ==========================
 
 The ECO netlist is proved equal to the changed RTL (``make equivalence-wgs_bank_eco``), and flat timing with the ECO bank in all four copies gives setup +6.7 ps at SS (+6.4 ps with the joint-input delay) and hold +6.4 ps at FF (release 1.2).
+
+Spares and later changes
+------------------------
+
+Every level of the 1.15 GHz grade carries spare cells: 17 groups in each bank, 14 in dispatch and 13 at the top, each group 28 gates (``INVx1``, ``AND2x2``, ``OR2x2``, ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``AO22x1``, ``AO32x1``, ``OA21x2``, ``OA22x2``, ``AOI21x1``, ``FAx1``) and one scan flop, named ``spare_GROUP_TYPE_N`` and ``spare_GROUP_flop``. Their inputs are tied low by ``spare_GROUP_tie_N`` cells and their outputs are open. The spare flops are clocked, lie in the scan chains and capture 0. The rows' gaps hold the kit's decaps, and plain filler where no decap fits.
+
+A later change of gates is made on a routed base without placing a cell, as the producer-limit change was (Interface, section Producer limit of 0). The changed RTL is kept as a patch in ``eco/`` on top of the earlier ones, and ``make meco`` synthesizes it, carries the changed cones onto free spares near the logic that they join, and routes only the touched nets again. It stops where a patched path misses timing, since such a miss is a finding about the spares and not a reason to place cells. The sign-off configuration of the changed level keeps ports, pins, pin order, outline, placement and base layers against its base, so only the metal and via masks change.
+
+========================================== ==========================
+producer-limit change in each bank         count
+========================================== ==========================
+spares used                                38 (11 AND2x2, 9 AO32x1, 8 AO21x1, 7 INVx1, 3 NOR2x1)
+cells added, removed, moved or resized     0
+nets rerouted                              87
+worst patched path                         setup +113.7 ps, hold +59.7 ps
+========================================== ==========================
+
+The change's hand-off views are under ``build/handoff/wgs_bank_1150_meco/`` and ``build/handoff/wgs_top_1150_meco/``.

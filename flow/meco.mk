@@ -118,15 +118,14 @@ flat-timing-meco:
 	@$(MAKE) --no-print-directory GRADE=1150 flat-timing FLAT_ROOT=$(MECO_FLAT) TOP_BUILD=$(MECO_TOP)
 
 # hand-off views of the ECO bank and of the top with it, each corner's timing views in a session of its own
-handoff-wgs_bank_1150_meco: meco-views meco-top
-all: meco
-handoff: handoff-wgs_bank_1150_meco handoff-wgs_top_1150_meco
+handoff-wgs_bank_1150_meco: meco-views
 	@$(meco_env) CORNER_LIBS="$(SS_LIBS)" PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_bank_1150_meco
 
+meco_top_env = env CONSTRAINTS_DIR=constraints/1150 TOP_BUILD=$(MECO_TOP_BASE) TOP_VIEWS=$(MECO_TOP)/views \
+	THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TOP_HOOKS=$(TOP_HOOKS) \
+	TOP_GRADE=flow/levels/1150/wgs_top.tcl TOP_SS_LIBS="$(call no_slvt,$(SS_LIBS))" \
+	TOP_FF_LIBS="$(call no_slvt,$(FF_LIBS))" TOP_TT_LIBS="$(call no_slvt,$(TT_LIBS))" PNR_RUN="$(PNR_RUN)"
 handoff-wgs_top_1150_meco: meco-top
 	@$(STAGE) $(MECO_TOP) handoff - "flow/top/handoff.sh flow/top/handoff.tcl constraints/1150/wgs_top_func.sdc constraints/wgs_top_func.sdc $(MECO_TOP_BASE)/final.odb $(wildcard $(MECO_TOP)/views/*)" \
-		env CONSTRAINTS_DIR=constraints/1150 TOP_BUILD=$(MECO_TOP_BASE) TOP_VIEWS=$(MECO_TOP)/views THREADS=$(TOP_THREADS) \
-		PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TOP_HOOKS=$(TOP_HOOKS) TOP_GRADE=flow/levels/1150/wgs_top.tcl \
-		TOP_SS_LIBS="$(call no_slvt,$(SS_LIBS))" TOP_FF_LIBS="$(call no_slvt,$(FF_LIBS))" \
-		HANDOFF_OUT=$(MECO_TOP)/handoff TOP_TT_LIBS="$(call no_slvt,$(TT_LIBS))" PNR_RUN="$(PNR_RUN)" flow/top/handoff.sh
-	@env CONSTRAINTS_DIR=constraints/1150 TOP_VIEWS=$(MECO_TOP)/views PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_top_1150_meco
+		$(meco_top_env) HANDOFF_OUT=$(MECO_TOP)/handoff flow/top/handoff.sh
+	@$(meco_top_env) flow/handoff.sh wgs_top_1150_meco
