@@ -102,9 +102,10 @@ meco-top: meco-views
 		$(MECO_BUILD)/final.gds build/1150/wgs_dispatch/final.gds $(CELL_GDS)
 	@ls -l $(MECO_TOP)/final.gds
 
-# The top's layout is the base's, so what the top keeps rests on the ECO bank's abstract matching the base
-# bank's: outline and every pin shape.
-meco-top-frozen: meco-views
+# The top's layout is the base's, so what the top keeps rests on its DEF being the base's byte for byte and on
+# the ECO bank's abstract matching the base bank's: outline and every pin shape.
+meco-top-frozen: meco-top
+	@cmp $(MECO_TOP_BASE)/final.def $(MECO_TOP)/final.def && echo "PASS top layout: $(MECO_TOP)/final.def is its base's"
 	@python3 flow/eco/abstract_match.py $(MECO_START)/views/wgs_bank.lef $(MECO_BUILD)/views/wgs_bank.lef
 
 # the 1.15 GHz top, flat, with the ECO bank in all four copies

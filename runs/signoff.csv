@@ -19,18 +19,34 @@ wgs_bank_1150,bench_launches_per_kcycle,377
 wgs_bank_1150,bench_relaunch_cycles,13
 wgs_bank_1150,bench_return_resend_cycles,5
 wgs_bank_1150,bench_sweep_leaf_cycles,2200
-wgs_bank_1150,cell_area_um2,3598.52
+wgs_bank_1150,cell_area_um2,3560.3
 wgs_bank_1150,core_area_um2,26859.9
 wgs_bank_1150,die_area_um2,28294.6
 wgs_bank_1150,excepted_endpoints,0
 wgs_bank_1150,exceptions,1
-wgs_bank_1150,hold_slack_ns,0.008441
+wgs_bank_1150,hold_slack_ns,0.009619
 wgs_bank_1150,period_ns,0.869
-wgs_bank_1150,power_mw,42.9607
-wgs_bank_1150,setup_slack_ns,0.022873
-wgs_bank_1150,synth_cells,21391
-wgs_bank_1150,timed_endpoints,23166
-wgs_bank_1150,wire_length_um,246656
+wgs_bank_1150,power_mw,42.7723
+wgs_bank_1150,setup_slack_ns,0.02267
+wgs_bank_1150,synth_cells,20723
+wgs_bank_1150,timed_endpoints,23200
+wgs_bank_1150,wire_length_um,237458
+wgs_bank_1150_meco,bench_launches_per_kcycle,377
+wgs_bank_1150_meco,bench_relaunch_cycles,13
+wgs_bank_1150_meco,bench_return_resend_cycles,5
+wgs_bank_1150_meco,bench_sweep_leaf_cycles,2200
+wgs_bank_1150_meco,cell_area_um2,3560.3
+wgs_bank_1150_meco,core_area_um2,26859.9
+wgs_bank_1150_meco,die_area_um2,28294.6
+wgs_bank_1150_meco,excepted_endpoints,0
+wgs_bank_1150_meco,exceptions,1
+wgs_bank_1150_meco,hold_slack_ns,0.009619
+wgs_bank_1150_meco,period_ns,0.869
+wgs_bank_1150_meco,power_mw,42.7769
+wgs_bank_1150_meco,setup_slack_ns,0.024605
+wgs_bank_1150_meco,synth_cells,21795
+wgs_bank_1150_meco,timed_endpoints,23200
+wgs_bank_1150_meco,wire_length_um,239547
 wgs_bank_eco,bench_launches_per_kcycle,377
 wgs_bank_eco,bench_relaunch_cycles,13
 wgs_bank_eco,bench_return_resend_cycles,5
@@ -67,18 +83,18 @@ wgs_dispatch_1150,bench_launches_per_kcycle,377
 wgs_dispatch_1150,bench_relaunch_cycles,13
 wgs_dispatch_1150,bench_return_resend_cycles,5
 wgs_dispatch_1150,bench_sweep_leaf_cycles,2200
-wgs_dispatch_1150,cell_area_um2,3125.86
+wgs_dispatch_1150,cell_area_um2,3096.7
 wgs_dispatch_1150,core_area_um2,7141.94
 wgs_dispatch_1150,die_area_um2,7890.77
 wgs_dispatch_1150,excepted_endpoints,0
 wgs_dispatch_1150,exceptions,1
-wgs_dispatch_1150,hold_slack_ns,0.008894
+wgs_dispatch_1150,hold_slack_ns,0.00644
 wgs_dispatch_1150,period_ns,0.869
-wgs_dispatch_1150,power_mw,14.1264
-wgs_dispatch_1150,setup_slack_ns,0.024022
-wgs_dispatch_1150,synth_cells,16348
-wgs_dispatch_1150,timed_endpoints,19674
-wgs_dispatch_1150,wire_length_um,122051
+wgs_dispatch_1150,power_mw,13.6434
+wgs_dispatch_1150,setup_slack_ns,0.019279
+wgs_dispatch_1150,synth_cells,16047
+wgs_dispatch_1150,timed_endpoints,19702
+wgs_dispatch_1150,wire_length_um,122248
 wgs_top,bench_launches_per_kcycle,377
 wgs_top,bench_relaunch_cycles,13
 wgs_top,bench_return_resend_cycles,5
@@ -99,18 +115,34 @@ wgs_top_1150,bench_launches_per_kcycle,377
 wgs_top_1150,bench_relaunch_cycles,13
 wgs_top_1150,bench_return_resend_cycles,5
 wgs_top_1150,bench_sweep_leaf_cycles,2200
-wgs_top_1150,cell_area_um2,3486.54
+wgs_top_1150,cell_area_um2,3460.52
 wgs_top_1150,core_area_um2,155495
 wgs_top_1150,die_area_um2,156465
 wgs_top_1150,excepted_endpoints,0
 wgs_top_1150,exceptions,2
-wgs_top_1150,hold_slack_ns,0.01131
+wgs_top_1150,hold_slack_ns,0.006948
 wgs_top_1150,period_ns,0.869
-wgs_top_1150,power_mw,197.569
-wgs_top_1150,setup_slack_ns,0.027258
+wgs_top_1150,power_mw,196.237
+wgs_top_1150,setup_slack_ns,0.035059
 wgs_top_1150,synth_cells,16086
-wgs_top_1150,timed_endpoints,21630
-wgs_top_1150,wire_length_um,205886
+wgs_top_1150,timed_endpoints,21656
+wgs_top_1150,wire_length_um,202954
+wgs_top_1150_meco,bench_launches_per_kcycle,377
+wgs_top_1150_meco,bench_relaunch_cycles,13
+wgs_top_1150_meco,bench_return_resend_cycles,5
+wgs_top_1150_meco,bench_sweep_leaf_cycles,2200
+wgs_top_1150_meco,cell_area_um2,3460.52
+wgs_top_1150_meco,core_area_um2,155495
+wgs_top_1150_meco,die_area_um2,156465
+wgs_top_1150_meco,excepted_endpoints,0
+wgs_top_1150_meco,exceptions,2
+wgs_top_1150_meco,hold_slack_ns,0.006948
+wgs_top_1150_meco,period_ns,0.869
+wgs_top_1150_meco,power_mw,196.256
+wgs_top_1150_meco,setup_slack_ns,0.035059
+wgs_top_1150_meco,synth_cells,16086
+wgs_top_1150_meco,timed_endpoints,21656
+wgs_top_1150_meco,wire_length_um,202954
 wgs_top_eco,bench_launches_per_kcycle,377
 wgs_top_eco,bench_relaunch_cycles,13
 wgs_top_eco,bench_return_resend_cycles,5
