@@ -58,12 +58,21 @@ release-1.4            25f0048      wgs_bank_1150 release PASS    +22.9      0  
 release-1.4            25f0048      wgs_dispatch  release PASS    +24.0      0          +8.9       0        0     3,126
                                     _1150
 release-1.4            25f0048      wgs_top_1150  release PASS    +27.3      0          +11.3      0        0     3,487
+spares-1150            19592ae      wgs_bank_1150 sign-off PASS   +22.7      0          +9.6       0        0     3,560
+spares-1150            19592ae      wgs_dispatch  sign-off PASS   +19.3      0          +6.4       0        0     3,097
+                                    _1150
+spares-1150            19592ae      wgs_top_1150  sign-off PASS   +35.1      0          +6.9       0        0     3,461
+spares-1150            19592ae      wgs_bank_1150 sign-off PASS   +24.6      0          +9.6       0        0     3,560
+                                    _meco
+spares-1150            19592ae      wgs_top_1150  sign-off OPEN   +35.1      0          +6.9       0        0     3,461
+                                    _meco         (e)
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
 (b) Synthesized area less the macros' Liberty area (bank 15,066 um2 less 12,108 um2 of SRAM, dispatch 3,833 um2 less 1,376 um2).
 (c) The slack, clocks and electrical checks alone, which passed, on the top rebuilt on the release 1.1 partitions.
 (d) The commit that records the speed grade's sign-off, after 223af24. The baseline rows are the released layouts timed at 869 ps, setup at SS.
+(e) Every check passed but frozen, which refuses a top whose layout the ECO leaves as its base, a ``tool:`` row of ``signoff/pending``.
 
 Records:
 
@@ -85,3 +94,5 @@ Records:
 - ``release-1.3.rst``: release 1.3, the second-return runs and the mutant proofs, against release 1.2.
 - ``speed-1150.rst``: the 1.15 GHz speed grade: the baseline at 869 ps, each run that decided a change, and its sign-off.
 - ``release-1.4.rst``: release 1.4, the 1.15 GHz speed grade beside the released design, against release 1.3.
+- ``spares-1150.rst``: the 1.15 GHz grade with spare cells and decaps, its utilization windows, and the producer-limit change as a metal-only ECO.
+- ``release-1.5.rst``: release 1.5, each new configuration's sign-off with its record; no release run was made.

@@ -16,14 +16,14 @@ wgs_bank_1150      SIGNOFF PASS (29 checks)   +22.7      +9.6      0.40%   42.8 
 wgs_dispatch_1150  SIGNOFF PASS (29 checks)   +19.3      +6.4      0.47%   13.6       3,096.7
 wgs_top_1150       SIGNOFF PASS (30 checks)   +35.1      +6.9      1.25%   196.2      3,460.5
 wgs_bank_1150_meco SIGNOFF PASS (29 checks)   +24.6      +9.6      0.40%   42.8       3,560.3
-wgs_top_1150_meco  SIGNOFF OPEN (29 passed)   +35.1      +6.9      1.25%   196.2      3,460.5
+wgs_top_1150_meco  SIGNOFF OPEN (30 passed)   +35.1      +6.9      1.25%   196.2      3,460.5
 ================== ========================== ========== ========= ======= ========== ===========
 
 Each ran with ``-j 5`` (partitions) or ``-j 12`` (tops), with the record check not applicable under ``--record``. The first runs of the three partitions, without ``--record``, passed every check but the record, which held them to release 1.4's figures (``synth_cells`` 20,723 against 21,391, ``cell_area_um2``, ``wire_length_um``, ``power_mw``) or found no row for the new configuration.
 
 The ECO bank's frozen check passed 6 of 6 items (ports, pins, pin order, outline, placement and base layers, 0 changes each), with 0 cells added, removed, resized or moved and 87 nets rerouted. Its equivalence check passed against the resynthesized changed RTL, and its gate-level simulation, bench (with the ``limit`` run behind ``reset``), coverage and mutants passed as the base bank's did: 28 of 30 and 17 of 20 mutants caught, 100% of lines.
 
-The ECO top's frozen check ended in an error, ``frozen.start is the final layout itself``: the top's DEF is its base's byte for byte, because the change is inside the bank. It stays open as the ``tool:`` row ``wgs_top_1150_meco:frozen`` of ``signoff/pending``, and ``make meco-top-frozen`` stands in (the DEF compared with its base, 0 differences in the ECO bank's abstract). A run after the row was added gives the verdict in the table.
+The ECO top's frozen check ended in an error, ``frozen.start is the final layout itself``: the top's DEF is its base's byte for byte, because the change is inside the bank. It stays open as the ``tool:`` row ``wgs_top_1150_meco:frozen`` of ``signoff/pending``, and ``make meco-top-frozen`` stands in (the DEF compared with its base, 0 differences in the ECO bank's abstract). A run after the row was added, with the record check against the recorded figures, said SIGNOFF OPEN with 30 checks passed and frozen open.
 
 Project checks
 --------------
