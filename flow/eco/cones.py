@@ -129,9 +129,9 @@ class Netlist:
         return value
 
 
-def read_functions(paths):
-    """Logic functions of the kit's cells by family (size and threshold left out), from Liberty."""
-    functions = {}
+def read_function_texts(paths):
+    """Liberty's function of each output pin, by cell."""
+    texts = {}
     cell = pin = None
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -147,8 +147,17 @@ def read_functions(paths):
                     continue
                 found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
                 if found and cell and pin:
-                    text = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
-                    functions.setdefault(function(cell), {})[pin] = compile(text, cell, "eval")
+                    texts.setdefault(cell, {})[pin] = found.group(1)
+    return texts
+
+
+def read_functions(paths):
+    """Logic functions of the kit's cells by family (size and threshold left out), from Liberty."""
+    functions = {}
+    for cell, pins in read_function_texts(paths).items():
+        for pin, text in pins.items():
+            text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            functions.setdefault(function(cell), {})[pin] = compile(text, cell, "eval")
     return functions
 
 
