@@ -56,3 +56,8 @@ The die's SLVT share is 16,570 of 131,486 cells (12.6%): four banks of 3,945, di
 The decap leakage comes from a circuit simulation of the kit's cell netlists, which reads an ``INVx1``'s leakage at 0.71 times its Liberty value, so it may be about 30% low. Its capacitance method reads the inverter's input at 0.615 fF against Liberty's 0.620 fF.
 
 Not run for this release: the four-state simulation and scan shift of the 1.15 GHz levels (CI runs scan shift of both grades and of the ECO bank), and ``make equivalence-meco`` outside CI (sign-off's own equivalence check passed).
+
+CI
+--
+
+A CI run of commit f70523b, in a clean clone with an empty environment, took 4,374 s and passed 69 of its 70 steps: the flow step failed on the ECO top's hand-off rule, which lacked its scripts' environment, and commit 93b65b8 mended it. A CI run of commit dfa1b49, in the same way, passed all 70 steps in 3,789 s. Its longest steps were the threshold test (974 s), the flow of both speed grades and the ECO (723 s), the producer-limit run's bad inputs (642 s) and the mutant proofs (125 s).
