@@ -263,7 +263,9 @@ A cancelled descriptor frees its queue entry and returns its pick credit without
 
 A cluster that takes a launch from its buffer and cannot start it returns it with a return completion (kind 3, below). Dispatch then reads the launch from its in-flight table and sends the same 128-bit packet, with the same tag, to another cluster. The tag stays in flight and the node's producer count does not change, so the bank sees nothing of the return. The returning cluster's in-flight count falls by one, and the new cluster's rises by one.
 
-The new cluster is chosen round-robin among the clusters that qualify as above, starting after the cluster that returned the launch, which comes last and takes the launch again only if no other cluster qualifies. The re-send uses one launch credit, is written to the in-flight table with its new cluster, and counts as a launch for the round-robin that follows. A returned launch goes ahead of new launches: while one waits, no new launch is made. Dispatch holds one returned launch at a time. While one waits, a completion queue whose oldest entry is another return is not served, and the other queues are. If a cluster qualifies and no completion is queued ahead of the return, the packet is on that cluster's launch port 5 cycles after the return was on the completion port. It takes 6 cycles when the returning cluster is the only one that qualifies and does so only because its in-flight count fell. In that case a second return of the same tag that dispatch takes in the first cycle of the wait (see Completions) is read from the in-flight table in the cycle in which the launch would go, and the packet goes out one cycle later, 7 cycles after the first return. While no cluster qualifies (for example, every cluster disabled), the returned launch waits, and so do new launches.
+The new cluster is chosen round-robin among the clusters that qualify as above, starting after the cluster that returned the launch, which comes last and takes the launch again only if no other cluster qualifies. The re-send uses one launch credit, is written to the in-flight table with its new cluster, and counts as a launch for the round-robin that follows. A returned launch goes ahead of new launches: while one waits or is parked (below), no new launch is made. If a cluster qualifies, no other returned launch waits or is parked, and no completion is queued ahead of the return, the packet is on that cluster's launch port 5 cycles after the return was on the completion port. It takes 6 cycles when the returning cluster is the only one that qualifies and does so only because its in-flight count fell. In that case a second return of the same tag that dispatch takes in the first cycle of the wait (see Completions) is read from the in-flight table in the cycle in which the launch would go, and the packet goes out one cycle later, 7 cycles after the first return. While no cluster qualifies (for example, every cluster disabled), the returned launch waits, and so do new launches.
+
+Dispatch sends returned launches again one at a time, and the one that it is about to send is the waiting launch. A return that dispatch takes while another returned launch waits is parked. Its cluster's in-flight count falls exactly as for any other return, and the launch stays in the in-flight table, marked as parked, until it is sent again. Returns are therefore taken from every completion queue whatever waits, and a cluster's in-flight count keeps falling through its own completions. While no returned launch waits and at least one is parked, dispatch reads the in-flight table one tag every third cycle, in tag order from where it stopped last (tag 0 after reset), and the first parked launch that it reads becomes the waiting launch. Each such read goes ahead of any completion that could be taken in its cycle, and holds off returns as a return's own table read does (see Completions). A parked launch therefore waits again within 770 cycles of the cycle in which the launch before it was sent again. The order in which parked launches are sent again is free.
 
 Completions
 -----------
@@ -285,11 +287,11 @@ An output completion reports ``count`` records that a launch wrote to the target
 
 A done completion reads the tag's entry in the in-flight table, frees the tag and the cluster's in-flight count, and becomes a done event for the launched node. A done completion whose tag is not in flight is dropped and its credit returned. It changes nothing else.
 
-A return completion frees the returning cluster's in-flight count and sends the launch again (see Launches). A return whose tag is not in flight is dropped and its credit returned, and changes nothing else. A cluster that returns a launch sends no done for it. A done or a return for the tag of a returned launch that still waits in dispatch is dropped and its credit returned.
+A return completion frees the returning cluster's in-flight count and sends the launch again (see Launches). A return whose tag is not in flight is dropped and its credit returned, and changes nothing else. A cluster that returns a launch sends no done for it. A done or a return for the tag of a returned launch that still waits or is parked in dispatch is dropped and its credit returned.
 
-Dispatch judges whether a done or a return meets a waiting returned launch in the cycle in which it takes the completion from its queue, not when it reads the in-flight table. The returned launch waits from the end of its own table read, 4 cycles after its return was on the completion port when the return met nothing queued ahead of it, up to and including the cycle in which it is sent again, which is the cycle before its packet is on a launch port. A done or a return of its tag that is taken in that time is dropped and its credit returned, even when the launch is sent before the completion's own table read. One that is taken later is a completion of the launch as sent again.
+Dispatch judges whether a done or a return meets a waiting returned launch in the cycle in which it takes the completion from its queue, not when it reads the in-flight table. The returned launch waits from the end of its own table read, 4 cycles after its return was on the completion port when the return met nothing queued ahead of it, up to and including the cycle in which it is sent again, which is the cycle before its packet is on a launch port. A done or a return of its tag that is taken in that time is dropped and its credit returned, even when the launch is sent before the completion's own table read. One that is taken later is a completion of the launch as sent again. A done or a return of a parked launch's tag that is taken after the return that parked it is dropped, up to the cycle in which the launch waits again, from which the rule above holds.
 
-A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with no other completion queued, a second return of the tag that is on a completion port from the cycle of the first one up to 2 cycles before the re-sent packet is on a launch port is dropped, and one that is on a completion port later is a return of the launch as sent again. When the packet goes out 5 cycles after the first return, the second return is dropped if it comes 0 to 3 cycles after the first, and taken as a return of the launch as sent again if it comes 4 or more cycles after it.
+A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. A return that is parked writes its mark into the table in the cycle after its read, so no done or return is taken in the cycle after a return that is parked. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with no other completion queued, a second return of the tag that is on a completion port from the cycle of the first one up to 2 cycles before the re-sent packet is on a launch port is dropped, and one that is on a completion port later is a return of the launch as sent again. When the packet goes out 5 cycles after the first return, the second return is dropped if it comes 0 to 3 cycles after the first, and taken as a return of the launch as sent again if it comes 4 or more cycles after it.
 
 A done or a return of a tag in flight acts for the cluster that the in-flight table names for that tag, whichever completion port it came on: that cluster's in-flight count falls, and a returned launch is sent again starting after that cluster. A cluster completes or returns only launches that it holds, so the two differ only for a completion that repeats one already sent, such as the second return above.
 
@@ -309,9 +311,10 @@ pick against a node write                     the order at the bank decides. A p
 pick against a producer limit write           a pick that finds producer count at or above the new limit is cancelled
 completion with a free tag                    dropped, credit returned, nothing else changes
 return with a free tag                        dropped, credit returned, nothing else changes
-return while no cluster qualifies             the returned launch waits, new launches wait behind it, other completion queues are served
+return while no cluster qualifies             the returned launch waits, new launches wait behind it, every completion queue is served
+return while another returned launch waits    taken, the cluster's in-flight count falls, and the launch is parked and sent again after the waiting one
 return and a done for another tag together    the order is free. Both are carried out, each reading the in-flight table in a cycle of its own
-done or return for a waiting returned launch  dropped, credit returned, the waiting launch is sent as before. Judged when the completion is taken, so one taken in the
+done or return for a waiting or parked launch dropped, credit returned, the returned launch is sent as before. Judged when the completion is taken, so one taken in the
                                               cycle in which the launch is sent is dropped too
 return of a launch that has been sent again   a return of the launch as sent again, for the cluster that the in-flight table names
 full in-flight table                          launches wait for a tag, the descriptor queue fills and picks stop when pick credits run out
@@ -319,7 +322,7 @@ no cluster with credit                        launches wait, nothing is dropped
 configuration behind a saturated bank         the configuration event reaches the bank within 20 cycles of reaching the head of the queue (see below)
 refresh against other events                  refresh takes only slots that no other event wants
 descriptors from several banks in one cycle   the order into dispatch is free. At most two wait in any bank's buffer
-several completions in one cycle              the order is free, each is taken within four cycles if the update path has credit
+several completions in one cycle              the order is free, each is taken within four cycles if the update path has credit and no returned launch is parked
 ============================================= ========================================================================================================
 
 Event priority at a bank is: pick, then a configuration event that has waited for four event slots (8 cycles at the head of the command queue), then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. A configuration event that has waited 16 cycles also holds off picks to its bank, and then takes the slot that is kept free for a relaunch, so that it reaches the bank's event register within 18 cycles of reaching the head of the queue. The command queue is served in order. A write to all banks leaves the queue once the last bank has taken it, each bank in its own slot.
