@@ -53,12 +53,14 @@ After ``rst_n`` rises every bank writes 0 to every record word and every key row
 ================================ =========================================================
 port                             during reset and the SRAM clear
 ================================ =========================================================
-``command_ready``                0. It rises only once the block is ready.
-``launchN_valid``                0
-``completionN_credit``           0. Once the block is ready it pulses 8 times, one pulse a cycle, one for each free completion queue entry.
+``command_ready``                0 from the third rising edge at which ``rst_n`` is sampled low. It rises only once the block is ready.
+``launchN_valid``                0 from the fourth rising edge at which ``rst_n`` is sampled low
+``completionN_credit``           0 from the fourth rising edge at which ``rst_n`` is sampled low. Once the block is ready it pulses 8 times, one pulse a cycle, one for each free completion queue entry.
 ``launchN_credit``               ignored. Every launch credit counter is 0 after reset.
 ``completionN_valid``            must be 0, since the cluster holds no credit
 ================================ =========================================================
+
+Before those edges ``command_ready`` can still be 1 and a launch or a completion credit can still be passed. Such a transfer is lost with the reset, which the command processor and the clusters share. Once the block is ready the first completion credits come 263 cycles after ``rst_n`` rises, and ``command_ready`` rises 3 cycles later, 266 cycles after ``rst_n`` rises.
 
 A cluster sends its launch credits only after it has received its first completion credit, and the block counts launch credits from then on, so no launch credit pulse is lost to the reset pipeline. Every port accepts a transfer in the first cycle that its credit or ready allows.
 
@@ -102,7 +104,7 @@ bits      field
 [15:0]    data
 ========= ==============================================================
 
-A register write to a bank is forwarded with its address unchanged. Bits that a format does not list are ignored.
+A register write to a bank is forwarded with its address unchanged. A register takes the low bits of ``data`` that its width gives (a cluster limit written as 0x200 is 0). Bits that a format does not list are ignored.
 
 The command processor must report the records of a node in slot order. An enqueue is sent only after its records are written to memory, and the records of output completions (see below) follow the same rule, so that the records that the tail covers are always written.
 
@@ -153,7 +155,7 @@ Dispatch registers
 address  name                  width reset    function
 ======== ===================== ===== ======== ============================================
 0        cluster enable        4     0xF      bit N enables launches to cluster N
-1 to 4   cluster limit N-1     9     256      most launches in flight to cluster N-1, 0 stops launches, values above 256 act as 256
+1 to 4   cluster limit N-1     9     256      most launches in flight to cluster N-1, 0 stops launches, 257 to 511 act as 256
 5 to 255 unused                                written and ignored
 ======== ===================== ===== ======== ============================================
 
@@ -257,7 +259,7 @@ bits      width field
 
 Bits [127:125] are 0. The record address is exact, since the batch does not cross the wrap point.
 
-A cluster is chosen round-robin, starting after the last cluster launched to, among the clusters that are enabled, hold at least one launch credit and have fewer launches in flight than their limit. A launch uses one credit. Launches wait while no cluster qualifies, and wait while no tag is free.
+A cluster is chosen round-robin, starting after the last cluster launched to (at cluster 0 for the first launch after reset), among the clusters that are enabled, hold at least one launch credit and have fewer launches in flight than their limit. A launch uses one credit. A cluster's launch buffer holds at most 255 entries, because the block counts at most 255 launch credits of a cluster that it has not used. Launches wait while no cluster qualifies, and wait while no tag is free.
 
 A cancelled descriptor frees its queue entry and returns its pick credit without a tag or a launch.
 
@@ -283,6 +285,8 @@ bits      field
 [7:0]     tag (launch done, launch returned)
 ========= =====================================================================
 
+A completion of kind 0 is dropped at the port register and takes no queue entry, so its credit can come back ahead of the credits of completions queued before it. Bits that the format does not list are ignored.
+
 An output completion reports ``count`` records that a launch wrote to the target node's queue, and becomes a fill event for that node. A cluster reserves queue slots for its output in the order in which the target node's tail will advance, and reports its records in that slot order across all clusters and the command processor, each only after the records are written. Completions from different clusters can be taken in either order. A fill only adds to tail and fill, so once every reported record is written the order in which fills are applied does not change the result.
 
 A done completion reads the tag's entry in the in-flight table, frees the tag and the cluster's in-flight count, and becomes a done event for the launched node. A done completion whose tag is not in flight is dropped and its credit returned. It changes nothing else.
@@ -295,7 +299,7 @@ A completion that is on a completion port in cycle c is at the head of an empty 
 
 A done or a return of a tag in flight acts for the cluster that the in-flight table names for that tag, whichever completion port it came on: that cluster's in-flight count falls, and a returned launch is sent again starting after that cluster. A cluster completes or returns only launches that it holds, so the two differ only for a completion that repeats one already sent, such as the second return above.
 
-Completions are taken one a cycle, round-robin over the four queues.
+Completions are taken one a cycle, round-robin over the four queues, starting at queue 0 after reset.
 
 Where requests meet
 -------------------
@@ -325,7 +329,7 @@ descriptors from several banks in one cycle   the order into dispatch is free. A
 several completions in one cycle              the order is free, each is taken within four cycles if the update path has credit and no returned launch is parked
 ============================================= ========================================================================================================
 
-Event priority at a bank is: pick, then a configuration event that has waited for four event slots (8 cycles at the head of the command queue), then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. A configuration event that has waited 16 cycles also holds off picks to its bank, and then takes the slot that is kept free for a relaunch, so that it reaches the bank's event register within 18 cycles of reaching the head of the queue. The command queue is served in order. A write to all banks leaves the queue once the last bank has taken it, each bank in its own slot.
+Event priority at a bank is: pick, then a configuration event that has waited for four event slots (8 cycles at the head of the command queue), then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. A configuration event that has waited 16 cycles also holds off picks to its bank, and then takes the slot that is kept free for a relaunch, so that it reaches the bank within 20 cycles of reaching the head of the queue. The command queue is served in order. A write to all banks leaves the queue once the last bank has taken it, each bank in its own slot.
 
 Enqueues from the command port and fills from completions are applied in the order of the priority above, not in the order of arrival. Each source keeps its own order. The top keeps a bank's slot free in the cycle before a pick of that bank can be due, so that a relaunch never waits for the event spacing.
 
