@@ -57,6 +57,11 @@ completion engine   ``wgs_completion_engine``    one completion a cycle, fill an
 dispatch registers  ``wgs_dispatch_registers``   cluster enables and limits
 =================== ============================ ===========================================================
 
+Returned launches
+~~~~~~~~~~~~~~~~~
+
+The packet builder holds one returned launch, read from the in-flight table by its return, until a cluster qualifies for it. A return that the completion engine takes while that launch waits is parked instead: its table read frees the returning cluster's count as any return does, and in the next cycle the engine writes the entry back with bit 127 set, a bit that launches and re-sends write as 0. A count of parked launches blocks new launches. While no returned launch waits and the count is not zero, the engine reads the table itself, one tag every third cycle from a pointer that wraps at 256, and the first entry that is in flight with bit 127 set loads the packet builder as a return's table data does. Since a done's tag may be parked, a done frees its tag in the check stage, once the table data shows bit 127 clear, and a second completion of that tag in the read stage behind it is dropped.
+
 Top
 ---
 
@@ -225,7 +230,7 @@ The RTL is frozen as of commit 76ccc93, together with the outlines above. The la
 
 Dispatch's RTL was changed after the freeze, in the RTL itself rather than as an ECO patch. Sign-off's rtl report showed that no output depended on the in-flight table's low SRAM, because only the node and cluster of a stored launch were ever read, by a done completion, so the check's synthesis dropped that macro. The change gives the stored launch a function: a returned launch is read back from the table and sent again unchanged (Interface, section Launches), so both SRAMs' read data now reach the launch ports.
 
-A second change to the same logic followed from the bench's waiting run. A return of the tag whose launch already waited to be sent again stood behind that launch at the head of its completion queue, so with no cluster enabled its credit never came back, against the rule in Interface, section Where requests meet. The completion engine now takes such a return while the launch waits, and drops it with its credit returned.
+The completion engine was changed after the freeze as well, so that returns are taken from every completion queue while a returned launch waits (section Dispatch, Returned launches).
 
 The top's RTL was changed after the freeze too, in the event router's refresh sweep. A request during a sweep restarted it at node 0, so a pressure that crossed a level more often than a sweep lasts (2,048 refresh events, at least 4,096 cycles) restarted it for ever, and an idle node with a high id kept a key built under the old level. The sweep now goes on from where it is and ends 2,048 refresh events after the latest request (Interface, section Where requests meet). The bench's sweep run, with the pressure crossing level 1 every 1,000 cycles, covers it.
 

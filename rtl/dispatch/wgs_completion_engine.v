@@ -11,13 +11,19 @@ module wgs_completion_engine (
     input [7:0] launch_tag,
     output [255:0] tags_in_flight,
     output table_read,
+    output table_busy,
     output [7:0] table_tag,
+    input table_parked,
     input [1:0] table_cluster,
     input [12:0] table_node,
+    output reg park,
+    output [7:0] park_tag,
+    output parked_any,
     input return_waiting,
     input [7:0] waiting_tag,
     input resend_stalled,
-    output reg returned,
+    output returned,
+    output reg return_checked,
     output reg [3:0] cluster_done,
     output reg update_valid,
     output reg update_kind,
@@ -30,7 +36,10 @@ module wgs_completion_engine (
     // stage occupancy
     reg read_valid;
     reg [1:0] read_kind;
+    reg read_fetch;
+    reg read_park;
     reg check_valid;
+    reg check_fetch;
     reg return_first;
     reg [2:0] buffered;
 
@@ -41,16 +50,17 @@ module wgs_completion_engine (
     // a return needs no room in the update buffer
     wire room = ({2'd0, read_update} + {2'd0, check_valid} + buffered) < BUFFER_DEPTH;
 
-    // One return is carried at a time, from its table read until it is sent again. Table reads
-    // wait in the two cycles before it can first go, the second for the case that only the
+    // One return or search read is in the table stages at a time. Table reads wait in the two
+    // cycles before a returned launch can first go, the second for the case that only the
     // returning cluster's freed count lets it go, and whenever a read alone holds it back, so
     // that a stream of dones never delays it.
-    wire return_busy = (read_valid & read_return) | returned | return_waiting;
-    wire reads_held = returned | return_first | resend_stalled;
+    wire return_busy = (read_valid & read_return) | return_checked | park | check_fetch;
+    wire reads_held = return_checked | check_fetch | return_first | resend_stalled | (read_valid & read_park);
 
-    // A return of the tag that waits to be sent again is taken while it waits, and is dropped with
-    // its credit returned, so that it never stands behind the launch that it names.
-    wire return_idle = return_busy & ~(read_valid & read_return) & ~returned;
+    // A return taken while a returned launch waits is parked in the table, one cycle after its
+    // read, so no table read follows it directly. One of the waiting tag is dropped with its
+    // credit returned, so that it never stands behind the launch that it names.
+    wire return_idle = return_waiting & ~return_busy;
     reg [3:0] eligible;
     reg [3:0] waiting_hit;
     integer queue;
@@ -59,7 +69,7 @@ module wgs_completion_engine (
         for (queue = 0; queue < 4; queue = queue + 1) begin
             waiting_hit[queue] = return_idle & (entry_node[queue*13 +: 8] == waiting_tag);
             if (entry_kind[queue*2 +: 2] == 2'd3) begin
-                eligible[queue] = available[queue] & (~return_busy | waiting_hit[queue]);
+                eligible[queue] = available[queue] & ~return_busy;
             end else begin
                 eligible[queue] = available[queue] & room & ~(entry_kind[queue*2 + 1] & reads_held);
             end
@@ -85,7 +95,15 @@ module wgs_completion_engine (
         end
     end
 
-    wire pick = queue_found;
+    // Parked launches are found by reading the table in tag order, one tag a read, while no
+    // returned launch waits. A search read goes ahead of the queues.
+    reg [8:0] parked;
+    reg [7:0] search_tag;
+
+    assign parked_any = parked != 9'd0;
+
+    wire search = parked_any & ~return_waiting & ~return_busy;
+    wire pick = queue_found & ~search;
 
     assign take = {4{pick}} & (4'd1 << chosen_queue);
 
@@ -104,8 +122,12 @@ module wgs_completion_engine (
     always @(posedge clk) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
+            search_tag <= 8'd0;
         end else begin
-            read_valid <= pick;
+            read_valid <= pick | search;
+            if (search) begin
+                search_tag <= search_tag + 8'd1;
+            end
         end
     end
 
@@ -113,8 +135,16 @@ module wgs_completion_engine (
     reg read_drop;
 
     always @(posedge clk) begin
-        if (pick) begin
+        if (search) begin
+            read_drop <= 1'b0;
+            read_fetch <= 1'b1;
+            read_park <= 1'b0;
+            read_kind <= 2'd3;
+            read_node <= {5'd0, search_tag};
+        end else if (pick) begin
             read_drop <= waiting_hit[chosen_queue];
+            read_fetch <= 1'b0;
+            read_park <= return_waiting & (entry_kind[chosen_queue*2 +: 2] == 2'd3) & ~waiting_hit[chosen_queue];
             read_kind <= entry_kind[chosen_queue*2 +: 2];
             read_count <= entry_count[chosen_queue*16 +: 16];
             read_node <= entry_node[chosen_queue*13 +: 13];
@@ -127,13 +157,19 @@ module wgs_completion_engine (
 
     reg [255:0] in_flight;
     reg [12:0] check_node;
+    reg check_done;
 
-    // a done or return for the launch that is being returned is dropped
-    wire waiting_match = (return_waiting && waiting_tag == read_node[7:0]) || (returned && check_node[7:0] == read_node[7:0]);
-    wire tag_known = in_flight[read_node[7:0]] & ~waiting_match & ~(read_return & read_drop);
-    wire release_tag = read_valid & read_done & ~waiting_match;
+    // A done or return for the launch that is being returned is dropped, and so is one for a tag
+    // whose done is in the check stage, which frees the tag only at the end of that stage.
+    wire read_in_flight = in_flight[read_node[7:0]];
+    wire waiting_match = (return_waiting && waiting_tag == read_node[7:0]) || (return_checked && check_node[7:0] == read_node[7:0])
+        || (check_valid && check_done && check_node[7:0] == read_node[7:0]);
+    wire tag_known = read_in_flight & ~waiting_match & ~(read_return & read_drop);
 
-    // clearing a tag that is already free is harmless, and no launch writes in a read cycle
+    // a done frees its tag once the table shows that the launch is not parked
+    wire release_tag = check_valid & check_done & ~table_parked;
+
+    // the tag that a launch takes is never the one being freed
     integer tag;
 
     always @(posedge clk) begin
@@ -143,7 +179,7 @@ module wgs_completion_engine (
             for (tag = 0; tag < 256; tag = tag + 1) begin
                 if (launch && launch_tag == tag[7:0]) begin
                     in_flight[tag] <= 1'b1;
-                end else if (release_tag && read_node[7:0] == tag[7:0]) begin
+                end else if (release_tag && check_node[7:0] == tag[7:0]) begin
                     in_flight[tag] <= 1'b0;
                 end
             end
@@ -153,18 +189,40 @@ module wgs_completion_engine (
     assign tags_in_flight = in_flight;
 
     // check stage, table data arrives
-    reg check_done;
     reg [15:0] check_count;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             check_valid <= 1'b0;
-            returned <= 1'b0;
+            return_checked <= 1'b0;
+            park <= 1'b0;
+            check_fetch <= 1'b0;
             return_first <= 1'b0;
         end else begin
             check_valid <= read_update & (~read_done | tag_known);
-            returned <= read_valid & read_return & tag_known;
+            return_checked <= read_valid & read_return & ~read_fetch & ~read_park & tag_known;
+            park <= read_valid & read_park & tag_known;
+            check_fetch <= read_valid & read_fetch & read_in_flight;
             return_first <= returned;
+        end
+    end
+
+    // A launch in the table is parked while its top bit is set. A repeated return of a parked tag
+    // writes the same entry again and changes nothing else.
+    wire park_new = park & ~table_parked;
+    wire fetched = check_fetch & table_parked;
+
+    assign returned = (return_checked & ~table_parked) | fetched;
+    assign park_tag = check_node[7:0];
+    assign table_busy = table_read | park;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            parked <= 9'd0;
+        end else if (park_new) begin
+            parked <= parked + 9'd1;
+        end else if (fetched) begin
+            parked <= parked - 9'd1;
         end
     end
 
@@ -177,9 +235,10 @@ module wgs_completion_engine (
     end
 
     wire [29:0] update_entry = {check_done, check_done ? table_node : check_node, check_count};
+    wire check_write = check_valid & ~(check_done & table_parked);
 
     // a return frees its count in the cluster that the table names, as a done does
-    wire freed = (check_valid & check_done) | returned;
+    wire freed = (check_valid & check_done & ~table_parked) | (return_checked & ~table_parked) | park_new;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -229,7 +288,7 @@ module wgs_completion_engine (
     end
 
     always @(posedge clk) begin
-        if (check_valid) begin
+        if (check_write) begin
             entries[write_pointer] <= update_entry;
         end
     end
@@ -240,13 +299,13 @@ module wgs_completion_engine (
             read_pointer <= 2'd0;
             buffered <= 3'd0;
         end else begin
-            if (check_valid) begin
+            if (check_write) begin
                 write_pointer <= write_pointer + 2'd1;
             end
             if (send) begin
                 read_pointer <= read_pointer + 2'd1;
             end
-            buffered <= buffered + {2'd0, check_valid} - {2'd0, send};
+            buffered <= buffered + {2'd0, check_write} - {2'd0, send};
         end
     end
 
@@ -279,10 +338,12 @@ module wgs_completion_engine (
 
     always @(posedge clk) begin
         if (rst_n && checks_armed) begin
-            assert (!(check_valid && !send && buffered == BUFFER_DEPTH));
-            assert (!(pick && entry_kind[chosen_queue*2 +: 2] == 2'd3 && return_busy && !waiting_hit[chosen_queue]));
+            assert (!(check_write && !send && buffered == BUFFER_DEPTH));
+            assert (!(pick && entry_kind[chosen_queue*2 +: 2] == 2'd3 && return_busy));
             assert (!(returned && return_waiting));
             assert (!(return_waiting && !in_flight[waiting_tag]));
+            assert (!(park_new && parked == 9'd256));
+            assert (!(fetched && !parked_any));
         end
     end
 

@@ -96,6 +96,8 @@ module wgs_dispatch (
     wire table_busy;
     wire [255:0] tags_in_flight;
     wire returned;
+    wire return_checked;
+    wire parked_any;
     wire [126:0] returned_entry;
     wire return_waiting;
     wire [7:0] waiting_tag;
@@ -123,6 +125,8 @@ module wgs_dispatch (
         .table_busy(table_busy),
         .tags_in_flight(tags_in_flight),
         .returned(returned),
+        .return_checked(return_checked),
+        .parked_any(parked_any),
         .table_entry(returned_entry),
         .return_waiting(return_waiting),
         .waiting_tag(waiting_tag),
@@ -136,19 +140,19 @@ module wgs_dispatch (
         .launch_packet(launch_packet)
     );
 
-    // in-flight table, the cluster goes into the spare packet bits
+    // in-flight table, the cluster and the parked mark go into the spare packet bits
+    wire table_read;
     wire [7:0] table_tag;
-    // verilator lint_off UNUSEDSIGNAL
-    // the top bit is written 0
     wire [127:0] table_entry;
-    // verilator lint_on UNUSEDSIGNAL
+    wire park;
+    wire [7:0] park_tag;
 
     wgs_inflight_table u_inflight_table (
         .clk(clk),
-        .write_enable(launch | resend),
-        .write_tag(return_waiting ? resend_packet[111:104] : launch_tag),
-        .write_entry({1'b0, launch_cluster, return_waiting ? resend_packet : launch_packet[124:0]}),
-        .read_enable(table_busy),
+        .write_enable(launch | resend | park),
+        .write_tag(park ? park_tag : return_waiting ? resend_packet[111:104] : launch_tag),
+        .write_entry(park ? {1'b1, table_entry[126:0]} : {1'b0, launch_cluster, return_waiting ? resend_packet : launch_packet[124:0]}),
+        .read_enable(table_read),
         .read_tag(table_tag),
         .read_entry(table_entry)
     );
@@ -170,6 +174,7 @@ module wgs_dispatch (
         if (reset_n && checks_armed) begin
             assert (!(launch && table_busy));
             assert (!(resend && table_busy));
+            assert (!(park && (launch || resend || table_read)));
         end
     end
 
@@ -329,14 +334,20 @@ module wgs_dispatch (
         .launch(launch),
         .launch_tag(launch_tag),
         .tags_in_flight(tags_in_flight),
-        .table_read(table_busy),
+        .table_read(table_read),
+        .table_busy(table_busy),
         .table_tag(table_tag),
+        .table_parked(table_entry[127]),
         .table_cluster(table_entry[126:125]),
         .table_node(table_entry[124:112]),
+        .park(park),
+        .park_tag(park_tag),
+        .parked_any(parked_any),
         .return_waiting(return_waiting),
         .waiting_tag(waiting_tag),
         .resend_stalled(resend_stalled),
         .returned(returned),
+        .return_checked(return_checked),
         .cluster_done(cluster_done),
         .update_valid(update_valid),
         .update_kind(update_kind),

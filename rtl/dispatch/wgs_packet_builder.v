@@ -13,6 +13,8 @@ module wgs_packet_builder (
     input table_busy,
     input [255:0] tags_in_flight,
     input returned,
+    input return_checked,
+    input parked_any,
     input [126:0] table_entry,
     output return_waiting,
     output [7:0] waiting_tag,
@@ -168,11 +170,12 @@ module wgs_packet_builder (
         end
     end
 
-    // A table read owns the in-flight table for this cycle. New launches also wait from the
-    // cycle in which a return's table data arrives, so none goes out ahead of the returned one.
+    // A table read or a park owns the in-flight table for this cycle. New launches also wait from
+    // the cycle in which a return's table data arrives, and while any returned launch is parked,
+    // so none goes out ahead of a returned one.
     assign resend = returned_valid & cluster_found & ~table_busy;
     assign resend_stalled = returned_valid & cluster_found & table_busy;
-    assign launch = staged & spare_valid & cluster_found & ~table_busy & ~returned_valid & ~returned;
+    assign launch = staged & spare_valid & cluster_found & ~table_busy & ~returned_valid & ~return_checked & ~parked_any;
 
     always @(posedge clk) begin
         if (!rst_n) begin
