@@ -220,7 +220,7 @@ all: handoff
 handoff: $(addprefix handoff-,$(LEVELS) wgs_top)
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: final-% views-%
-	@env $(call level_env,$*) CORNER_LIBS="$(SS_LIBS)" PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" \
+	@env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" PNR_RUN="$(PNR_RUN)" \
 		GRADE=$(GRADE) BUILD_ROOT=$(BUILD_ROOT) flow/handoff.sh $*
 
 handoff-wgs_top: final-wgs_top

@@ -101,7 +101,7 @@ flat-timing-eco:
 .PHONY: handoff-wgs_bank_eco handoff-wgs_top_eco
 handoff: handoff-wgs_bank_eco handoff-wgs_top_eco
 handoff-wgs_bank_eco: eco-views
-	@$(eco_env) CORNER_LIBS="$(SS_LIBS)" PNR_HOOKS=$(PNR_HOOKS) PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_bank_eco
+	@$(eco_env) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_bank_eco
 
 handoff-wgs_top_eco: eco-top
 	@$(STAGE) $(ECO_TOP) handoff - "flow/top/handoff.sh flow/top/handoff.tcl constraints/wgs_top_func.sdc $(TOP_BUILD)/final.odb $(wildcard $(ECO_TOP)/views/*)" \

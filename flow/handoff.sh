@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Gathers one level's hand-off views: GDS, abstract, timing views, routed netlist, parasitics and the
-# constraints of each mode.
+# constraints of each mode (and, for a partition, of each corner).
 #   flow/handoff.sh LEVEL, or wgs_bank_eco, wgs_top_eco, wgs_bank_1150_meco or wgs_top_1150_meco
 set -euo pipefail
 
@@ -32,11 +32,21 @@ for mode in func shift; do
     if [ "$level" = wgs_top ]; then
         env MODE=$mode HANDOFF_DIR=$out $PNR_RUN flow/top/handoff_sdc.tcl > $build/logs/handoff_${name}_$mode.log 2>&1 \
             || { tail -20 $build/logs/handoff_${name}_$mode.log; exit 1; }
-    else
-        env MODE=$mode SIGNOFF_ROLE=slow CLOCK_TREE_BUILT=1 STAGE_IN=final HANDOFF_DIR=$out \
-            $PNR_RUN flow/handoff_sdc.tcl > $build/logs/handoff_${name}_$mode.log 2>&1 \
-            || { tail -20 $build/logs/handoff_${name}_$mode.log; exit 1; }
+        continue
     fi
+    # The partitions' constraints are written by the sign-off's timer, once for each of its corners, so that the
+    # reference register of every port budget is the one that it picks on the same parasitics.
+    for corner in SS TT FF; do
+        case $corner in
+            SS) role=slow libs=$SS_LIBS ;;
+            TT) role=typical libs=$TT_LIBS ;;
+            FF) role=fast libs=$FF_LIBS ;;
+        esac
+        log=$build/logs/handoff_${name}_${mode}_$corner.log
+        env MODE=$mode CORNER=$corner SIGNOFF_MODE=$mode SIGNOFF_CORNER=$corner SIGNOFF_ROLE=$role \
+            CORNER_LIBS="$libs" BUILD_DIR=$build HANDOFF_DIR=$out openroad -no_init -exit flow/handoff_sdc.tcl > $log 2>&1 \
+            || { tail -20 $log; exit 1; }
+    done
 done
 
 files=("$gds" "$build/final.v" "$views/$level.lef")
@@ -54,7 +64,15 @@ for corner in ss tt ff; do
     cp "$views/${level}_$corner.lib" "$out/"
     cp "$build/final_$corner.spef" "$out/${level}_$corner.spef"
 done
-for mode in func shift; do
-    [ -s "$out/${level}_$mode.sdc" ] || { echo "handoff $name: no $mode constraints written"; exit 1; }
+# the partitions' constraints depend on the corner's role, so they are handed off for each mode and corner
+sdc_files=("$out/${level}_func.sdc" "$out/${level}_shift.sdc")
+if [ "$level" != wgs_top ]; then
+    sdc_files=()
+    for mode in func shift; do
+        for corner in ss tt ff; do sdc_files+=("$out/${level}_${mode}_$corner.sdc"); done
+    done
+fi
+for file in "${sdc_files[@]}"; do
+    [ -s "$file" ] || { echo "handoff $name: no constraints written in $file"; exit 1; }
 done
 ls "$out"
