@@ -222,6 +222,35 @@ handoff: $(addprefix handoff-,$(LEVELS) wgs_top)
 $(addprefix handoff-,$(LEVELS)): handoff-%: final-% views-%
 	@env $(call level_env,$*) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" PNR_RUN="$(PNR_RUN)" \
 		GRADE=$(GRADE) BUILD_ROOT=$(BUILD_ROOT) flow/handoff.sh $*
+	@$(call handoff_check,$*$(if $(GRADE),_$(GRADE)),$*)
+
+# A partition's hand-off constraints against those that the sign-off reads, for each mode and corner
+# (handoff_check NAME, CELL[, ARGUMENTS]). Each timer session takes two threads, four at a time.
+handoff_check = env $(call level_env,$(2)) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" THREADS=2 \
+	python3 scripts/handoff_check.py $(1) --jobs 4 $(3)
+.PHONY: $(addprefix handoff-check-,$(LEVELS)) handoff-check-fails
+HANDOFF_CHECK_ARGS ?=
+$(addprefix handoff-check-,$(LEVELS)): handoff-check-%:
+	@$(call handoff_check,$*$(if $(GRADE),_$(GRADE)),$*,$(HANDOFF_CHECK_ARGS))
+
+# bad inputs, from dispatch's own hand-off: the slow corner's file under every corner's name (the hand-off as it
+# was, one slow-role file for each mode), a corner's file missing, and a line that the check can't read
+HANDOFF_BAD := build/handoff_bad
+handoff-check-fails:
+	@test -s build/handoff/wgs_dispatch/wgs_dispatch_func_ss.sdc || { echo "$@: no hand-off of wgs_dispatch, run make handoff-wgs_dispatch"; exit 1; }
+	@rm -rf $(HANDOFF_BAD)
+	@for case in slow missing unparsed; do mkdir -p $(HANDOFF_BAD)/$$case; cp build/handoff/wgs_dispatch/*.sdc $(HANDOFF_BAD)/$$case/; done
+	@for mode in func shift; do for corner in tt ff; do \
+		cp build/handoff/wgs_dispatch/wgs_dispatch_$${mode}_ss.sdc $(HANDOFF_BAD)/slow/wgs_dispatch_$${mode}_$$corner.sdc; done; done
+	@rm $(HANDOFF_BAD)/missing/wgs_dispatch_shift_tt.sdc
+	@cat tests/cases/handoff_bad/unparsed.sdc >> $(HANDOFF_BAD)/unparsed/wgs_dispatch_func_ss.sdc
+	@$(call expect_failure,hand-off with the slow role at every corner,$(HANDOFF_BAD)/slow.log,\
+		func FF: .* set_input_delay -min -add_delay: sign-off -8 .* hand-off -1 ,\
+		$(call handoff_check,wgs_dispatch,wgs_dispatch,--handoff $(HANDOFF_BAD)/slow --work $(HANDOFF_BAD)/slow.work --only func:FF --only shift:TT))
+	@$(call expect_failure,hand-off without a corner,$(HANDOFF_BAD)/missing.log,FAIL wgs_dispatch shift TT: no file,\
+		$(call handoff_check,wgs_dispatch,wgs_dispatch,--handoff $(HANDOFF_BAD)/missing --work $(HANDOFF_BAD)/missing.work --only shift:TT))
+	@$(call expect_failure,hand-off with a line the check cannot read,$(HANDOFF_BAD)/unparsed.log,can.t parse,\
+		$(call handoff_check,wgs_dispatch,wgs_dispatch,--handoff $(HANDOFF_BAD)/unparsed --work $(HANDOFF_BAD)/unparsed.work --only func:SS))
 
 handoff-wgs_top: final-wgs_top
 	@$(top_env) PNR_RUN="$(PNR_RUN)" GRADE=$(GRADE) BUILD_ROOT=$(BUILD_ROOT) flow/handoff.sh wgs_top

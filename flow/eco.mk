@@ -102,6 +102,7 @@ flat-timing-eco:
 handoff: handoff-wgs_bank_eco handoff-wgs_top_eco
 handoff-wgs_bank_eco: eco-views
 	@$(eco_env) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_bank_eco
+	@$(call handoff_check,wgs_bank_eco,wgs_bank)
 
 handoff-wgs_top_eco: eco-top
 	@$(STAGE) $(ECO_TOP) handoff - "flow/top/handoff.sh flow/top/handoff.tcl constraints/wgs_top_func.sdc $(TOP_BUILD)/final.odb $(wildcard $(ECO_TOP)/views/*)" \

@@ -121,6 +121,7 @@ flat-timing-meco:
 # hand-off views of the ECO bank and of the top with it, each corner's timing views in a session of its own
 handoff-wgs_bank_1150_meco: meco-views
 	@$(meco_env) SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" PNR_RUN="$(PNR_RUN)" flow/handoff.sh wgs_bank_1150_meco
+	@$(call handoff_check,wgs_bank_1150_meco,wgs_bank)
 
 meco_top_env = env CONSTRAINTS_DIR=constraints/1150 TOP_BUILD=$(MECO_TOP_BASE) TOP_VIEWS=$(MECO_TOP)/views \
 	THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TOP_HOOKS=$(TOP_HOOKS) \
