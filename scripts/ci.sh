@@ -84,6 +84,7 @@ for level in $levels; do
 done
 
 step scan_shift "scan shift through every chain" make scan-shift
+step - "hand-off constraints as sign-off reads them, every mode and corner" make handoff-check-wgs_bank handoff-check-wgs_dispatch
 
 # the 1.15 GHz speed grade, built by make all beside the released levels
 for level in $levels; do
@@ -95,6 +96,8 @@ for level in $levels; do
     step ${level}_1150_equivalence "equivalence ${level}_1150" make GRADE=1150 equivalence-$level
 done
 step scan_shift_1150 "scan shift through every chain of the speed grade" make GRADE=1150 scan-shift
+step - "hand-off constraints of the speed grade as sign-off reads them" \
+    make GRADE=1150 handoff-check-wgs_bank handoff-check-wgs_dispatch
 step - "flat timing of the speed grade" make GRADE=1150 flat-timing
 step - "edge at every partition clock pin of the speed grade" make GRADE=1150 clock-pin-slews
 
@@ -157,6 +160,7 @@ step - "floorplan check fails on a routed dispatch layout above 64%" \
 step - "flow check fails on a bad summary" \
     scripts/expect_failure.sh "FAIL wgs_bank route: worst setup slack at SS (ps): -4.5" python3 scripts/flow_check.py wgs_bank --build tests/cases/flow_bad
 step - "scan shift fails on a broken chain" make scan-shift-fails
+step - "hand-off check fails on the slow-role constraints at every corner" make handoff-check-fails
 
 echo "longest steps (s):"
 printf '%s\n' "${times[@]}" | sort -rn | head -8
