@@ -16,8 +16,11 @@ abstract             ``CELL.lef``                               pins and obstruc
 timing               ``CELL_ss.lib``, ``_tt``, ``_ff``          one corner each, written with only that corner loaded
 netlist              ``CELL.v``                                 routed netlist with scan inserted
 parasitics           ``CELL_ss.spef``, ``_tt``, ``_ff``         extracted from the routed layout
-constraints          ``CELL_func.sdc``, ``CELL_shift.sdc``      each mode as sign-off reads it, with propagated clocks
+constraints          ``CELL_MODE_ss.sdc``, ``_tt``, ``_ff``     each mode and corner as sign-off reads it (partitions)
+constraints          ``CELL_func.sdc``, ``CELL_shift.sdc``      each mode as sign-off reads it (top level)
 ==================== ========================================== ==============================================
+
+A partition's constraints differ by corner, since its port budgets hold the top's route and clock lateness at that corner. The bank and dispatch are therefore handed off with one file for each mode and corner, for example ``wgs_dispatch_func_ss.sdc``, ``wgs_dispatch_func_tt.sdc``, ``wgs_dispatch_func_ff.sdc`` and the same three for ``shift``, and each is read only at its own corner. At FF in ``func`` the cluster inputs of dispatch carry a hold input delay of -8 ps, and ``scan_out`` a hold output delay of -15 ps. The top's constraints are the same at every corner, so the top keeps one file for each mode. Every figure is a number, and each port budget counts from the clock pin of the register nearest the mean clock arrival at that corner, found on the level's own parasitics (sign-off's extraction can pick a neighbouring register). The hand-off of each partition compares every file with the constraints that sign-off reads for that mode and corner, on the routed layout, and stops on any difference in a port's delays, clock, reference register, load or driver.
 
 The top's netlist and parasitics hold the partitions as instances. The partitions' own netlists and parasitics complete the hierarchy. The kit has one set of extraction rules, so the three parasitics files of a level are equal. The SRAM timing views of the kit are typical only, and every path that touches an SRAM is an estimate.
 
