@@ -267,7 +267,7 @@ A cluster that takes a launch from its buffer and cannot start it returns it wit
 
 The new cluster is chosen round-robin among the clusters that qualify as above, starting after the cluster that returned the launch, which comes last and takes the launch again only if no other cluster qualifies. The re-send uses one launch credit, is written to the in-flight table with its new cluster, and counts as a launch for the round-robin that follows. A returned launch goes ahead of new launches: while one waits or is parked (below), no new launch is made. If a cluster qualifies, no other returned launch waits or is parked, and no completion is queued ahead of the return, the packet is on that cluster's launch port 5 cycles after the return was on the completion port. It takes 6 cycles when the returning cluster is the only one that qualifies and does so only because its in-flight count fell. In that case a second return of the same tag that dispatch takes in the first cycle of the wait (see Completions) is read from the in-flight table in the cycle in which the launch would go, and the packet goes out one cycle later, 7 cycles after the first return. While no cluster qualifies (for example, every cluster disabled), the returned launch waits, and so do new launches.
 
-Dispatch sends returned launches again one at a time, and the one that it is about to send is the waiting launch. A return that dispatch takes while another returned launch waits is parked. Its cluster's in-flight count falls exactly as for any other return, and the launch stays in the in-flight table, marked as parked, until it is sent again. Returns are therefore taken from every completion queue whatever waits, and a cluster's in-flight count keeps falling through its own completions. While no returned launch waits and at least one is parked, dispatch reads the in-flight table one tag every third cycle, in tag order from where it stopped last (tag 0 after reset), and the first parked launch that it reads becomes the waiting launch. Each such read goes ahead of any completion that could be taken in its cycle, and holds off returns as a return's own table read does (see Completions). A parked launch therefore waits again within 780 cycles of the cycle in which the launch before it was sent again. The order in which parked launches are sent again is free.
+Dispatch sends returned launches again one at a time, and the one that it is about to send is the waiting launch. A return that dispatch takes while another returned launch waits is parked, unless it is taken in the cycle in which the waiting launch is sent again, in which case it waits next. A parked return's cluster's in-flight count falls exactly as for any other return, and the launch stays in the in-flight table, marked as parked, until it is sent again. A return of a tag that is already parked is dropped with its credit returned, as a return of a free tag is. Returns are therefore taken from every completion queue whatever waits, and a cluster's in-flight count keeps falling through its own completions. While no returned launch waits and at least one is parked, dispatch searches the in-flight table. It reads one tag every third cycle, starting at the tag parked last and going on in tag order, and the first parked launch that it reads becomes the waiting launch. Each search read goes ahead of any completion that could be taken in its cycle, and no return is taken while the search goes on, so a completion queue whose oldest entry is a return waits for its end while the other queues are served. A parked launch therefore waits again within 780 cycles of the cycle in which the launch before it was sent again. The order in which parked launches are sent again is free.
 
 Completions
 -----------
@@ -295,7 +295,7 @@ A return completion frees the returning cluster's in-flight count and sends the 
 
 Dispatch judges whether a done or a return meets a waiting returned launch in the cycle in which it takes the completion from its queue, not when it reads the in-flight table. The returned launch waits from the end of its own table read, 4 cycles after its return was on the completion port when the return met nothing queued ahead of it, up to and including the cycle in which it is sent again, which is the cycle before its packet is on a launch port. A done or a return of its tag that is taken in that time is dropped and its credit returned, even when the launch is sent before the completion's own table read. One that is taken later is a completion of the launch as sent again. A done or a return of a parked launch's tag that is taken after the return that parked it is dropped, up to the cycle in which the launch waits again, from which the rule above holds.
 
-A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. No done or return is taken in the cycle after dispatch takes a return of another tag while a returned launch waits, whether that return is parked or dropped, because a park writes its mark into the table in the cycle after the return's read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with no other completion queued, a second return of the tag that is on a completion port from the cycle of the first one up to 2 cycles before the re-sent packet is on a launch port is dropped, and one that is on a completion port later is a return of the launch as sent again. When the packet goes out 5 cycles after the first return, the second return is dropped if it comes 0 to 3 cycles after the first, and taken as a return of the launch as sent again if it comes 4 or more cycles after it.
+A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. No done or return is taken in the cycle after dispatch takes a return of another tag while a returned launch waits and is not sent in that cycle, whether that return is parked or dropped, because a park writes its mark into the table in the cycle after the return's read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with no other completion queued, a second return of the tag that is on a completion port from the cycle of the first one up to 2 cycles before the re-sent packet is on a launch port is dropped, and one that is on a completion port later is a return of the launch as sent again. When the packet goes out 5 cycles after the first return, the second return is dropped if it comes 0 to 3 cycles after the first, and taken as a return of the launch as sent again if it comes 4 or more cycles after it.
 
 A done or a return of a tag in flight acts for the cluster that the in-flight table names for that tag, whichever completion port it came on: that cluster's in-flight count falls, and a returned launch is sent again starting after that cluster. A cluster completes or returns only launches that it holds, so the two differ only for a completion that repeats one already sent, such as the second return above.
 
@@ -326,7 +326,8 @@ no cluster with credit                        launches wait, nothing is dropped
 configuration behind a saturated bank         the configuration event reaches the bank within 20 cycles of reaching the head of the queue (see below)
 refresh against other events                  refresh takes only slots that no other event wants
 descriptors from several banks in one cycle   the order into dispatch is free. At most two wait in any bank's buffer
-several completions in one cycle              the order is free, each is taken within four cycles if the update path has credit and no returned launch is parked
+several completions in one cycle              the order is free, each is taken within four cycles if the update path has credit and none of them is a return
+returns close together                        a return taken while another waits is parked, and the search for it holds new launches back for up to 780 cycles
 ============================================= ========================================================================================================
 
 Event priority at a bank is: pick, then a configuration event that has waited for four event slots (8 cycles at the head of the command queue), then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. A configuration event that has waited 16 cycles also holds off picks to its bank, and then takes the slot that is kept free for a relaunch, so that it reaches the bank within 20 cycles of reaching the head of the queue. The command queue is served in order. A write to all banks leaves the queue once the last bank has taken it, each bank in its own slot.

@@ -60,7 +60,9 @@ dispatch registers  ``wgs_dispatch_registers``   cluster enables and limits
 Returned launches
 ~~~~~~~~~~~~~~~~~
 
-The packet builder holds one returned launch, read from the in-flight table by its return, until a cluster qualifies for it. A return that the completion engine takes while that launch waits is parked instead: its table read frees the returning cluster's count as any return does, and in the next cycle the engine writes the entry back with bit 127 set, a bit that launches and re-sends write as 0. A count of parked launches blocks new launches. While no returned launch waits and the count is not zero, the engine reads the table itself, one tag every third cycle from a pointer that wraps at 256, and the first entry that is in flight with bit 127 set loads the packet builder as a return's table data does. Since a done's tag may be parked, a done frees its tag in the check stage, once the table data shows bit 127 clear, and a second completion of that tag in the read stage behind it is dropped.
+The packet builder holds one returned launch, read from the in-flight table by its return, until a cluster qualifies for it. A return that the completion engine takes while that launch waits, other than in the cycle in which it is sent, is parked instead. Its table read frees the returning cluster's count as any return does, and in the next cycle the engine writes the entry back with bit 127 set. Launches and re-sends write that bit as 0, and it is not part of the packet. A return whose entry already has the bit set, whose tag is not in flight, or whose tag a done ahead of it frees, changes nothing and writes no mark. A tag is in flight from the launch that writes its entry until its done, so a mark left in the SRAM from before a reset is never read as a parked launch.
+
+A count of parked launches, with the table accesses of the parking return before it, keeps new launches back. While no returned launch waits and the count is not zero, the engine reads the table itself, one tag every third cycle from a pointer that is loaded with each parked tag and then counts up, and the first entry that is in flight with bit 127 set loads the packet builder as a return's table data does. No return is taken while it searches. Since a done's tag may be parked, a done frees its tag in the check stage, once the table data shows bit 127 clear, and a second completion of that tag in the read stage behind it is dropped.
 
 Top
 ---
@@ -226,18 +228,18 @@ After sign-off the bank's key function changes: below a configured pressure thre
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 76ccc93, together with the outlines above. The last change to the logic was 0a1076c, and 76ccc93 changed only when the assertions start. The specification, the testbench and the flow may still change. A change of the RTL after this point is an ECO, made as a patch on a copy, with its own sign-off configuration.
+The RTL was frozen as of commit 76ccc93, together with the outlines above, which stay frozen. A change of the bank's function asked for after sign-off is an ECO, made as a patch on a copy, with its own sign-off configuration. The RTL of dispatch and of the top was changed in place after the freeze, each time to mend a fault of the function that every configuration shares, and each change was followed by new layouts and sign-off of every configuration that holds the changed level.
 
 Dispatch's RTL was changed after the freeze, in the RTL itself rather than as an ECO patch. Sign-off's rtl report showed that no output depended on the in-flight table's low SRAM, because only the node and cluster of a stored launch were ever read, by a done completion, so the check's synthesis dropped that macro. The change gives the stored launch a function: a returned launch is read back from the table and sent again unchanged (Interface, section Launches), so both SRAMs' read data now reach the launch ports.
 
-The completion engine was changed after the freeze as well, so that returns are taken from every completion queue while a returned launch waits (section Dispatch, Returned launches).
+The completion engine was changed after the freeze as well, so that returns are taken from every completion queue while a returned launch waits (section Dispatch, Returned launches), and the layouts of every configuration were made again with it.
 
 The top's RTL was changed after the freeze too, in the event router's refresh sweep. A request during a sweep restarted it at node 0, so a pressure that crossed a level more often than a sweep lasts (2,048 refresh events, at least 4,096 cycles) restarted it for ever, and an idle node with a high id kept a key built under the old level. The sweep now goes on from where it is and ends 2,048 refresh events after the latest request (Interface, section Where requests meet). The bench's sweep run, with the pressure crossing level 1 every 1,000 cycles, covers it.
 
 The 1.15 GHz speed grade
 ------------------------
 
-A faster bin of the block has the same function, outlines, pins, partition placement and channels at 1.15 GHz: a functional clock of 869 ps, scan shift at 10 ns, 30 ps of setup and 8 ps of hold uncertainty, setup at SS 0.63 V 100 C with 5% OCV and hold at SS and FF. Its function is that of the key change (section Late change of the key): the bank is the released RTL with the key patch. The released 1.05 GHz design and its ECO do not change. The speed grade builds beside them (``make GRADE=1150``, under ``build/1150``), with its constraints in ``constraints/1150``, which set the figures that differ and read the released constraints, and its layout settings in ``flow/levels/1150``, read after each partition's own. Inside each partition the macro placement, grid, clock tree and placement and repair settings may change, each for a reason that a report of the speed grade gives.
+A faster bin of the block has the same function, outlines, pins, partition placement and channels at 1.15 GHz: a functional clock of 869 ps, scan shift at 10 ns, 30 ps of setup and 8 ps of hold uncertainty, setup at SS 0.63 V 100 C with 5% OCV and hold at SS and FF. Its function is that of the key change (section Late change of the key): the bank is the released RTL with the key patch. The speed grade builds beside them (``make GRADE=1150``, under ``build/1150``), with its constraints in ``constraints/1150``, which set the figures that differ and read the released constraints, and its layout settings in ``flow/levels/1150``, read after each partition's own. Inside each partition the macro placement, grid, clock tree and placement and repair settings may change, each for a reason that a report of the speed grade gives.
 
 The released layouts timed at 869 ps (``make baseline-1150``, setup at SS, with extracted wires: the key-change bank, dispatch, the top with the key-change bank's views, and the flat design) show where the 1.05 GHz layout misses. The key-change bank's key update misses most because its new cones were placed into the released bank's frozen placement and synthesized for 952 ps.
 

@@ -21,6 +21,7 @@ module wgs_completion_engine (
     output parked_any,
     input return_waiting,
     input [7:0] waiting_tag,
+    input resend,
     input resend_stalled,
     output returned,
     output reg return_checked,
@@ -122,16 +123,14 @@ module wgs_completion_engine (
     always @(posedge clk) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
-            search_tag <= 8'd0;
         end else begin
             read_valid <= pick | search;
-            if (search) begin
-                search_tag <= search_tag + 8'd1;
-            end
         end
     end
 
-    // a return taken as a waiting_hit is dropped even if the launch goes out before its table read
+    // A done or return taken as a waiting_hit is dropped even if the launch goes out before its
+    // table read. A return taken in the cycle in which the waiting launch goes is not parked, and
+    // waits next.
     reg read_drop;
 
     always @(posedge clk) begin
@@ -144,7 +143,7 @@ module wgs_completion_engine (
         end else if (pick) begin
             read_drop <= waiting_hit[chosen_queue];
             read_fetch <= 1'b0;
-            read_park <= return_waiting & (entry_kind[chosen_queue*2 +: 2] == 2'd3) & ~waiting_hit[chosen_queue];
+            read_park <= return_waiting & ~resend & (entry_kind[chosen_queue*2 +: 2] == 2'd3) & ~waiting_hit[chosen_queue];
             read_kind <= entry_kind[chosen_queue*2 +: 2];
             read_count <= entry_count[chosen_queue*16 +: 16];
             read_node <= entry_node[chosen_queue*13 +: 13];
@@ -164,7 +163,7 @@ module wgs_completion_engine (
     wire read_in_flight = in_flight[read_node[7:0]];
     wire waiting_match = (return_waiting && waiting_tag == read_node[7:0]) || (return_checked && check_node[7:0] == read_node[7:0])
         || (check_valid && check_done && check_node[7:0] == read_node[7:0]);
-    wire tag_known = read_in_flight & ~waiting_match & ~(read_return & read_drop);
+    wire tag_known = read_in_flight & ~waiting_match & ~read_drop;
 
     // a done frees its tag once the table shows that the launch is not parked
     wire release_tag = check_valid & check_done & ~table_parked;
@@ -223,6 +222,17 @@ module wgs_completion_engine (
             parked <= parked + 9'd1;
         end else if (fetched) begin
             parked <= parked - 9'd1;
+        end
+    end
+
+    // the search starts at the launch parked last
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            search_tag <= 8'd0;
+        end else if (search) begin
+            search_tag <= search_tag + 8'd1;
+        end else if (park_new) begin
+            search_tag <= park_tag;
         end
     end
 

@@ -345,6 +345,7 @@ module wgs_dispatch (
         .parked_any(parked_any),
         .return_waiting(return_waiting),
         .waiting_tag(waiting_tag),
+        .resend(resend),
         .resend_stalled(resend_stalled),
         .returned(returned),
         .return_checked(return_checked),
