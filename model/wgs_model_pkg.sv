@@ -160,12 +160,14 @@ package wgs_model_pkg;
 
   typedef class model_completion;
 
-  // A returned launch, from its completion until it is sent again. It frees an in-flight place of
-  // the returning cluster as a done does, so it goes through the credit bookkeeping as one.
+  // A returned launch, from its completion until it is sent again, whether it waits or is parked. It
+  // frees an in-flight place of the returning cluster as a done does, so it goes through the credit
+  // bookkeeping as one.
   class model_return extends model_update;
     int tag;
     bit [127:0] packet;
     longint taken_time;
+    longint resent_time;
     longint return_credits[$];
     model_completion completion;
 
@@ -174,6 +176,7 @@ package wgs_model_pkg;
       this.tag = tag;
       this.packet = packet;
       this.taken_time = -1;
+      this.resent_time = NEVER;
       this.return_credits.delete();
       this.completion = null;
     endfunction
@@ -328,10 +331,12 @@ package wgs_model_pkg;
     bit order_check[BANK_COUNT];
     launch_record last_launch;
 
-    // Returned launches. The credit of a return and every launch are registered, so a new launch
-    // seen after the return's credit was made after the return was taken.
+    // Returned launches, waiting or parked. The credit of a return and every launch are registered,
+    // so a new launch seen after the return's credit was made after the return was taken.
     longint return_settle = 0;
     model_return returned[$];
+    model_return return_history[$];
+    int most_returned;
     bit [127:0] tag_packet[TAG_COUNT];
     bit last_launch_resent;
     longint returns_seen;
@@ -396,6 +401,8 @@ package wgs_model_pkg;
       last_cluster = -1;
       recent.delete();
       returned.delete();
+      return_history.delete();
+      most_returned = 0;
       last_launch_resent = 0;
       returns_seen = 0;
       resends = 0;
@@ -505,8 +512,8 @@ package wgs_model_pkg;
       command_progress(now);
     endfunction
 
-    // Completions. A done or a return of a tag whose returned launch waits is held until the cycle
-    // in which dispatch took it is known. Any other is carried out when it is sent, because only a
+    // Completions. A done or a return of a tag whose returned launch waits or is parked is held until
+    // the cycle in which dispatch took it is known. Any other is carried out when it is sent, because only a
     // completion of the same tag could change its outcome before it is taken.
     function string completion_sent(int cluster, bit [63:0] word, longint now, bit repeated = 0);
       int kind = int'(word[63:62]);
@@ -576,6 +583,7 @@ package wgs_model_pkg;
         model_return launch = new(owner, tag, tag_packet[tag]);
         launch.completion = entry;
         returned.push_back(launch);
+        return_history.push_back(launch);
         inflight_low[owner]--;
         returns_seen++;
         entry.update = launch;
@@ -598,7 +606,10 @@ package wgs_model_pkg;
 
     // The cycle in which dispatch took a completion, where the ports fix it, or -1. It is the
     // earliest cycle when no other completion can be taken then, no other return is read then, no
-    // other returned launch waits and, for a done or an output, the update path surely has credit.
+    // launch of another tag is returned and, for a done or an output, the update path surely has
+    // credit. A parked return holds off completions in the cycle after its read, and the search for
+    // parked launches takes cycles that the ports do not show, so any other returned launch from its
+    // return to its re-send leaves the cycle open.
     function longint exact_take(model_completion entry, longint now);
       longint at = earliest_take(entry, 0, now);
       int dispatch_updates = 0;
@@ -622,7 +633,13 @@ package wgs_model_pkg;
         foreach (updates[i]) if (updates[i].cluster >= 0) dispatch_updates++;
         if (dispatch_updates >= 8) return -1;
       end
-      foreach (returned[i]) if (returned[i].tag != entry.tag) return -1;
+      foreach (return_history[i]) begin
+        model_return other = return_history[i];
+        if (other.tag != entry.tag && other.completion != null && other.completion.sent <= at
+            && at <= other.resent_time + 2) begin
+          return -1;
+        end
+      end
       return at;
     endfunction
 
@@ -645,9 +662,9 @@ package wgs_model_pkg;
       return 0;
     endfunction
 
-    // A completion that meets a waiting returned launch is dropped when dispatch takes it at the
+    // A completion that meets a waiting or parked launch is dropped when dispatch takes it at the
     // latest in the cycle before the re-sent packet is on a launch port, and otherwise completes the
-    // launch as sent again.
+    // launch as sent again. A parked launch waits again before it is sent, so one rule serves both.
     function string judge(model_completion entry, longint sent_again, longint now);
       longint earliest = earliest_take(entry, 1, now);
       longint taken = exact_take(entry, now);
@@ -666,6 +683,7 @@ package wgs_model_pkg;
       model_return entry = returned[index];
       string problem = "";
       returned.delete(index);
+      entry.resent_time = now;
       last_launch.time_seen = now;
       last_launch.cluster = cluster;
       last_launch.node = int'(packet[124:112]);
@@ -720,13 +738,18 @@ package wgs_model_pkg;
       if (completion_credits[cluster] > COMPLETION_QUEUE_DEPTH && completion_fifo[cluster].size() > 0) begin
         entry = completion_fifo[cluster].pop_front();
         entry.credited = now;
-        // taken while its returned launch still waits, so dropped
+        // taken while its returned launch still waits or is parked, so dropped
         note_return_credit(entry, now);
         entry.meets = null;
         update = entry.update;
         begin
           model_return launch;
-          if (update != null && $cast(launch, update)) launch.taken_time = now;
+          if (update != null && $cast(launch, update)) begin
+            int taken_returns = 0;
+            launch.taken_time = now;
+            foreach (returned[i]) if (returned[i].taken_time >= 0) taken_returns++;
+            most_returned = maximum(most_returned, taken_returns);
+          end
         end
         if (update != null) begin
           update.sure_time = now + update_settle + launch_latency;
@@ -806,6 +829,7 @@ package wgs_model_pkg;
         end
       end
       while (recent.size() > 0 && recent[0].credited >= 0 && recent[0].credited < now - 200) void'(recent.pop_front());
+      while (return_history.size() > 0 && return_history[0].resent_time < now - 200) void'(return_history.pop_front());
       for (int c = 0; c < CLUSTER_COUNT; c++) begin
         while (credit_times[c].size() > 0 && credit_times[c][0] + credit_settle <= now) void'(credit_times[c].pop_front());
         while (done_taken_times[c].size() > 0 && done_taken_times[c][0] <= now) begin
