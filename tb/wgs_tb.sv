@@ -1982,9 +1982,9 @@ module wgs_tb;
     for (int i = from; i < from + 4; i++) held[launch_log[i].cluster] = i;
     foreach (held[c]) if (held[c] < 0) give_up("four launches did not go to four clusters");
 
-    // Every cluster disabled, with new launches queued. The return waits and is taken, a second
-    // return waits in its queue, and the other queues are served, a done of the waiting tag among
-    // them.
+    // Every cluster disabled, with new launches queued. The return waits, a second return is taken
+    // and parked with a done and an output behind it, and the other queues are served, a done of the
+    // waiting tag among them.
     set_enable(0);
     from = launch_log.size();
     for (int i = 4; i < 8; i++) send(enqueue_word(nodes[i], 1));
@@ -1998,7 +1998,10 @@ module wgs_tb;
     clusters[1].inject(done_completion_word(TAG_COUNT - 1), now);
     clusters[1].inject_output(nodes[6], 3, order, now);
     cycles(40);
-    if (clusters[1].credits_received != credits_seen) error("a second return was taken while a returned launch waited");
+    if (clusters[1].credits_received != credits_seen + 3) begin
+      error($sformatf("%0d of 3 completion credits came back for a second return, a done and an output while a returned launch waited",
+                      clusters[1].credits_received - credits_seen));
+    end
     credits_seen = clusters[2].credits_received;
     release_done(launch_log[held[2]].tag);
     expect_credit(2, credits_seen, 30, "a done while a returned launch waited");
@@ -2011,7 +2014,8 @@ module wgs_tb;
     cycles(100);
     if (launch_log.size() != from) error("a launch went out with every cluster disabled");
 
-    // one cluster enabled: both returned launches go ahead of the new ones
+    // One cluster enabled: both returned launches go ahead of the new ones. The parked one waits
+    // for the search of the in-flight table.
     set_enable(4'b0100);
     enabled = last_taken_time;
     wait_launches(from + 1, 200);
@@ -2022,9 +2026,9 @@ module wgs_tb;
       error($sformatf("the waiting returned launch went out as node %0d tag %0d on cluster %0d", launch_log[from].node,
                       launch_log[from].tag, launch_log[from].cluster));
     end
-    wait_resend(launch_log[held[1]].tag, from, 200, resent);
-    if (launch_log[resent].time_seen - launch_log[from].time_seen > 16) begin
-      error($sformatf("the second returned launch went out %0d cycles after the first, 16 allowed",
+    wait_resend(launch_log[held[1]].tag, from, 1000, resent);
+    if (launch_log[resent].time_seen - launch_log[from].time_seen > 775) begin
+      error($sformatf("the parked returned launch went out %0d cycles after the first, 770 allowed for the search",
                       launch_log[resent].time_seen - launch_log[from].time_seen));
     end
     wait_launches(from + 10, 400);
