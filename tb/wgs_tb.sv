@@ -2515,6 +2515,343 @@ module wgs_tb;
     end
   endtask
 
+  // parked returns
+  longint park_gap = 0;
+
+  // the held launch at index goes back on its cluster's completion port in cycle at
+  task automatic schedule_return(int index, longint at);
+    if (!clusters[launch_log[index].cluster].return_held(launch_log[index].tag, at - 1)) begin
+      give_up($sformatf("cluster %0d holds no launch of tag %0d to return", launch_log[index].cluster,
+                        launch_log[index].tag));
+    end
+  endtask
+
+  task automatic schedule_done(int tag, longint at);
+    foreach (clusters[c]) begin
+      foreach (clusters[c].waiting[j]) begin
+        if (clusters[c].waiting[j].is_done && clusters[c].waiting[j].word[7:0] == 8'(tag)) begin
+          pending_completion entry = clusters[c].waiting[j];
+          clusters[c].waiting.delete(j);
+          entry.ready_time = at - 1;
+          clusters[c].waiting.push_front(entry);
+          clusters[c].done_allowance++;
+          return;
+        end
+      end
+    end
+    give_up($sformatf("no cluster holds the done of tag %0d", tag));
+  endtask
+
+  function automatic string tag_list(int tags[$]);
+    string text = "";
+    foreach (tags[i]) text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", tags[i])};
+    return text;
+  endfunction
+
+  function automatic bit resent_since(int tag, int from);
+    return resent_index.exists(tag) && resent_index[tag] >= from;
+  endfunction
+
+  function automatic string credits_owed();
+    string text = "";
+    foreach (clusters[c]) begin
+      longint owed = COMPLETION_QUEUE_DEPTH + clusters[c].completions_sent - clusters[c].credits_received;
+      if (owed > 0) text = {text, $sformatf(", cluster %0d has %0d completion%s without a credit", c, owed, (owed == 1) ? "" : "s")};
+    end
+    return text;
+  endfunction
+
+  // Waits until needed of the tags have gone out again since launch index from. A stretch of 3,000
+  // cycles without any launch while one is still to go is a hang.
+  task automatic await_resends(string name, int tags[$], int needed, int from, output bit hung);
+    longint start = now;
+    hung = 0;
+    forever begin
+      int missing[$];
+      foreach (tags[i]) if (!resent_since(tags[i], from)) missing.push_back(tags[i]);
+      if (tags.size() - missing.size() >= needed) return;
+      if (now - ((last_launch_time > start) ? last_launch_time : start) >= 3000) begin
+        error($sformatf("%s: hang, no launch went out for 3000 cycles while returned tags %s were still to go%s", name,
+                        tag_list(missing), credits_owed()));
+        hung = 1;
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // each tag out exactly once since from, on a cluster of mask
+  task automatic check_resent_once(string name, int tags[$], int from, int mask);
+    foreach (tags[i]) begin
+      int seen = 0;
+      for (int j = from; j < launch_log.size(); j++) begin
+        if (launch_log[j].tag == tags[i]) begin
+          seen++;
+          if (!mask[launch_log[j].cluster]) begin
+            error($sformatf("%s: tag %0d went out again to cluster %0d", name, tags[i], launch_log[j].cluster));
+          end
+        end
+      end
+      if (seen != 1) error($sformatf("%s: tag %0d went out %0d times after its return, once expected", name, tags[i], seen));
+    end
+  endtask
+
+  // the gap from one re-send of tags, or from start, to the next
+  task automatic check_gaps(string name, int tags[$], int from, longint start);
+    longint times[$];
+    longint last = start;
+    foreach (tags[i]) if (resent_since(tags[i], from)) times.push_back(launch_log[resent_index[tags[i]]].time_seen);
+    times.sort();
+    foreach (times[i]) begin
+      if (times[i] > last && times[i] - last > park_gap) park_gap = times[i] - last;
+      if (times[i] - last > 775) begin
+        error($sformatf("%s: a parked launch went out %0d cycles after the launch before it, 770 allowed for the search",
+                        name, times[i] - last));
+      end
+      if (times[i] > last) last = times[i];
+    end
+  endtask
+
+  task automatic check_credits(string name);
+    cycles(40);
+    foreach (clusters[c]) begin
+      if (clusters[c].credits_received != COMPLETION_QUEUE_DEPTH + clusters[c].completions_sent) begin
+        error($sformatf("%s: cluster %0d sent %0d completions and received %0d credits", name, c,
+                        clusters[c].completions_sent, clusters[c].credits_received));
+      end
+    end
+  endtask
+
+  // New records behind the returned launches go out once the held dones are released.
+  task automatic new_launches_follow(string name, int nodes[$]);
+    int from = launch_log.size();
+    longint start = now;
+    foreach (nodes[i]) send(enqueue_word(nodes[i], 1));
+    cycles(60);
+    hold_dones(0);
+    while (launch_log.size() < from + nodes.size()) begin
+      @(negedge clk);
+      if (now - ((last_launch_time > start) ? last_launch_time : start) >= 3000) begin
+        error($sformatf("%s: hang, %0d of %0d new launches went out in 3000 cycles%s", name, launch_log.size() - from,
+                        nodes.size(), credits_owed()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic restore_dispatch();
+    for (int c = 0; c < CLUSTER_COUNT; c++) send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + c, 256));
+    set_enable(4'hf);
+  endtask
+
+  // Cluster 0 is at its limit of 2 when cluster 1, which cannot take it back, returns a launch in
+  // cycle c, and cluster 0 returns one of its own in c + 10 and, with_done, sends the done of the
+  // other in c + 11. Cluster 1 is disabled (blocked 0), at limit 0 (1), or at limit 1 holding two
+  // (2) or three (3) launches, so that after its return it is at or over its limit.
+  task automatic park_case(string name, int blocked, bit with_done);
+    int count = (blocked == 2) ? 4 : (blocked == 3) ? 5 : 3;
+    int nodes[$];
+    int index[$];
+    int on_zero[$];
+    int on_one[$];
+    int tags[$];
+    int back;
+    int own;
+    int other;
+    int from;
+    int logged;
+    longint c;
+    bit hung;
+
+    $display("park case: %s", name);
+    watchdog = now + 20000;
+    hold_dones(1);
+    start_block();
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 4'b0011));
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0, 2));
+    wait_writes(400);
+    from = launch_log.size();
+    for (int i = 0; i < count; i++) begin
+      int launched;
+      nodes.push_back(node_id(i % 4, 12'h2a0 + 12'h0c5 * i));
+      send(enqueue_word(nodes[i], 1));
+      wait_launch_of(nodes[i], from, 400, launched);
+      index.push_back(launched);
+      if (launch_log[launched].cluster == 0) on_zero.push_back(launched);
+      else on_one.push_back(launched);
+    end
+    if (on_zero.size() != 2 || on_one.size() != count - 2 || launch_log[index[0]].cluster != 0) begin
+      error($sformatf("%s: %0d launches went to cluster 0 and %0d to cluster 1, starting with cluster %0d, not 2 and %0d starting with 0",
+                      name, on_zero.size(), on_one.size(), launch_log[index[0]].cluster, count - 2));
+      return;
+    end
+    back = on_one[0];
+    own = on_zero[0];
+    other = on_zero[1];
+    case (blocked)
+      0: send(register_write_word(TARGET_DISPATCH, CLUSTER_ENABLE, 4'b0001));
+      1: send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 1, 0));
+      default: send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 1, 1));
+    endcase
+    wait_writes(400);
+    cycles(20);
+
+    c = now + 2;
+    logged = completion_log.size();
+    from = launch_log.size();
+    schedule_return(back, c);
+    schedule_return(own, c + 10);
+    if (with_done) schedule_done(launch_log[other].tag, c + 11);
+    cycles(14);
+    if (logged_completion(logged, KIND_RETURN, launch_log[back].tag, 1, 0) != c
+        || logged_completion(logged, KIND_RETURN, launch_log[own].tag, 0, 0) != c + 10
+        || (with_done && logged_completion(logged, KIND_DONE, launch_log[other].tag, 0, 0) != c + 11)) begin
+      give_up($sformatf("%s: the completions were not placed", name));
+    end
+
+    // With the done cluster 0 has room for both, without it for the waiting launch alone, until the
+    // done is sent later.
+    tags = '{launch_log[back].tag, launch_log[own].tag};
+    await_resends(name, tags, with_done ? 2 : 1, from, hung);
+    if (hung) return;
+    check_gaps(name, tags, from, c + 10);
+    if (!with_done) begin
+      longint released;
+      cycles(1000);
+      if (launch_log.size() != from + 1) begin
+        error($sformatf("%s: %0d launches with cluster 0 at its limit, 1 expected", name, launch_log.size() - from));
+      end
+      released = now;
+      release_done(launch_log[other].tag);
+      await_resends(name, tags, 2, from, hung);
+      if (hung) return;
+      check_gaps(name, tags, from, released);
+    end
+    check_resent_once(name, tags, from, 4'b0001);
+    check_credits(name);
+    new_launches_follow(name, nodes);
+    restore_dispatch();
+    drain(4000);
+  endtask
+
+  // Five launches returned at once: one waits and four are parked behind it, while cluster 2 is at
+  // its limit and cluster 3 holds no launch credit. They go out one at a time as room appears, the
+  // new launch behind them last, and completions of two parked tags are dropped meanwhile.
+  task automatic park_many();
+    string name = "five returned at once";
+    int parked[4];
+    int full[2];
+    int tags[$];
+    int waiting_index;
+    int waiting_tag;
+    int newcomer = node_id(3, 12'h6e9);
+    int from;
+    int logged;
+    int on_zero = 0;
+    longint c;
+    longint credits_seen;
+    longint credits_released;
+    longint enabled;
+    bit hung;
+
+    $display("park case: %s", name);
+    watchdog = now + 20000;
+    hold_dones(1);
+    clusters[3].hold_credit = 1;
+    start_block();
+    for (int i = 0; i < 4; i++) launch_on(0, node_id(i, 12'h351 + 12'h00b * i), parked[i]);
+    launch_on(1, node_id(1, 12'h4c2), waiting_index);
+    for (int i = 0; i < 2; i++) launch_on(2, node_id(2 + i, 12'h0d7 + 12'h013 * i), full[i]);
+    waiting_tag = launch_log[waiting_index].tag;
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0 + 2, 2));
+    set_enable(4'b1100);
+    cycles(20);
+
+    c = now + 2;
+    logged = completion_log.size();
+    from = launch_log.size();
+    credits_seen = clusters[0].credits_received;
+    schedule_return(waiting_index, c);
+    foreach (parked[i]) begin
+      schedule_return(parked[i], c + 6 + i);
+      tags.push_back(launch_log[parked[i]].tag);
+    end
+    cycles(60);
+    if (logged_completion(logged, KIND_RETURN, waiting_tag, 1, 0) != c
+        || logged_completion(logged, KIND_RETURN, tags[3], 0, 0) != c + 9) begin
+      give_up($sformatf("%s: the returns were not placed", name));
+    end
+    if (clusters[0].credits_received - credits_seen != 4) begin
+      error($sformatf("%s: %0d of 4 returns from cluster 0 were taken while tag %0d waited", name,
+                      clusters[0].credits_received - credits_seen, waiting_tag));
+    end
+    if (model.most_returned < 5) error($sformatf("%s: %0d returned launches were taken at once, 5 expected", name,
+                                                 model.most_returned));
+
+    // a done and a repeated return of parked tags, and a new launch, all held back
+    credits_seen = clusters[3].credits_received;
+    clusters[3].inject(done_completion_word(tags[0]), now);
+    expect_credit(3, credits_seen, 30, "a done of a parked tag");
+    credits_seen = clusters[1].credits_received;
+    clusters[1].inject(return_completion_word(tags[1]), now);
+    expect_credit(1, credits_seen, 30, "a repeated return of a parked tag");
+    send(enqueue_word(newcomer, 1));
+    cycles(200);
+    if (launch_log.size() != from) error($sformatf("%s: %0d launches with no cluster that qualified", name,
+                                                   launch_log.size() - from));
+
+    // cluster 0 at limit 2 takes the waiting launch and one parked launch
+    send(register_write_word(TARGET_DISPATCH, CLUSTER_LIMIT0, 2));
+    enabled = now;
+    set_enable(4'b1101);
+    tags.push_back(waiting_tag);
+    await_resends(name, tags, 2, from, hung);
+    if (hung) return;
+    check_gaps(name, tags, from, enabled);
+    if (!resent_since(waiting_tag, from)) error($sformatf("%s: a parked launch went out ahead of waiting tag %0d", name,
+                                                          waiting_tag));
+    cycles(1000);
+    if (launch_log.size() != from + 2) begin
+      error($sformatf("%s: %0d launches with cluster 0 at its limit and cluster 3 without credit, 2 expected", name,
+                      launch_log.size() - from));
+    end
+
+    // cluster 3 sends its launch credits and takes the rest
+    clusters[3].hold_credit = 0;
+    credits_released = now;
+    await_resends(name, tags, 5, from, hung);
+    if (hung) return;
+    check_resent_once(name, tags, from, 4'b1001);
+    foreach (tags[i]) if (launch_log[resent_index[tags[i]]].cluster == 0) on_zero++;
+    if (on_zero != 2) error($sformatf("%s: cluster 0 took %0d returned launches at limit 2", name, on_zero));
+    tags.pop_back();
+    check_gaps(name, tags, from, credits_released);
+    begin
+      int index;
+      wait_launch_of(newcomer, from, 3000, index);
+      if (index != from + 5) error($sformatf("%s: the new launch went out in place %0d, after 5 re-sends expected", name,
+                                             index - from));
+    end
+    check_credits(name);
+    restore_dispatch();
+    drain(4000);
+  endtask
+
+  task automatic test_park();
+    set_clusters(8, 1, 2, 10, 20, 0, 1);
+    resent_index.delete();
+    park_gap = 0;
+    park_case("cluster 1 disabled, a return and a done", 0, 1);
+    park_case("cluster 1 disabled, the return alone", 0, 0);
+    park_case("cluster 1 at limit 0", 1, 1);
+    park_case("cluster 1 limit lowered to its count", 2, 1);
+    park_case("cluster 1 limit lowered below its count", 3, 1);
+    park_many();
+    $display("returns %0d, re-sends %0d, at most %0d returned at once", model.returns_seen, model.resends,
+             model.most_returned);
+    $display("FIGURE park_resend_gap_cycles %0d", park_gap);
+  endtask
+
   // pressure threshold key
   int key_probe_index[5] = '{12'h0a1, 12'h2b6, 12'h45c, 12'h5e3, 12'h7f8};
   int key_probe_depth[5] = '{200, 1, 0, 100, 255};
@@ -3254,16 +3591,18 @@ module wgs_tb;
       "sweep": test_sweep();
       "return": test_return();
       "waiting": test_waiting();
+      "park": test_park();
       "threshold": test_threshold();
       "limit": test_limit();
       default: error($sformatf("unknown test %s", test_name));
     endcase
-    // a run of a changed design can take the threshold or limit test after its own, after a reset
+    // a run can take a second test after its own, after a reset
     if ($value$plusargs("then=%s", then_name)) begin
       $display("then test %s", then_name);
       case (then_name)
         "threshold": test_threshold();
         "limit": test_limit();
+        "park": test_park();
         default: error($sformatf("unknown test %s", then_name));
       endcase
     end
