@@ -68,7 +68,7 @@
       "+test=inflight +seed=1 +key=threshold +limit=zero_is_max",
       "+test=sweep +seed=1 +key=threshold +limit=zero_is_max",
       "+test=return +seed=1 +key=threshold +limit=zero_is_max",
-      "+test=waiting +seed=1 +key=threshold +limit=zero_is_max"
+      "+test=waiting +seed=1 +then=park +key=threshold +limit=zero_is_max"
     ],
     "instance": "dut.u_bank0"
   },

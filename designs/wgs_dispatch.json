@@ -68,7 +68,7 @@
       "+test=inflight +seed=1",
       "+test=sweep +seed=1",
       "+test=return +seed=1",
-      "+test=waiting +seed=1"
+      "+test=waiting +seed=1 +then=park"
     ],
     "instance": "dut.u_dispatch"
   },

@@ -68,7 +68,7 @@
       "+test=inflight +seed=1 +key=threshold",
       "+test=sweep +seed=1 +key=threshold",
       "+test=return +seed=1 +key=threshold",
-      "+test=waiting +seed=1 +key=threshold"
+      "+test=waiting +seed=1 +then=park +key=threshold"
     ]
   },
   "spec": "doc/interface.rst",

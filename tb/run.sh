@@ -72,10 +72,14 @@ total_start=$(date +%s%N)
 for run in "${runs[@]}"; do
     log="$work/$run-$key.log"
     [ "$limit" = zero_stops ] || log="$work/$run-$key-$limit.log"
-    # with a changed bank some runs go on with a second test
-    extra=()
+    # the run's own words in tb/runs.json, such as a second test, and with a changed bank some
+    # runs go on with a second test of their own
+    extra=($(python3 -c 'import json, sys
+for words in (run.split() for run in json.load(open("tb/runs.json"))):
+    if "+test=" + sys.argv[1] in words:
+        print(" ".join(word for word in words if not word.startswith(("+test=", "+seed="))))' "$run"))
     if [ "$key" = threshold ]; then
-        extra=($(python3 -c 'import json, sys; print(json.load(open("tb/runs_eco.json")).get(sys.argv[1], ""))' "$run"))
+        extra+=($(python3 -c 'import json, sys; print(json.load(open("tb/runs_eco.json")).get(sys.argv[1], ""))' "$run"))
     fi
     if [ "$limit" = zero_is_max ]; then
         extra+=($(python3 -c 'import json, sys; print(json.load(open("tb/runs_limit.json")).get(sys.argv[1], ""))' "$run"))
