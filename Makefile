@@ -66,11 +66,7 @@ wgs_dispatch_KEEP :=
 wgs_dispatch_OPEN_VALUES := rtl/dispatch/wgs_descriptor_queue.v:76
 
 export PLATFORM_DIR PLACE_SITE TAP_CELL PORT_BUFFER TECH_LEF CELL_LEFS THREADS DONT_USE
-# The register file's supply bars come too close to its dense pins, so the layout reads a copy with them
-# pulled back from the pin edge (flow/sram_lef.py).
-TRIMMED_LEFS := fakeregfile_128x64
-macro_lef = $(if $(filter $(1),$(TRIMMED_LEFS)),build/macro_views/$(1).lef,$(LEF_DIR)/$(1).lef)
-macro_lefs = $(foreach m,$($(1)_MACROS),$(call macro_lef,$(m)))
+macro_lefs = $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef)
 level_env = $(call grade_env,$(1)) LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) \
 	MACRO_LEFS="$(call macro_lefs,$(1))" \
 	MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)"
@@ -121,11 +117,7 @@ $(addprefix synth-units-,$(LEVELS)): synth-units-%:
 		area[unit] += $$2; unit = "" } END { for (unit in cells) printf "$* synthesized by unit: %-24s %6d cells %9.1f um2\n", \
 		unit, cells[unit], area[unit] }' $(BUILD_ROOT)/$*/units/reports/synth_units.txt | sort
 
-build/macro_views/%.lef: $(LEF_DIR)/%.lef flow/sram_lef.py
-	@mkdir -p $(@D)
-	python3 flow/sram_lef.py $< $@ 0.144
-
-$(addprefix place-,$(LEVELS)): place-%: synth-% $(foreach m,$(TRIMMED_LEFS),build/macro_views/$(m).lef)
+$(addprefix place-,$(LEVELS)): place-%: synth-%
 	@$(call pnr_stage,$*,synth,floorplan)
 	@$(call pnr_stage,$*,floorplan,macros)
 	@$(call pnr_stage,$*,macros,pins,$(if $(GRADE),PINS_FROM=build/$*/final.def),$(if $(GRADE),build/$*/final.def))

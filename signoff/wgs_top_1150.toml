@@ -39,7 +39,6 @@ model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/macro_views/fakeregfile_128x64.lef"
 lib = { typical = "build/sram_libs/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.v"]
 
