@@ -96,3 +96,4 @@ Records:
 - ``release-1.4.rst``: release 1.4, the 1.15 GHz speed grade beside the released design, against release 1.3.
 - ``spares-1150.rst``: the 1.15 GHz grade with spare cells and decaps, its utilization windows, and the producer-limit change as a metal-only ECO.
 - ``release-1.5.rst``: release 1.5, each new configuration's sign-off with its record; no release run was made.
+- ``regfile-view.rst``: both banks routed against the kit's view of the register file, whose M4 supply bars stand 24 nm from its pins.
