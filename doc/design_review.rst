@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1, rows G1 and G2 from the survivors of release 1.2's mutant runs, and rows S1 to S7 from a reading of the plan's section on the 1.15 GHz speed grade against the requirements alone. Rows H1 and H2 hold what the speed grade's release asked of the README. Rows J1 and J2 come from a reading of release 1.4's records, and rows K1 to K8 from a reading of the plan's sections on spare cells and the metal-only ECO against the requirements alone. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second set of cases came from a later reading of the plan, and rows F1 to F4 from a reading of the records, constraints and checks of release 1.1, rows G1 and G2 from the survivors of release 1.2's mutant runs, and rows S1 to S7 from a reading of the plan's section on the 1.15 GHz speed grade against the requirements alone. Rows H1 and H2 hold what the speed grade's release asked of the README. Rows J1 and J2 come from a reading of release 1.4's records, rows K1 to K8 from a reading of the plan's sections on spare cells and the metal-only ECO against the requirements alone, and rows L1 to L8 from a reading of the plan's section on returned launches and the Interface's rules on them against the requirements alone. Each finding below held for the plan. The last column names the test or run that covers it, and says where that cover is not complete.
 
 ========= ========================================================== ======== ==================================================== ========================================
 finding   failing case                                               severity fix                                                  cover
@@ -201,4 +201,32 @@ K7        Decaps were kept away from SLVT cells while plain filler   low      De
 K8        Base layers were not defined against the M1 pins of spares low      Signal wires start on M2 at every level, so the ECO  sign-off ``frozen`` of
           and ties, so freeing a spare input might change M1.                 changes vias and wires from M2 up, and the frozen    ``wgs_bank_1150_meco``
                                                                               check holds every cell, fill included.
+L1        A repeated return of a parked tag would free its cluster's high     A return is judged at its check stage. One whose     bench run ``waiting`` with ``park`` (a
+          count again and raise the parked count with no marked               entry is already marked, whose tag is not in flight  repeated return of a parked tag)
+          entry behind it, so the search never ended and the block            or whose tag a done ahead of it frees writes no mark
+          hung.                                                               and changes no count.
+L2        The plan did not say when the parked count rises, so a new medium   The parking return's table read and mark write hold  bench runs ``return`` and ``park`` (the
+          launch could go out between the take of a parking return            launches off in the two cycles before the count      model fails a new launch ahead of a
+          and its mark.                                                       rises.                                               returned one)
+L3        A done of a parked tag taken in the cycle in which the     medium   A done of the waiting tag taken in its send cycle is bench run ``waiting`` for returns; no
+          found launch is sent read the table after the re-send had           dropped as a return is. Table reads still wait in a  run sends such a done, which only a
+          cleared the mark, and would free a tag just sent again.             return's check cycle and the cycle after, which      faulty cluster would
+                                                                              keeps the 5 and 6 cycle timings.
+L4        Returns during the search were left to inference, and the  medium   The Interface states that no return is taken during  Interface, sections Launches and Where
+          row on several completions in one cycle was untrue once             the search and that the row holds when none of the   requests meet; bench run ``park`` (five
+          one of them was a return.                                           completions is a return.                             launches returned at once)
+L5        Two returns a few cycles apart parked the second and       medium   A return taken in the cycle in which the waiting     bench runs ``return`` (re-send 5 cycles)
+          stopped new launches for a search of up to 768 cycles.              launch goes waits next, and the search starts at the and ``park`` (9 cycles between re-sends)
+                                                                              tag parked last.
+L6        The plan did not say that a found entry's bit 127 stays    medium   The plan states that bit 127 is not part of the      bench runs ``return`` and ``park``
+          out of the re-sent packet, and a packet with it set would           packet that the packet builder holds, as the RTL     (every re-sent packet compared with the
+          break the launch packet format.                                     already had it.                                      launch)
+L7        The plan did not say what counts as in flight, so a mark   medium   The plan states that a tag is in flight only from    none: no run resets the block with
+          left in the SRAM from before a reset could be read as               the launch that writes its entry, as the RTL already launches parked
+          parked for a tag taken but not yet written.                         had it.
+L8        The plan froze the RTL and called any later change an ECO, high     The freeze section states that the outlines stay     run ``release-1.6``
+          while dispatch and the top were changed in place.                   frozen, that the bank's requested changes are ECOs,
+                                                                              and that in-place mends of dispatch and the top are
+                                                                              followed by new layouts and sign-off of every
+                                                                              configuration.
 ========= ========================================================== ======== ==================================================== ========================================
