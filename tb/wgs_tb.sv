@@ -2556,7 +2556,8 @@ module wgs_tb;
     string text = "";
     foreach (clusters[c]) begin
       longint owed = COMPLETION_QUEUE_DEPTH + clusters[c].completions_sent - clusters[c].credits_received;
-      if (owed > 0) text = {text, $sformatf(", cluster %0d has %0d completion%s without a credit", c, owed, (owed == 1) ? "" : "s")};
+      if (owed == 1) text = {text, $sformatf(", cluster %0d has 1 completion without a credit", c)};
+      else if (owed > 1) text = {text, $sformatf(", cluster %0d has %0d completions without a credit", c, owed)};
     end
     return text;
   endfunction
