@@ -184,6 +184,23 @@ build/sram_libs/%.lib: $(LIB_DIR)/%.lib flow/sram_power.py
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(BUILD_ROOT)/$*
 
+# The SRAM views that placement, routing, the GDS merge and sign-off read must be the kit's own files.
+.PHONY: macro-views macro-views-fails
+macro-views:
+	@python3 scripts/macro_view_check.py $(LEF_DIR) $(foreach l,$(LEVELS),--level $(l) $(call macro_lefs,$(l))) signoff/*.toml
+
+# bad inputs: a copy of the register file's view with its supply bars moved, given to the layout and named by a
+# sign-off configuration
+MACRO_VIEW_BAD := build/macro_view_bad
+macro-views-fails:
+	@mkdir -p $(MACRO_VIEW_BAD)
+	@sed 's/RECT 0.048 /RECT 0.144 /' $(LEF_DIR)/fakeregfile_128x64.lef > $(MACRO_VIEW_BAD)/fakeregfile_128x64.lef
+	@cmp -s $(LEF_DIR)/fakeregfile_128x64.lef $(MACRO_VIEW_BAD)/fakeregfile_128x64.lef && { echo "$@: the bad copy equals the kit's view"; exit 1; } || true
+	@scripts/expect_failure.sh "FAIL layout of wgs_bank: $(MACRO_VIEW_BAD)/fakeregfile_128x64.lef is read instead of the kit's" \
+		python3 scripts/macro_view_check.py $(LEF_DIR) --level wgs_bank $(LEF_DIR)/fakeram_256x128.lef $(MACRO_VIEW_BAD)/fakeregfile_128x64.lef
+	@scripts/expect_failure.sh "FAIL tests/cases/macro_view_bad/wgs_bank.toml macro fakeregfile_128x64: $(MACRO_VIEW_BAD)/fakeregfile_128x64.lef is read instead" \
+		python3 scripts/macro_view_check.py $(LEF_DIR) --level wgs_bank $(call macro_lefs,wgs_bank) tests/cases/macro_view_bad/wgs_bank.toml
+
 # the top level's own rules
 -include flow/top.mk
 ifeq ($(GRADE),)

@@ -161,6 +161,8 @@ step - "flow check fails on a bad summary" \
     scripts/expect_failure.sh "FAIL wgs_bank route: worst setup slack at SS (ps): -4.5" python3 scripts/flow_check.py wgs_bank --build tests/cases/flow_bad
 step - "scan shift fails on a broken chain" make scan-shift-fails
 step - "hand-off check fails on the slow-role constraints at every corner" make handoff-check-fails
+step - "SRAM views of the layout and sign-off are the kit's" make macro-views
+step - "SRAM view check fails on a copy of the register file's view" make macro-views-fails
 
 echo "longest steps (s):"
 printf '%s\n' "${times[@]}" | sort -rn | head -8
