@@ -3,7 +3,7 @@ Register file view
 
 Each bank holds four ``fakeregfile_128x64``. Their signal pins lie on M4 at the west edge of the macro (x = 0 to 0.024 um in R0), three tracks apart, and their 88 M4 supply bars start at x = 0.048 um. Of the 210 signal pins, 52 lie within the height of a bar (``rdata_out[0]`` at y = 0.048 to 0.072 um beside the VSS bar at y = 0.000 to 0.096 um), 208 in a bank.
 
-Until commit b28728d the layout, the GDS merge and the sign-off read a copy of the kit's view in which every bar started at x = 0.144 um. The wires into those 208 pins were therefore routed and checked against metal that the macro does not have. That copy and its rules are gone, and every level now reads ``$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef``, which sign-off also takes when a ``[[macro]]`` names no LEF.
+Until commit 2609eef the layout, the GDS merge and the sign-off read a copy of the kit's view in which every bar started at x = 0.144 um. The wires into those 208 pins were therefore routed and checked against metal that the macro does not have. That copy and its rules are gone, and every level now reads ``$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef``, which sign-off also takes when a ``[[macro]]`` names no LEF.
 
 Router against the kit's bars
 -----------------------------
