@@ -51,6 +51,13 @@ for list in "$rtl/bank/files.f" "$rtl/dispatch/files.f" "$rtl/top/files.f"; do
     [ -f "$list" ] || { echo "missing $list"; exit 1; }
     sed -e 's/#.*//' -e 's/[[:space:]]*$//' "$list"
 done | awk 'NF && !seen[$0]++' > "$files"
+# a copied tree whose lists still name rtl/ would build the worktree's RTL instead
+outside=$(grep -v "^$rtl/" "$files" | grep -v '^-' || true)
+if [ -n "$outside" ]; then
+    echo "the lists of $rtl name files outside it:"
+    echo "$outside" | head -5
+    exit 1
+fi
 ls sim/*.v >> "$files"
 cat tb/files.f >> "$files"
 
