@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. A third design is the 1.15 GHz speed grade: the same function as the key-change design, outlines and pins, at a clock of 869 ps, which drops into the die's floorplan in place of the 1.05 GHz block. The hand-off is release 1.4, commit 25f0048 (run ``release-1.4``).
+Madikeri-WGS is delivered as one hardened top level, ``wgs_top``, that contains four copies of the node bank ``wgs_bank`` and one dispatch partition ``wgs_dispatch``. The die holds two copies of the block, one for each graphics engine. This note lists what chip integration needs beyond the interface specification. Two designs are handed over: the released design, and the design after the key ECO, in which all four banks take the pressure threshold (Interface, section Key with a pressure threshold). The top level and dispatch are the same in both. A third design is the 1.15 GHz speed grade: the same function as the key-change design, outlines and pins, at a clock of 869 ps, which drops into the die's floorplan in place of the 1.05 GHz block. The hand-off is release 1.6 (run ``release-1.6``).
 
 Views
 -----

@@ -1,20 +1,21 @@
 name,figure,value
 wgs_bank,bench_launches_per_kcycle,377
+wgs_bank,bench_park_resend_gap_cycles,9
 wgs_bank,bench_relaunch_cycles,13
 wgs_bank,bench_return_resend_cycles,5
 wgs_bank,bench_sweep_leaf_cycles,2200
-wgs_bank,cell_area_um2,3518.23
+wgs_bank,cell_area_um2,3518.29
 wgs_bank,core_area_um2,26859.9
 wgs_bank,die_area_um2,28294.6
 wgs_bank,excepted_endpoints,0
 wgs_bank,exceptions,1
-wgs_bank,hold_slack_ns,0.007649
+wgs_bank,hold_slack_ns,0.007927
 wgs_bank,period_ns,0.952
-wgs_bank,power_mw,38.8387
-wgs_bank,setup_slack_ns,0.04105
+wgs_bank,power_mw,38.8373
+wgs_bank,setup_slack_ns,0.041388
 wgs_bank,synth_cells,21014
 wgs_bank,timed_endpoints,23098
-wgs_bank,wire_length_um,237744
+wgs_bank,wire_length_um,237795
 wgs_bank_1150,bench_launches_per_kcycle,377
 wgs_bank_1150,bench_relaunch_cycles,13
 wgs_bank_1150,bench_return_resend_cycles,5
@@ -48,53 +49,56 @@ wgs_bank_1150_meco,synth_cells,21795
 wgs_bank_1150_meco,timed_endpoints,23200
 wgs_bank_1150_meco,wire_length_um,239547
 wgs_bank_eco,bench_launches_per_kcycle,377
+wgs_bank_eco,bench_park_resend_gap_cycles,9
 wgs_bank_eco,bench_relaunch_cycles,13
 wgs_bank_eco,bench_return_resend_cycles,5
 wgs_bank_eco,bench_sweep_leaf_cycles,2200
-wgs_bank_eco,cell_area_um2,3568.53
+wgs_bank_eco,cell_area_um2,3571.47
 wgs_bank_eco,core_area_um2,26859.9
 wgs_bank_eco,die_area_um2,28294.6
 wgs_bank_eco,excepted_endpoints,0
 wgs_bank_eco,exceptions,1
-wgs_bank_eco,hold_slack_ns,0.00837
+wgs_bank_eco,hold_slack_ns,0.007882
 wgs_bank_eco,period_ns,0.952
-wgs_bank_eco,power_mw,38.8844
-wgs_bank_eco,setup_slack_ns,0.021286
+wgs_bank_eco,power_mw,38.884
+wgs_bank_eco,setup_slack_ns,0.0526
 wgs_bank_eco,synth_cells,21228
 wgs_bank_eco,timed_endpoints,23166
-wgs_bank_eco,wire_length_um,245810
+wgs_bank_eco,wire_length_um,245787
 wgs_dispatch,bench_launches_per_kcycle,377
+wgs_dispatch,bench_park_resend_gap_cycles,9
 wgs_dispatch,bench_relaunch_cycles,13
 wgs_dispatch,bench_return_resend_cycles,5
 wgs_dispatch,bench_sweep_leaf_cycles,2200
-wgs_dispatch,cell_area_um2,3118.37
+wgs_dispatch,cell_area_um2,3048.77
 wgs_dispatch,core_area_um2,7141.94
 wgs_dispatch,die_area_um2,7890.77
 wgs_dispatch,excepted_endpoints,0
 wgs_dispatch,exceptions,1
-wgs_dispatch,hold_slack_ns,0.003303
+wgs_dispatch,hold_slack_ns,0.007235
 wgs_dispatch,period_ns,0.952
-wgs_dispatch,power_mw,12.6834
-wgs_dispatch,setup_slack_ns,0.036534
-wgs_dispatch,synth_cells,16418
-wgs_dispatch,timed_endpoints,19674
-wgs_dispatch,wire_length_um,122432
+wgs_dispatch,power_mw,12.352
+wgs_dispatch,setup_slack_ns,0.039822
+wgs_dispatch,synth_cells,16080
+wgs_dispatch,timed_endpoints,19760
+wgs_dispatch,wire_length_um,122566
 wgs_dispatch_1150,bench_launches_per_kcycle,377
+wgs_dispatch_1150,bench_park_resend_gap_cycles,9
 wgs_dispatch_1150,bench_relaunch_cycles,13
 wgs_dispatch_1150,bench_return_resend_cycles,5
 wgs_dispatch_1150,bench_sweep_leaf_cycles,2200
-wgs_dispatch_1150,cell_area_um2,3096.7
+wgs_dispatch_1150,cell_area_um2,3135.14
 wgs_dispatch_1150,core_area_um2,7141.94
 wgs_dispatch_1150,die_area_um2,7890.77
 wgs_dispatch_1150,excepted_endpoints,0
 wgs_dispatch_1150,exceptions,1
-wgs_dispatch_1150,hold_slack_ns,0.00644
+wgs_dispatch_1150,hold_slack_ns,0.006693
 wgs_dispatch_1150,period_ns,0.869
-wgs_dispatch_1150,power_mw,13.6434
-wgs_dispatch_1150,setup_slack_ns,0.019279
-wgs_dispatch_1150,synth_cells,16047
-wgs_dispatch_1150,timed_endpoints,19702
-wgs_dispatch_1150,wire_length_um,122248
+wgs_dispatch_1150,power_mw,13.9264
+wgs_dispatch_1150,setup_slack_ns,0.022572
+wgs_dispatch_1150,synth_cells,15543
+wgs_dispatch_1150,timed_endpoints,19788
+wgs_dispatch_1150,wire_length_um,127447
 wgs_top,bench_launches_per_kcycle,377
 wgs_top,bench_relaunch_cycles,13
 wgs_top,bench_return_resend_cycles,5
