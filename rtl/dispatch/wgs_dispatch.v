@@ -146,12 +146,14 @@ module wgs_dispatch (
     wire [127:0] table_entry;
     wire park;
     wire [7:0] park_tag;
+    wire [127:0] write_packet = {1'b0, launch_cluster, return_waiting ? resend_packet : launch_packet[124:0]};
 
     wgs_inflight_table u_inflight_table (
         .clk(clk),
         .write_enable(launch | resend | park),
+        .mark(park),
         .write_tag(park ? park_tag : return_waiting ? resend_packet[111:104] : launch_tag),
-        .write_entry(park ? {1'b1, table_entry[126:0]} : {1'b0, launch_cluster, return_waiting ? resend_packet : launch_packet[124:0]}),
+        .write_entry({park ? {1'b1, table_entry[126:64]} : write_packet[127:64], write_packet[63:0]}),
         .read_enable(table_read),
         .read_tag(table_tag),
         .read_entry(table_entry)

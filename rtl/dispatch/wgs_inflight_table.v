@@ -1,6 +1,7 @@
 module wgs_inflight_table (
     input clk,
     input write_enable,
+    input mark,
     input [7:0] write_tag,
     input [127:0] write_entry,
     input read_enable,
@@ -8,13 +9,14 @@ module wgs_inflight_table (
     output [127:0] read_entry
 );
 
-    wire enable = write_enable | read_enable;
+    // a mark writes the high half alone, since only bit 127 changes
+    wire write_low = write_enable & ~mark;
     wire [7:0] address = write_enable ? write_tag : read_tag;
 
     wgs_sram_256x64 u_low (
         .clk(clk),
-        .enable(enable),
-        .write(write_enable),
+        .enable(write_low | read_enable),
+        .write(write_low),
         .address(address),
         .write_data(write_entry[63:0]),
         .read_data(read_entry[63:0])
@@ -22,7 +24,7 @@ module wgs_inflight_table (
 
     wgs_sram_256x64 u_high (
         .clk(clk),
-        .enable(enable),
+        .enable(write_enable | read_enable),
         .write(write_enable),
         .address(address),
         .write_data(write_entry[127:64]),
