@@ -6,20 +6,22 @@
 proc cell_places {block} {
     set places [dict create]
     foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     return $places
 }
 
 # Repair can nudge cells that it did not change, which an ECO must not move: every cell whose master is as before
-# goes back to where it stood and stays locked while the new and resized cells are legalized.
+# goes back to where it stood, in its orientation, and stays locked while the new and resized cells are legalized.
+# A cell that repair resized and then put back can come out in R0, which a flipped row does not take.
 proc legalize_changed {block before} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [dict get $before $name] master x y
+        lassign [dict get $before $name] master x y orient
         if {$master ne [[$inst getMaster] getName]} continue
+        $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -39,7 +41,7 @@ proc changed_cells {block before} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name]} {
-            if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+            if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
             incr changed
         } else {
             incr added
