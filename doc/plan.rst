@@ -357,7 +357,7 @@ The spare flop of each group takes the clock of the ungated flops and the scan e
 
 The spares hold to the project's rules as follows, each through a check that runs on every layout:
 
-* Utilization counts the spares as cells (floorplan check at route). Decaps and plain fill are not counted. With spares the bank routes at 59.8% and dispatch at 63.5%, because both partitions of the speed grade are now synthesized with the longer search, which took 60 um2 off the bank's logic.
+* Utilization counts the spares as cells (floorplan check at route). Decaps and plain fill are not counted. With spares the bank routes at 59.7% and dispatch at 63.4% (run ``release-1.6``), because both partitions of the speed grade are synthesized with the longer search, which took 60 um2 off the bank's logic, and because a park writes only the in-flight table's high SRAM, so that the table's read data reaches one SRAM's write data and not both.
 * A spare drives nothing in the functional mode, since its output is open and the spare flop's output reaches only the next flop's scan input. Equivalence therefore needs no entry for them, in sign-off or in the project's own check. A later change that uses a spare flop keeps the spare's instance name, and the equivalence checks pair registers by function as well as by name.
 * The scan targets count the spare flops: every scan flop must lie in a chain, and the chains stay balanced (floorplan check, scan shift).
 * The area report gives the spares as a class of their own, so that the routed cell area and count can be read with and without them.
