@@ -66,6 +66,19 @@ spares-1150            19592ae      wgs_bank_1150 sign-off PASS   +24.6      0  
                                     _meco
 spares-1150            19592ae      wgs_top_1150  sign-off OPEN   +35.1      0          +6.9       0        0     3,461
                                     _meco         (e)
+release-1.6            4ff75e8      wgs_bank      sign-off PASS   +41.4      0          +7.9       0        0     3,518
+release-1.6            4ff75e8      wgs_dispatch  sign-off PASS   +46.4      0          +3.0       0        0     3,042
+release-1.6            4ff75e8      wgs_top       sign-off PASS   +37.9      0          +7.8       0        0     3,418
+release-1.6            4ff75e8      wgs_bank_eco  sign-off PASS   +52.6      0          +7.9       0        0     3,572
+release-1.6            4ff75e8      wgs_top_eco   sign-off PASS   +37.9      0          +7.8       0        0     3,418
+release-1.6            4ff75e8      wgs_bank_1150 sign-off PASS   +21.3      0          +9.7       0        0     3,560
+release-1.6            4ff75e8      wgs_dispatch  sign-off PASS   +19.4      0          +7.2       0        0     3,086
+                                    _1150
+release-1.6            4ff75e8      wgs_top_1150  sign-off PASS   +28.1      0          +10.1      0        0     3,519
+release-1.6            4ff75e8      wgs_bank_1150 sign-off PASS   +20.9      0          +9.7       0        0     3,560
+                                    _meco
+release-1.6            4ff75e8      wgs_top_1150  sign-off OPEN   +28.1      0          +10.1      0        0     3,519
+                                    _meco         (e)
 ====================== ============ ============= =============== ========== ========== ========== ======== ===== ============
 
 (a) From a trial global route of the placed layout, not from a routed layout.
@@ -97,3 +110,6 @@ Records:
 - ``spares-1150.rst``: the 1.15 GHz grade with spare cells and decaps, its utilization windows, and the producer-limit change as a metal-only ECO.
 - ``release-1.5.rst``: release 1.5, each new configuration's sign-off with its record; no release run was made.
 - ``regfile-view.rst``: both banks routed against the kit's view of the register file, whose M4 supply bars stand 24 nm from its pins.
+- ``park-returns.rst``: the hang on a returned launch that no cluster could take, and the parked returns that mend it.
+- ``handoff-corners.rst``: the partitions' hand-off constraints for each mode and corner, and their check.
+- ``release-1.6.rst``: release 1.6, all ten configurations laid out and signed off again with the three mends.
