@@ -136,21 +136,22 @@ wgs_top_1150,synth_cells,16046
 wgs_top_1150,timed_endpoints,21656
 wgs_top_1150,wire_length_um,207977
 wgs_top_1150_meco,bench_launches_per_kcycle,377
+wgs_top_1150_meco,bench_park_resend_gap_cycles,9
 wgs_top_1150_meco,bench_relaunch_cycles,13
 wgs_top_1150_meco,bench_return_resend_cycles,5
 wgs_top_1150_meco,bench_sweep_leaf_cycles,2200
-wgs_top_1150_meco,cell_area_um2,3460.52
+wgs_top_1150_meco,cell_area_um2,3518.8
 wgs_top_1150_meco,core_area_um2,155495
 wgs_top_1150_meco,die_area_um2,156465
 wgs_top_1150_meco,excepted_endpoints,0
 wgs_top_1150_meco,exceptions,2
-wgs_top_1150_meco,hold_slack_ns,0.006948
+wgs_top_1150_meco,hold_slack_ns,0.010107
 wgs_top_1150_meco,period_ns,0.869
-wgs_top_1150_meco,power_mw,196.256
-wgs_top_1150_meco,setup_slack_ns,0.035059
-wgs_top_1150_meco,synth_cells,16086
+wgs_top_1150_meco,power_mw,196.423
+wgs_top_1150_meco,setup_slack_ns,0.028134
+wgs_top_1150_meco,synth_cells,16046
 wgs_top_1150_meco,timed_endpoints,21656
-wgs_top_1150_meco,wire_length_um,202954
+wgs_top_1150_meco,wire_length_um,207977
 wgs_top_eco,bench_launches_per_kcycle,377
 wgs_top_eco,bench_park_resend_gap_cycles,9
 wgs_top_eco,bench_relaunch_cycles,13
