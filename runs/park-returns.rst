@@ -38,4 +38,14 @@ dispatch synthesized (1.05 GHz)               16,420 cells, 3,864.9 um2        1
 
 The sign-off command's bench, coverage and mutant checks passed on dispatch at commit 8693305 (15 of 15 bench items, mutants 2 of 2 items). The layouts and sign-off of every configuration with the new dispatch are in run ``release-1.6``.
 
+Bad inputs of the park test
+---------------------------
+
+The RTL before the mend hangs before the ``park`` test's bound on the time between re-sends and its check that each launch goes out once can act, so both were first seen to fail on two broken copies of the RTL at commit 0f4b16d (``tb/park_fails.sh``, cases in ``tests/cases/park_bad``, Verilator, seed 1, two cases side by side in 823 s)::
+
+    slow_search: failed as expected: error: cycle 25550: cluster 1 disabled, a return and a done: a parked launch went out 2050 cycles after the launch before it, 770 allowed for the search
+    fetch_any: failed as expected: error: cycle 31441: five returned at once: tag 4 went out 2 times after its return, once expected
+
+With the search's read allowed only in every eighth cycle and started at the tag after the one parked last, the longest gap was 2,050 cycles, and every case of the ``park`` test reported it. Two weaker copies passed the bench and were not kept as cases: one that skipped one search chance in eight (longest gap 553 cycles) and one that skipped every other chance (772 cycles), since a skipped chance costs only a cycle when no queue is served in it. Both also started at the tag after the one parked last, so the test's cases do not reach the search's worst case, a pass over the whole table: a search one tag late and up to a third slower than the RTL's passes them. That weakness stays listed. In ``fetch_any`` the model's check of the launch port reports the second send first (``tag 4 is already in flight``), so the script looks for the ``park`` test's error among all of the run's errors.
+
 Not covered: no run resets the block with launches parked, and no run sends a done of a waiting tag in the cycle in which it is sent again, which only a faulty cluster would do.

@@ -139,6 +139,7 @@ step - "sign-off wgs_bank_1150_meco: lock, design, bench, coverage" \
     signoff_step build/ci/wgs_bank_1150_meco.bench.log signoff/wgs_bank_1150_meco.toml \
     --only lock,design,bench,coverage --out build/signoff/wgs_bank_1150_meco.bench
 step - "producer-limit run fails on the speed grade's base and on broken copies" tb/limit_fails.sh
+step - "park test fails on broken copies of the dispatch RTL" tb/park_fails.sh
 step wgs_bank_eco_equivalence "equivalence wgs_bank_eco" make equivalence-wgs_bank_eco
 step - "scan shift through every chain of the ECO bank" make scan-shift-eco
 step - "ECO chain check fails on the released chains" make eco-chains-fails

@@ -90,6 +90,7 @@ run "scan shift through every chain of the ECO bank on the spares" make scan-shi
 run "flow checks wgs_bank_1150_meco" python3 scripts/flow_check.py wgs_bank_meco --build build/1150
 run "equivalence wgs_bank_1150_meco" make equivalence-meco
 run "producer-limit run fails on the speed grade's base and on broken copies" tb/limit_fails.sh
+run "park test fails on broken copies of the dispatch RTL" tb/park_fails.sh
 run "decap count, capacitance and leakage of the speed grade" make decap-figures
 
 printf '%s\n' "${results[@]}"

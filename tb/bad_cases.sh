@@ -1,4 +1,5 @@
-# sourced by tb/threshold_fails.sh and tb/limit_fails.sh, which set test, base, patches, out and run_options
+# sourced by tb/threshold_fails.sh, tb/limit_fails.sh and tb/park_fails.sh, which set test, base, patches, out and
+# run_options. With match_errors=1, the pattern may match any error line of the run, not only its first.
 
 # Each case builds its own simulation model, so cases at a time and build jobs each are kept to eight cores.
 at_once=${CASES_AT_ONCE:-4}
@@ -23,6 +24,9 @@ one_case() {
         return 1
     elif grep -Eq "^$test +FAIL .*($pattern)" "$log"; then
         echo "$name: failed as expected: $(grep -m1 "^$test" "$log" | sed 's/.*s  //')"
+    elif [ "${match_errors:-0}" = 1 ] && grep -Eq "^$test +FAIL" "$log" \
+        && grep -Eq "^error: .*($pattern)" "$out/$name/tb/$test"-*.log; then
+        echo "$name: failed as expected: $(grep -m1 -E "^error: .*($pattern)" "$out/$name/tb/$test"-*.log)"
     else
         echo "$name: failed without '$pattern', see $log"
         return 1
