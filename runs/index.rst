@@ -110,6 +110,6 @@ Records:
 - ``spares-1150.rst``: the 1.15 GHz grade with spare cells and decaps, its utilization windows, and the producer-limit change as a metal-only ECO.
 - ``release-1.5.rst``: release 1.5, each new configuration's sign-off with its record; no release run was made.
 - ``regfile-view.rst``: both banks routed against the kit's view of the register file, whose M4 supply bars stand 24 nm from its pins.
-- ``park-returns.rst``: the hang on a returned launch that no cluster could take, and the parked returns that mend it.
+- ``park-returns.rst``: the hang on a returned launch that no cluster could take, the parked returns that mend it, and the park test failing on two broken copies of the RTL.
 - ``handoff-corners.rst``: the partitions' hand-off constraints for each mode and corner, and their check.
 - ``release-1.6.rst``: release 1.6, all ten configurations laid out and signed off again with the three mends.

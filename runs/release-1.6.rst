@@ -71,4 +71,14 @@ Not run
 
 No release run: ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout was not made, and it would stop on the ``tool:`` row. The runs above are on the build of commit 4ff75e8, and the commits after it change documents, records, layout pictures and ``runs/signoff.csv`` alone.
 
+CI after the release
+--------------------
+
+The CI run of commit 034d144, on landing, passed 74 of 75 steps in 7,048 s and failed ``mutant proof fails on an observable mutant``: the case's edit still named line 117 of the completion engine, where ``read_drop`` was set before the park change, so the edit changed nothing and the proof script stopped, as it must. Commit 0f4b16d moves the edit to line 144; the proof then ends in a difference after 11 s. The frozen check of ``wgs_top_1150_meco`` was tried again with sign-off 1.6d (``--only frozen``) and gave the same error.
+
+Commit 525ef48 adds the park test's bad inputs (run ``park-returns``). A CI run of it in a clean clone with an empty environment, with nothing else running, passed all 76 steps in 7,153 s. Its longest steps were the threshold test's bad inputs (1,804 s), the flow to routing (1,485 s), the producer-limit run's bad inputs (1,161 s) and the park test's (573 s).
+
+Earlier CI runs
+---------------
+
 A CI run of commit 4ff75e8 in a clean clone with an empty environment ran beside the sign-off runs at the lowest priority. When this record was written it had passed 54 steps, none had failed, and the threshold test's bad inputs were running, so it gives no time for CI alone. An earlier CI run of commit 0cf1a98 passed 54 steps and failed one, the floorplan target of the 1.15 GHz dispatch at 64.1%, which led to the in-flight table's change above; it was stopped before its end.
