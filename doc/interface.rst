@@ -267,7 +267,7 @@ A cluster that takes a launch from its buffer and cannot start it returns it wit
 
 The new cluster is chosen round-robin among the clusters that qualify as above, starting after the cluster that returned the launch, which comes last and takes the launch again only if no other cluster qualifies. The re-send uses one launch credit, is written to the in-flight table with its new cluster, and counts as a launch for the round-robin that follows. A returned launch goes ahead of new launches: while one waits or is parked (below), no new launch is made. If a cluster qualifies, no other returned launch waits or is parked, and no completion is queued ahead of the return, the packet is on that cluster's launch port 5 cycles after the return was on the completion port. It takes 6 cycles when the returning cluster is the only one that qualifies and does so only because its in-flight count fell. In that case a second return of the same tag that dispatch takes in the first cycle of the wait (see Completions) is read from the in-flight table in the cycle in which the launch would go, and the packet goes out one cycle later, 7 cycles after the first return. While no cluster qualifies (for example, every cluster disabled), the returned launch waits, and so do new launches.
 
-Dispatch sends returned launches again one at a time, and the one that it is about to send is the waiting launch. A return that dispatch takes while another returned launch waits is parked, unless it is taken in the cycle in which the waiting launch is sent again, in which case it waits next. A parked return's cluster's in-flight count falls exactly as for any other return, and the launch stays in the in-flight table, marked as parked, until it is sent again. A return of a tag that is already parked is dropped with its credit returned, as a return of a free tag is. Returns are therefore taken from every completion queue whatever waits, and a cluster's in-flight count keeps falling through its own completions. While no returned launch waits and at least one is parked, dispatch searches the in-flight table. It reads one tag every third cycle, starting at the tag parked last and going on in tag order, and the first parked launch that it reads becomes the waiting launch. Each search read goes ahead of any completion that could be taken in its cycle, and no return is taken while the search goes on, so a completion queue whose oldest entry is a return waits for its end while the other queues are served. A parked launch therefore waits again within 780 cycles of the cycle in which the launch before it was sent again. The order in which parked launches are sent again is free.
+Dispatch sends returned launches again one at a time, and the one that it is about to send is the waiting launch. A return that dispatch takes while another returned launch waits is parked, unless it is taken in the cycle in which the waiting launch is sent again, in which case it waits next. A parked return's cluster's in-flight count falls exactly as for any other return, and the launch stays in the in-flight table, marked as parked, until it is sent again. A return of a tag that is already parked is dropped with its credit returned, as a return of a free tag is. Returns are therefore taken from every completion queue whatever waits, and a cluster's in-flight count keeps falling through its own completions. While no returned launch waits and at least one is parked, dispatch searches the in-flight table. It reads one tag at a time, starting at the tag parked last and going on in tag order: the next read follows 2 cycles later, or 3 cycles later after a read of a tag that is in flight and not parked. The first parked launch that it reads becomes the waiting launch 3 cycles after its read. Each search read goes ahead of any completion that could be taken in its cycle, and no return is taken while the search goes on, so a completion queue whose oldest entry is a return waits for its end while the other queues are served (see Completions for the cycles in which a search holds dones back). A parked launch therefore waits again within 770 cycles of the cycle in which the launch before it was sent again, and if a cluster qualifies then, it is sent again in the first cycle of its wait, so its packet follows the one before it by at most that time. The order in which parked launches are sent again is free.
 
 Completions
 -----------
@@ -295,11 +295,18 @@ A return completion frees the returning cluster's in-flight count and sends the 
 
 Dispatch judges whether a done or a return meets a waiting returned launch in the cycle in which it takes the completion from its queue, not when it reads the in-flight table. The returned launch waits from the end of its own table read, 4 cycles after its return was on the completion port when the return met nothing queued ahead of it, up to and including the cycle in which it is sent again, which is the cycle before its packet is on a launch port. A done or a return of its tag that is taken in that time is dropped and its credit returned, even when the launch is sent before the completion's own table read. One that is taken later is a completion of the launch as sent again. A done or a return of a parked launch's tag that is taken after the return that parked it is dropped, up to the cycle in which the launch waits again, from which the rule above holds.
 
-A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. No done or return is taken in the cycle after dispatch takes a return of another tag while a returned launch waits and is not sent in that cycle, whether that return is parked or dropped, because a park writes its mark into the table in the cycle after the return's read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with no other completion queued, a second return of the tag that is on a completion port from the cycle of the first one up to 2 cycles before the re-sent packet is on a launch port is dropped, and one that is on a completion port later is a return of the launch as sent again. When the packet goes out 5 cycles after the first return, the second return is dropped if it comes 0 to 3 cycles after the first, and taken as a return of the launch as sent again if it comes 4 or more cycles after it.
+A completion that is on a completion port in cycle c is at the head of an empty queue in cycle c + 1, and can be taken in that cycle. Its credit is on the port 2 cycles after it is taken, and later only while the port owes more than one credit, since credits go out one a cycle. No return is taken while another return is read from the in-flight table or in the cycle after that read. No done or return is taken in the cycle after dispatch takes a return of another tag while a returned launch waits and is not sent in that cycle, whether that return is parked or dropped, because a park writes its mark into the table in the cycle after the return's read. A return of the waiting tag can be taken from the first cycle of the wait, when the round-robin comes to its queue. So, with no other completion queued, a second return of the tag that is on a completion port from the cycle of the first one up to 2 cycles before the re-sent packet is on a launch port is dropped, and one that is on a completion port later is a return of the launch as sent again. When the packet goes out 5 cycles after the first return, the second return is dropped if it comes 0 to 3 cycles after the first, and taken as a return of the launch as sent again if it comes 4 or more cycles after it.
 
 A done or a return of a tag in flight acts for the cluster that the in-flight table names for that tag, whichever completion port it came on: that cluster's in-flight count falls, and a returned launch is sent again starting after that cluster. A cluster completes or returns only launches that it holds, so the two differ only for a completion that repeats one already sent, such as the second return above.
 
-Completions are taken one a cycle, round-robin over the four queues, starting at queue 0 after reset.
+Completions are taken at most one a cycle, round-robin over the queues whose oldest completion can be taken, starting at queue 0 after reset. Besides the rules for returns above, a completion cannot be taken in these cycles, even while the update path has credit:
+
+- No completion is taken in the cycle of a search read (see Launches).
+- No done is taken 2 cycles after a search read of a tag in flight, nor 3 cycles after it when the read finds a parked launch.
+- No done is taken 2 cycles after dispatch takes a return that it does not park, if the return's tag is in flight and is not the tag of a launch that waits or is sent again in that cycle, nor 3 cycles after it when the returned launch then waits.
+- No done is taken in a cycle in which a cluster qualifies for the waiting launch and a table read or a park holds its sending back.
+
+While a search goes on, a done can therefore be taken in at least one cycle in four, and an output in at least one cycle in two.
 
 Where requests meet
 -------------------
@@ -326,8 +333,13 @@ no cluster with credit                        launches wait, nothing is dropped
 configuration behind a saturated bank         the configuration event reaches the bank within 20 cycles of reaching the head of the queue (see below)
 refresh against other events                  refresh takes only slots that no other event wants
 descriptors from several banks in one cycle   the order into dispatch is free. At most two wait in any bank's buffer
-several completions in one cycle              the order is free, each is taken within four cycles if the update path has credit and none of them is a return
-returns close together                        a return taken while another waits is parked, and the search for it holds new launches back for up to 780 cycles
+several completions in one cycle              the order is free. If none of them is a return, nothing else is queued, no completion that comes later
+                                              is taken ahead of them and the update path has credit, each is taken within 16 cycles of the cycle in
+                                              which they are on the ports. Each is taken within 4 cycles if, in addition, no return was taken in that
+                                              cycle or the 2 before it and no returned launch waits or is parked until they are taken (see
+                                              Completions)
+returns close together                        a return taken while another waits is parked. New launches wait until every parked launch has been sent
+                                              again, and each search takes at most the time that section Launches gives
 ============================================= ========================================================================================================
 
 Event priority at a bank is: pick, then a configuration event that has waited for four event slots (8 cycles at the head of the command queue), then fill and done, then configuration, then refresh. A configuration event is a node write, a register write or an enqueue from the command port. A configuration event that has waited 16 cycles also holds off picks to its bank, and then takes the slot that is kept free for a relaunch, so that it reaches the bank within 20 cycles of reaching the head of the queue. The command queue is served in order. A write to all banks leaves the queue once the last bank has taken it, each bank in its own slot.

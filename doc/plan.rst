@@ -62,7 +62,7 @@ Returned launches
 
 The packet builder holds one returned launch, read from the in-flight table by its return, until a cluster qualifies for it. A return that the completion engine takes while that launch waits, other than in the cycle in which it is sent, is parked instead. Its table read frees the returning cluster's count as any return does, and in the next cycle the engine writes the entry back with bit 127 set. Launches and re-sends write that bit as 0, and it is not part of the packet. A return whose entry already has the bit set, whose tag is not in flight, or whose tag a done ahead of it frees, changes nothing and writes no mark. A tag is in flight from the launch that writes its entry until its done, so a mark left in the SRAM from before a reset is never read as a parked launch.
 
-A count of parked launches, with the table accesses of the parking return before it, keeps new launches back. While no returned launch waits and the count is not zero, the engine reads the table itself, one tag every third cycle from a pointer that is loaded with each parked tag and then counts up, and the first entry that is in flight with bit 127 set loads the packet builder as a return's table data does. No return is taken while it searches. Since a done's tag may be parked, a done frees its tag in the check stage, once the table data shows bit 127 clear, and a second completion of that tag in the read stage behind it is dropped.
+A count of parked launches, with the table accesses of the parking return before it, keeps new launches back. While no returned launch waits and the count is not zero, the engine reads the table itself, one tag every second cycle, or every third after a tag in flight, from a pointer that is loaded with each parked tag and then counts up, and the first entry that is in flight with bit 127 set loads the packet builder as a return's table data does. No return is taken while it searches. Since a done's tag may be parked, a done frees its tag in the check stage, once the table data shows bit 127 clear, and a second completion of that tag in the read stage behind it is dropped.
 
 Top
 ---

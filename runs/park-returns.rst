@@ -20,7 +20,7 @@ Clusters 0 and 1 are enabled and cluster 0's limit is 2. Three launches go out (
 Mend
 ----
 
-A return that dispatch takes while another returned launch waits is now parked (Plan, section Dispatch, Returned launches; Interface, section Launches). Its table read frees the returning cluster's count, and in the next cycle the completion engine writes the entry back with bit 127 set. A count of parked launches keeps new launches back. Once no returned launch waits, the engine searches the table one tag every third cycle from the tag parked last, and the first marked entry becomes the waiting launch. A done frees its tag at its check stage, once the table shows the launch not parked.
+A return that dispatch takes while another returned launch waits is now parked (Plan, section Dispatch, Returned launches; Interface, section Launches). Its table read frees the returning cluster's count, and in the next cycle the completion engine writes the entry back with bit 127 set. A count of parked launches keeps new launches back. Once no returned launch waits, the engine searches the table one tag every second cycle, or every third after a tag in flight, from the tag parked last, and the first marked entry becomes the waiting launch. A done frees its tag at its check stage, once the table shows the launch not parked.
 
 A reading of the plan against the requirements alone (rows L1 to L8 of the design review) then changed three things before the layouts: a return taken in the cycle in which the waiting launch goes waits next instead of being parked, the search starts at the tag parked last, and a done of the waiting tag taken in its send cycle is dropped as a return is. It also found the plan silent on a repeated return of a parked tag, which the RTL already dropped at its check stage.
 
