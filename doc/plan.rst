@@ -53,7 +53,7 @@ packet builder      ``wgs_packet_builder``       record address (pipelined multi
 in-flight table     ``wgs_inflight_table``       256 entries of 128 bits in two 256 x 64 SRAMs
 launch ports        ``wgs_launch_port`` x4       credit counter, output register, round-robin choice of a cluster
 completion ports    ``wgs_completion_port`` x4   input register, 8-entry queue, credit return
-completion engine   ``wgs_completion_engine``    one completion a cycle, fill and done updates, tags in flight
+completion engine   ``wgs_completion_engine``    up to one completion a cycle, fill and done updates, tags in flight, search for parked launches
 dispatch registers  ``wgs_dispatch_registers``   cluster enables and limits
 =================== ============================ ===========================================================
 
