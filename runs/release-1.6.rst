@@ -78,6 +78,15 @@ The CI run of commit 034d144, on landing, passed 74 of 75 steps in 7,048 s and f
 
 Commit 525ef48 adds the park test's bad inputs (run ``park-returns``). A CI run of it in a clean clone with an empty environment, with nothing else running, passed all 76 steps in 7,153 s. Its longest steps were the threshold test's bad inputs (1,804 s), the flow to routing (1,485 s), the producer-limit run's bad inputs (1,161 s) and the park test's (573 s).
 
+CI passed at the landing of commit 962e722 in 6,968 s. Commit c6e57b7 changes the Interface, the plan and the READMEs alone (take times of completions during a search, the search's read rate and its bound). A CI run of it in a clean clone with an empty environment, with nothing else running, passed all 76 steps in 7,470 s, with the threshold test's bad inputs at 1,935 s, the flow to routing at 1,647 s, the producer-limit run's bad inputs at 1,200 s and the park test's at 643 s. On a fresh build of every level (``make -j2 all``) the frozen check of ``wgs_top_1150_meco`` was tried again with sign-off 1.6d and gave the same error, and ``make meco-top-frozen`` passed:
+
+::
+
+    OPEN  frozen       0 of 1 items passed, 6 s
+            error run: frozen.start is the final layout itself
+    PASS top layout: build/1150/wgs_top_meco/final.def is its base's
+    abstract match: wgs_bank 168.21 x 168.21 um, 243 pins and 546 shapes of the released abstract, 0 differences
+
 Earlier CI runs
 ---------------
 
